@@ -1,0 +1,57 @@
+# ============================================================================
+# Makefile : Ashwell-PCT build, test and sign-off
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+ROOT        := $(CURDIR)
+BUILD       := build
+CORES       ?= 4
+PYTHON      ?= python3
+
+export TMPDIR ?= /tmp
+
+.PHONY: all ci model-test sim bench-signoff mutants early check-floorplan signoff clean
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+model-test:
+	$(PYTHON) model/test_pct_model.py
+
+# ----------------------------------------------------------------------------
+# Testbench on the RTL (own quick build, every run)
+# ----------------------------------------------------------------------------
+RTL_FILES   := $(shell $(PYTHON) scripts/design_files.py designs/pct_engine.json files)
+BENCH_FILES := $(shell $(PYTHON) scripts/design_files.py designs/pct_engine.json bench)
+SIM_MODELS  := tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+SIM_DIR     := $(BUILD)/sim
+
+$(SIM_DIR)/Vpct_engine_tb: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(CORES) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module pct_engine_tb -Mdir $(SIM_DIR) -o Vpct_engine_tb \
+	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) >$(SIM_DIR)/build.log 2>&1 || { tail -40 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_DIR)/Vpct_engine_tb
+	$(PYTHON) scripts/design_files.py designs/pct_engine.json plusargs | while read -r args; do \
+	  echo "== $$args"; \
+	  $(SIM_DIR)/Vpct_engine_tb $$args +period_ns=1 | tail -3; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off command, function checks (each run in its own folder)
+# ----------------------------------------------------------------------------
+bench-signoff:
+	signoff run signoff/pct_engine.toml -j $(CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_engine_bench
+	signoff run signoff/pct_slice.toml -j $(CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_slice_bench
+
+mutants:
+	signoff run signoff/pct_engine.toml -j $(CORES) --only mutants --out $(BUILD)/signoff/ci_engine_mutants
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: model-test bench-signoff

@@ -1,0 +1,147 @@
+===========================
+Ashwell-PCT Design Review
+===========================
+
+
+1. Findings
+===========
+
+The architecture was checked by working concrete cases through it and
+recomputing its budgets. The faults found are listed below with the fix and
+the testbench run (``+test=NAME``) or flow run that covers each. Rows S1 to
+S3 come from the review of the revised architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - R1
+     - high
+     - Buckets 0x40 and 0x41 share word 0x20. Two cycles apart, the second
+       row reads the word at the edge that writes the first, gets X, and
+       bucket matching misses it, so a count is lost.
+     - Forwarding compares the word address (bucket bits 7 to 1) at
+       distances 1 and 2 and passes whole 64-bit words. The read-during-write
+       result is never used.
+     - ``review`` (same word at distances 1, 2 and 3, macro model returns X
+       on a collision), ``random``
+   * - R2
+     - high
+     - With ``in_ready`` registered from the phase alone, it is still 1 in
+       the cycle after PASS_END. The next pass's first beat is then counted
+       in the pass that has ended (n = 6 instead of 5, wrong median).
+     - The next state of ``in_ready`` is decoded from the pin register.
+       Accepting PASS_END or CFG_END clears it at the same edge.
+     - ``review`` (beat in the cycle after PASS_END and CFG_END)
+   * - R3
+     - high
+     - A registered ``res_ready`` reports a stall a cycle late. Ready 0, 1,
+       0, 1, 1 delivers R0, R1, R1. The slice result port had the same fault.
+     - ``res_ready`` drives only the load enables of a two-entry output
+       buffer. The slice result port answers a request at a fixed latency,
+       and the collector requests only with an answer slot free.
+     - ``random`` (random ``res_ready``), ``review`` (alternating)
+   * - R4
+     - medium
+     - The pass-1 scan compares word 0 about nine cycles after the release,
+       but the single multiplier has bank 7's rank only after twelve, so
+       bank 7 uses the previous batch's rank.
+     - Pass 1 has its own fixed count, 12 cycles longer, for eight
+       multiplier starts and the multiplier latency.
+     - ``mapping`` (bank 7 rank changed between batches), RTL assertion that
+       every rank is loaded before the first compare
+   * - R5
+     - medium
+     - The batch figure also counts the packet, the rank step and the
+       records on top of 4 x (N/4 + 140), and the goal ignored them.
+     - Figure defined exactly. The derived ratio to N + 560 is 1.043 at
+       N = 2048 against the limit of 1.05 (specification, section 7.4).
+     - ``workload``
+   * - R6
+     - medium
+     - The slice reset had more stages than the top's, so the clear start
+       reached slices still in reset and the next batch counted on old
+       contents.
+     - Three reset stages at both levels. The clear sweep starts only when
+       every slice reports ``sta_idle``.
+     - ``reset`` (reset in mid-pass, then a batch that fails on stale
+       counts), four-state reset simulation
+   * - R7
+     - medium
+     - ``in_ready`` stays 1 for two edges after ``rst_n`` is sampled low,
+       and one beat is accepted while the decoder is in reset.
+     - The ``in_ready`` register is cleared from reset stage 1. The
+       specification names the discarded beat and sets the minimum length
+       at four edges.
+     - ``reset`` (minimum length, mid-traffic on both streams, random start,
+       access in the first cycle after reset)
+   * - R8
+     - medium
+     - Pin registers on ``dft_se`` and ``dft_tm`` join the chains, load
+       chain data in shift and close clock gates on half the shift cycles.
+     - ``clk``, ``dft_se`` and ``dft_tm`` are exempt from the pin registers
+       and held by case analysis in each mode.
+     - scan shift simulation of every chain at both levels, floorplan and
+       scan check in CI
+   * - R9
+     - high
+     - A 20 um band carries 590 to 680 nets on M4 and M6, 80 to 93% of its
+       730 tracks before pin access and power, so global routing overflows.
+     - Buses cut to the lane fields, one chained result bus and one common
+       configuration bus. The band is sized at half the M4 and M6 tracks,
+       473 nets in 35 um (specification, section 10.3).
+     - engine placement run (zero global-route overflow)
+   * - R10
+     - medium
+     - Eight upright macros with a 6 um channel each need 114.9 um in a
+       113 um outline, and one bank's state needs a channel of 9 to 11 um.
+     - Mirrored pairs share one 8 um channel that holds only the read data
+       registers, write drivers and hold buffers. The rest of each bank sits
+       below its pair.
+     - slice placement run (zero overflow), floorplan check
+   * - R11
+     - medium
+     - 26,000 cells in 2,300 um2 leave 0.048 um2 per gate, below the
+       smallest cell, and 113 x 76 um reaches 59 to 67% after growth.
+     - Outline from a flop-weighted estimate, about 122 x 81 um, fixed after
+       the first synthesis. Die about 530 x 200 um.
+     - slice placement run (utilization against 54%)
+   * - R12
+     - medium
+     - The beat crosses about 500 um of band in one cycle, which closes
+       only with LVT cells (about 1,000 ps with RVT).
+     - Band repeater register at edge 1 and queue write at edge 2. The count
+       is still written at edge 7.
+     - engine placement run (timing at SS), eight-edge RTL assertion
+   * - S1
+     - high
+     - Four rows for one slice, then PASS_END in the next cycle. The lagging
+       empty flags still show the queue empty, so the scan can start before
+       the rows are written.
+     - Settled in the specification (section 5.3). The marker is released
+       only after the flag lag, with every stage empty. The same rule holds
+       before the clear sweep of an aborted batch.
+     - ``review`` (four pass-2 rows with digit 0 to one slice, marker next
+       cycle), ``errors`` (abort, then a good batch)
+   * - S2
+     - medium
+     - A host that rounds the percentile code up returns rank 2 for
+       p = 0.1 with 10 rows, where the rank is 1.
+     - Settled in the specification (section 2.2). 40-bit code with 39
+       fraction bits, truncation by the host, exactness bounds stated, and a
+       reference model that works from the decimal p.
+     - ``review`` (p = 0.1 with 10 rows, p = 0.05 with 20 rows, truncated
+       codes)
+   * - S3
+     - medium
+     - An engine IR-drop run with only the top logic leaves out the slices'
+       current, which flows through the M7 stacks to their M6 pins.
+     - Open until the engine's power run exists. The run must draw each
+       slice's full power at its M6 supply pins, 8 x 3 mW for the SRAMs
+       plus the slice logic power from the workload.
+     - engine IR-drop run, not yet run

@@ -1,0 +1,897 @@
+================================
+Ashwell-PCT Engine Specification
+================================
+
+
+1. Design
+=========
+
+Ashwell-PCT is the grouped exact-percentile engine of the data-warehouse
+accelerator. For every group of a batch it returns the key at a given
+percentile (PERCENTILE_DISC) or the lower median (MEDIAN). It is built in ASAP7
+for 1.0 GHz at the SS corner (0.63 V, 100 C), with hold also closed at FF.
+
+The engine ``pct_engine`` contains eight placed copies of the hardened slice
+``pct_slice`` (``u_slice0`` to ``u_slice7``) and a top level with four units.
+Rows and configuration arrive on one 256-bit valid/ready stream, four rows to
+a beat, and results leave on a 64-bit valid/ready stream. Each slice owns
+eight groups and holds one histogram bank for each of them, a 128 x 64
+two-port SRAM that stores 256 counts of 32 bits. The key of a group is found
+by radix selection on 8-bit digits, most significant digit first, in four
+passes over the same rows.
+
+The sizes below are set in the package ``pct_pkg``.
+
+=============  =====  ==================================================
+Name           Value  Meaning
+=============  =====  ==================================================
+``BANKS``      8      banks, and groups, per slice (6 to 12 allowed)
+``SLICES``     8      slices
+``GROUPS``     64     groups per batch, ``SLICES`` x ``BANKS``
+``GROUP_W``    7      group index width
+``KEY_W``      32     key width, compared unsigned
+``DIGIT_W``    8      digit width, one digit per pass
+``PASSES``     4      passes per batch
+``WORDS``      128    words per bank, two 32-bit counts in each
+``PCT_W``      40     percentile code width, 39 fraction bits
+=============  =====  ==================================================
+
+Group g belongs to slice g mod 8 (``g[2:0]``) and to bank g div 8 of that
+slice (``g[6:3]``). Group indices 64 to 127 are out of range. The interleave
+spreads dense group indices over the slices and needs no divider.
+
+
+2. Function
+===========
+
+2.1 Rank rule
+-------------
+
+For a group with n rows (n >= 1) and percentile code c, the engine returns the
+key of rank r in ascending unsigned order, where
+
+    ``r = min(n, max(1, ceil(n * c / 2**39)))``
+
+Duplicate keys count individually. Keys are order-normalized codes and cannot
+be averaged, so MEDIAN returns the lower median. It ignores the code and uses
+c = 2\ :sup:`38`, which gives r = ceil(n / 2). A code above 2\ :sup:`39` acts
+as 2\ :sup:`39` and returns the largest key. A code of 0 returns the smallest
+key. A group that receives no rows returns an EMPTY record.
+
+Pass k (k = 1 to 4) uses digit ``key[39-8k -: 8]``, so pass 1 uses
+``key[31:24]`` and pass 4 uses ``key[7:0]``.
+
+2.2 Percentile code
+-------------------
+
+The code is an unsigned 40-bit number with 39 fraction bits, so 1.0 is
+2\ :sup:`39` and is exact. The host must encode a percentile p as
+``floor(p * 2**39)``. It must truncate and never round up, because rounding up
+moves the rank to the next row whenever n x p is an integer, which is the
+common case for whole percentages.
+
+Truncation lowers n x c / 2\ :sup:`39` below n x p by less than
+n / 2\ :sup:`39`. When n x p is an integer k, the lowered product stays above
+k - 1 for every n below 2\ :sup:`39`. When it is not an integer and p has d
+decimals, n x p lies at least 10\ :sup:`-d` above the integer below it. The
+rank is therefore exact under the bounds below.
+
+===================================  ==================================
+Percentile given with                Rank exact for
+===================================  ==================================
+whole percentages, two decimals      every n below 2\ :sup:`32`
+four decimals                        n <= 54,975,581
+d decimals                           n <= 2\ :sup:`39` / 10\ :sup:`d`
+===================================  ==================================
+
+The reference model computes r from the decimal p as a rational number, not
+from the code, so an encoding that rounds up shows as a mismatch. The cases
+below are used by the testbench.
+
+=====  ===  ===================  =====================  ==================
+p      n    code (truncated)     r from truncated code  r from code + 1
+=====  ===  ===================  =====================  ==================
+0.1    10   ``40'h0CCCCCCCCC``   1                      2
+0.05   20   ``40'h0666666666``   1                      2
+0.5    4    ``40'h4000000000``   2                      3
+0.99   100  ``40'h7EB851EB85``   99                     100
+=====  ===  ===================  =====================  ==================
+
+
+3. Input Stream
+===============
+
+3.1 Handshake
+-------------
+
+A beat is transferred at a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both 1. ``in_valid`` must not depend on ``in_ready``, and
+``in_data`` must stay stable while ``in_valid`` is 1 and ``in_ready`` is 0.
+``in_ready`` comes from a register.
+
+3.2 Beat types
+--------------
+
+The beat type is held in ``in_data[255:248]``. Lane i (i = 0 to 3) is
+``in_data[64*i +: 64]``. The types are listed below.
+
+=========  =============  ===========================================
+Type       Name           Use
+=========  =============  ===========================================
+``8'h01``  ROWS           zero to four rows
+``8'h02``  PASS_END       end-of-pass marker, lanes ignored
+``8'h10``  CFG_ENTRY      configuration of four groups
+``8'h11``  CFG_END        CRC-32C of the packet's entry beats
+other      none           TYPE error
+=========  =============  ===========================================
+
+3.3 Row beats
+-------------
+
+Each lane of a ROWS beat carries one row in the fields below. Bits 63 to 40
+are ignored. A ROWS beat may carry any number of valid lanes, including none.
+
+===========  ======  ================================================
+Bits         Field   Meaning
+===========  ======  ================================================
+``[31:0]``   key     order-normalized key
+``[38:32]``  group   dense group index
+``[39]``     valid   1 when the lane carries a row
+===========  ======  ================================================
+
+3.4 Configuration packets
+-------------------------
+
+A configuration packet is exactly 16 CFG_ENTRY beats followed by one CFG_END
+beat. Entry beat j (j = 0 to 15, its position in the packet) configures groups
+4j to 4j + 3, one in each lane, with the fields below. Bits 63 to 41 of each
+lane are ignored but are covered by the CRC.
+
+==========  ========  ============================================
+Bits        Field     Meaning
+==========  ========  ============================================
+``[39:0]``  code      percentile code (section 2.2)
+``[40]``    function  0 PERCENTILE_DISC, 1 MEDIAN
+==========  ========  ============================================
+
+Lane i of entry beat j therefore reaches slice 4 x (j mod 2) + i, bank j div 2.
+Beats with even j configure slices 0 to 3 and beats with odd j configure
+slices 4 to 7.
+
+CFG_END carries the packet's CRC-32C in ``in_data[31:0]`` as a 32-bit number.
+Its other bits are ignored and are not covered by the CRC.
+
+3.5 CRC-32C
+-----------
+
+The CRC follows the conventions below.
+
+=======================  ===========================================
+Parameter                Value
+=======================  ===========================================
+Polynomial               ``32'h1EDC6F41`` (reflected ``32'h82F63B78``)
+Initial value            ``32'hFFFFFFFF``
+Input and output         reflected
+Final XOR                ``32'hFFFFFFFF``
+Check value              ``32'hE3069283`` for ASCII "123456789"
+=======================  ===========================================
+
+The message is the packet's 16 entry beats in order, each taken as 32 bytes.
+Byte b of a beat is ``in_data[8*b+7 : 8*b]``, byte 0 goes first, and each byte
+goes least significant bit first. The serial bit stream of a beat is therefore
+``in_data[0]``, ``in_data[1]`` and so on to ``in_data[255]``.
+
+For one input bit d the reflected state s moves to
+``(s >> 1) ^ (((s[0] ^ d) != 0) ? 32'h82F63B78 : 0)``. The map is linear, so
+one beat of 256 bits gives s' = F\ :sup:`256` s XOR H d, where F is the
+one-bit transition matrix and H the 32 x 256 input matrix. This is the matrix
+form of "Design and Implementation of Parallel CRC for High Speed
+Application", section 3. The entries of F\ :sup:`256` and H follow from running
+the serial register symbolically over one beat and cancelling repeated terms,
+as in "Enhanced Reliability Design Automation Methodology considering the
+Generation of Parallel CRC Modules based on arbitrary CRC Polynomials and
+unlimited Data-Word Widths", section 2.
+
+H d does not depend on the state, so it is computed one pipeline stage ahead
+of the state loop. The loop then holds only F\ :sup:`256` s and one XOR. This
+is the pipelining outside the feedback loop of "High-Speed CRC Generators Using
+State-Space Transformation Techniques", section 3.3.2. The paper on parallel
+CRC modules cited above reports six levels of logic for a 256-bit word (section 3,
+table 1), so the H stage fits in one cycle.
+
+The testbench checks the CRC with the vectors below. A one-beat message is the
+CRC of 32 bytes. In the packet vectors every lane of every entry beat carries
+the same fields, and all other bits except the type are zero.
+
+=================================================  ================
+Message                                            CRC-32C
+=================================================  ================
+one beat, ``in_data`` all zero                     ``32'h8A9136AA``
+one beat, ``in_data`` all one                      ``32'h62A8AB43``
+one beat, byte b equal to b                        ``32'h46DD794E``
+16 entry beats, code 2\ :sup:`38`, function 0      ``32'hECBABEBD``
+16 entry beats, code 0, function 1                 ``32'h718B3E0B``
+=================================================  ================
+
+
+4. Result Stream
+================
+
+The result stream follows the handshake rules of section 3.1, with the engine
+as the source. ``res_valid`` and ``res_data`` come from a two-entry output
+buffer, and ``res_ready`` drives only that buffer's load enables.
+
+Each record is 64 bits with its kind in ``res_data[63:60]``. The record kinds
+and their fields are listed below. All bits not listed are 0.
+
+=========  =========  =====================================================
+Kind       Name       Fields
+=========  =========  =====================================================
+``4'h1``   RESULT     ``[31:0]`` key, ``[38:32]`` group, ``[40]`` function
+``4'h2``   EMPTY      ``[38:32]`` group, ``[40]`` function, key field 0
+``4'h3``   BATCH_END  ``[31:0]`` rows dropped as out of range in pass 1,
+                      saturating, ``[38:32]`` 63 (``GROUPS`` - 1)
+``4'hE``   ERROR      ``[7:0]`` error code, ``[15:8]`` phase code
+=========  =========  =====================================================
+
+The error and phase codes of an ERROR record are listed below.
+
+=====  =========  =====  ==========
+Error  Name       Phase  Name
+=====  =========  =====  ==========
+1      CRC        0      IDLE
+2      LENGTH     1      CONFIG
+3      SEQUENCE   2      ROWS
+4      TYPE
+=====  =========  =====  ==========
+
+A good batch produces one record for each group, in group order 0 to 63,
+followed by one BATCH_END. Records of a batch are never interleaved with an
+ERROR record, because errors are only detected while ``in_ready`` can be 1 and
+results are only sent while it is 0.
+
+
+5. Batch Operation
+==================
+
+5.1 Pass sequence
+-----------------
+
+A batch is one configuration packet, then the same N rows four times, each
+pass closed by a PASS_END beat. The engine then sends the 64 group records and
+BATCH_END.
+
+In pass k a row counts for its group only if the upper 8(k - 1) bits of its
+key equal the group's prefix. It then increments the count of bucket digit k
+in the group's bank. Pass 1 also counts the group's rows, n, and the rank of
+every group is computed from n and the code once pass 1 has drained. After
+each pass the scan reads the 256 counts of every bank in order and finds the
+first bucket b at which the counts up to and including b reach the remaining
+rank. It appends b to the prefix and subtracts the counts below b from the
+rank. After pass 4 the prefix is the result. The scan writes zero behind each
+read, so every bank holds zero when the next pass or batch starts.
+
+The engine does not check that the four passes carry the same rows. If they
+differ, every record is still sent in order, but the keys are unspecified.
+
+5.2 Sequencer phases
+--------------------
+
+The decoder and sequencer run through the phases below. Only IDLE, CONFIG and
+ROWS accept beats.
+
+=========  ==========  ==========================  =============================
+Phase      in_ready    Entered                     Left
+=========  ==========  ==========================  =============================
+CLEAR      0           after reset, after an       clear sweep done, to IDLE
+                       aborted batch
+IDLE       1           end of CLEAR, RESULTS or    CFG_ENTRY accepted, to CONFIG
+                       a configuration error
+CONFIG     1, then 0   first CFG_ENTRY             good CFG_END, to ROWS(1),
+                       from CFG_END                or error, to IDLE
+ROWS(k)    1           batch start (k = 1), end    PASS_END accepted, to
+                       of SCAN(k - 1)              DRAIN(k), or error, to CLEAR
+DRAIN(k)   0           PASS_END accepted           drain done, to SCAN(k)
+SCAN(k)    0           ``ctl_scan_start``          fixed length, to ROWS(k + 1)
+                                                   or, after pass 4, to RESULTS
+RESULTS    0           end of SCAN(4)              BATCH_END loaded into the
+                                                   output buffer, to IDLE
+=========  ==========  ==========================  =============================
+
+``in_ready`` falls at the edge that accepts CFG_END or PASS_END. Its next state
+is decoded from the pin register for this purpose, because the next beat
+belongs to a phase that has not started. After a good CFG_END it rises again
+once ``ctl_batch_start`` has reached the slices. In ROWS it is 1 only while
+every slice queue has room for the rows of every beat that can still arrive
+before the queue's level is seen. With groups spread evenly a slice receives
+half a row per cycle on average and ``in_ready`` stays 1.
+
+Configuration entries are written into the slices' group state as they
+arrive, without a commit step. A failed packet starts no batch and a good
+packet writes every group, so partial contents are never used.
+
+5.3 Drain and scan start
+------------------------
+
+The PASS_END marker is released, and DRAIN ends, only when the decoder pin
+stage, the band repeater and every slice queue are empty. These flags are
+registered and the queue flags also cross the band, so the sequencer sees each
+queue as it was some cycles before. A row that is still in the pin stage or
+the repeater is in no queue yet. The sequencer therefore trusts the flags only
+after the lag L\ :sub:`f` (section 7.3) has passed since the marker was
+accepted, and releases the marker when the flags then show every stage empty.
+
+After the release the scan may start only when the last row of the pass has
+been written. The first scan read of a bank must come at least six edges after
+the edge that loads the last row into its queue head, because the slice pin,
+intake, read, read data and write stages follow it. In pass 1 the rank computation runs between the release and the
+scan (``ctl_rank_start``, fixed length T\ :sub:`rank`).
+
+The same empty condition, with the same lag, is required before the clear
+sweep after an aborted batch, because rows still in the band would otherwise
+be written into a bank after the sweep has cleared it.
+
+The case that sets the lag is one beat with four rows for one slice followed
+by PASS_END in the next cycle. The four rows leave the queue on four
+consecutive cycles and all four must be counted in the pass.
+
+5.4 Errors and out-of-order beats
+---------------------------------
+
+The outcome of each beat type in each accepting phase is listed below.
+
+===========  ================  =======================  =======================
+Beat         IDLE              CONFIG                   ROWS(k)
+===========  ================  =======================  =======================
+ROWS         discarded         SEQUENCE                 rows distributed
+PASS_END     discarded         SEQUENCE                 ends the pass
+CFG_ENTRY    opens a packet    entries 1 to 16 stored,  SEQUENCE, batch aborted
+                               entry 17 is LENGTH
+CFG_END      LENGTH            fewer than 16 entries    SEQUENCE, batch aborted
+                               is LENGTH, bad CRC is
+                               CRC, else batch start
+other type   TYPE              TYPE                     TYPE, batch aborted
+===========  ================  =======================  =======================
+
+Each error produces one ERROR record with the phase in which it was seen. The
+offending beat is discarded. The decoder returns to IDLE, through CLEAR when a
+batch was running, since the banks then hold partial counts. ROWS and PASS_END
+beats that follow are discarded without a record until a good configuration
+packet has been accepted. When CFG_END both ends a short packet and fails the
+CRC, LENGTH is reported.
+
+``in_ready`` may stay 0 for a few cycles after an error beat, and the
+testbench must not rely on their number. It stays 0 while an ERROR record
+waits for room in the output buffer, so that no record is lost while the
+result stream is stalled.
+
+A packet with more than 16 entries gives a LENGTH error at entry 17. The
+entries after it open a new packet in IDLE, which ends in a second LENGTH
+error at its CFG_END unless it is complete. The other cases below need no
+record.
+
+========================================  ====================================
+Case                                      Outcome
+========================================  ====================================
+lane with ``[39]`` = 0                    ignored
+lane with group 64 to 127                 dropped, counted in pass 1 into
+                                          BATCH_END ``[31:0]``
+ROWS beat without valid lanes             accepted, no effect
+pass without rows                         every group EMPTY
+group without rows in pass 1              EMPTY record
+========================================  ====================================
+
+A pass must carry fewer than 2\ :sup:`32` rows, the range of n and of a count.
+
+
+6. Reset
+========
+
+The engine has one clock and one reset, so a reset always covers the whole
+engine. ``rst_n`` is synchronous and active low. It is registered at the
+engine pin (stage 1), again at the top (stage 2, which drives the top copies
+and the slices' ``rst_n`` ports) and at each slice pin (stage 3). The top
+logic is reset from a stage-3 copy as well, so both levels enter and leave
+reset on the same edge.
+
+The sequence below counts edges from R, the first rising edge that samples
+``rst_n`` low, and from E, the first that samples it high again.
+
+=======  ===================================================================
+Edge     Event
+=======  ===================================================================
+R        stage 1 samples ``rst_n`` low
+R + 1    ``in_ready`` register cleared from stage 1, stage 2 low
+R + 2    stage 3 low at every slice pin and in the top copies
+R + 3    top and slice logic reset, ``res_valid`` 0 from this edge
+E        stage 1 samples ``rst_n`` high
+E + 3    first edge at which the logic runs, the sequencer is in CLEAR
+=======  ===================================================================
+
+A beat can still be accepted at edge R + 1, since ``in_ready`` may be 1 in the
+cycle before it. That beat is discarded, together with every beat of the
+batch that the reset interrupts. Records transferred at edges up to R + 3 are
+complete and correct. Records not transferred by then are lost. Group state
+does not survive a reset, so the next batch must start with a configuration
+packet.
+
+The minimum reset length is 4 edges, so ``rst_n`` must be sampled low at four
+consecutive rising edges (E >= R + 4). From E + 1 the ``in_ready`` register
+follows its next-state logic, which reads the decoder and sequencer state.
+That state is reset from R + 3, so ``in_ready`` stays 0 when E >= R + 3. The
+fourth edge keeps the rule if either level's reset tree gains a register.
+Shorter pulses are not supported.
+
+After reset the sequencer waits in CLEAR until every slice reports
+``sta_idle``, sends ``ctl_clear_start`` and waits for the clear sweep's fixed
+length. It then enters IDLE with ``in_ready`` at 1. ``res_valid`` stays 0 from
+R + 3 until a new record exists. No port accepts a transfer during reset or
+the clear sweep.
+
+
+7. Latency and Throughput
+=========================
+
+7.1 Row latency
+---------------
+
+A row's count is written within eight edges of the edge that accepts its beat,
+when its slice queue holds no earlier row. The stages are listed below, with
+edge 0 as the accepting edge. Edge 8 is spare. The bound is held by an
+assertion in the RTL.
+
+====  =====  =============================================================
+Edge  Level  Register reached
+====  =====  =============================================================
+0     top    decoder pin register
+1     top    band repeater register, halfway along the band
+2     top    slice queue write, head register drives ``row_valid`` and
+             ``row_data``
+3     slice  pin register
+4     slice  intake register (prefix compare, digit select, bank decode)
+5     slice  read address captured by the macro
+6     slice  read data register
+7     slice  incremented count written through the macro write port
+====  =====  =============================================================
+
+7.2 Result latency
+------------------
+
+The slice samples ``res_req`` and ``res_bank`` in its pin register at edge e
+and loads ``res_valid`` and ``res_data`` into its output flops at edge e + 1.
+The request and the answer cross the band stations in equal numbers of
+registers for every slice, so the collector sees one round trip T\ :sub:`res`
+for all of them. The collector keeps a credit for every free answer slot and
+sends a request only when an answer slot is free. Its answer buffer holds at
+least T\ :sub:`res` entries, so records leave at one per cycle when
+``res_ready`` stays 1.
+
+7.3 Fixed counts
+----------------
+
+The fixed counts and sizes below are set in the RTL. The planned values are
+the ones used in section 7.4. The RTL column is filled in from the RTL, and
+those values are binding for the testbench.
+
+=====================================================  =======  ===============
+Item                                                   Planned  RTL
+=====================================================  =======  ===============
+T\ :sub:`start`, CFG_END accepted to first row beat    5        to be measured
+L\ :sub:`f`, flag lag before the marker release        3        to be measured
+Release to first scan read                             4        to be measured
+T\ :sub:`rank`, rank computation in pass 1             12       to be measured
+Scan length, 128 reads and tail                        131      to be measured
+Clear sweep length                                     131      to be measured
+T\ :sub:`res`, end of SCAN(4) to first record          12       to be measured
+Answer buffer depth (entries)                          12       to be measured
+Slice queue depth (rows)                               16       to be measured
+Reset stages, engine pin to logic                      3        to be measured
+``rst_n`` release (E) to ``in_ready`` = 1              140      to be measured
+=====================================================  =======  ===============
+
+7.4 Throughput
+--------------
+
+The figure ``batch_cycles`` counts the cycles from the edge that accepts the
+first CFG_ENTRY beat to the edge that accepts BATCH_END. It is measured by the
+testbench with N >= 2048 rows per pass, groups drawn uniformly and no idle
+cycles on either stream.
+
+Each pass costs N/4 row beats plus P cycles from the marker's acceptance to
+the next pass's first beat. The budget of P is derived below for q rows left
+in the fullest queue when the marker is accepted. With groups spread evenly q
+is 0 to 2.
+
+=======================================================  ==========
+Step after the marker's acceptance                       Cycles
+=======================================================  ==========
+last rows written into their queues, queues drained      1 + q
+queue flags registered and returned to the sequencer     2
+``ctl_scan_start`` sent                                  1
+scan start reaches the slices, word 0 read               3
+words 1 to 127 read                                      127
+scan tail (read data, accumulate, prefix and rank)       3
+``in_ready`` 1 and next beat accepted                    1
+P                                                        138 + q
+=======================================================  ==========
+
+The parts that occur once per batch are listed below.
+
+=======================================================  ==========
+Item                                                     Cycles
+=======================================================  ==========
+configuration packet, 16 entries and CFG_END             17
+T\ :sub:`start`                                          5
+T\ :sub:`rank`                                           12
+T\ :sub:`res`                                            12
+records, 64 groups and BATCH_END                         65
+K                                                        111
+=======================================================  ==========
+
+With P held to 140, a batch of N rows takes
+
+    ``batch_cycles = N + 4 * P + K = N + 560 + 111``
+
+At N = 2048 this is 2719 cycles, and the ratio to N + 560 = 2608 is 1.043. The
+specification's limit of 1.05 allows 2738 cycles, which leaves 19 cycles for
+the RTL's fixed counts to exceed the planned values. The ratio falls as N grows.
+
+
+8. Top Units
+============
+
+The top level contains the units below, beside the clock-gate wrapper
+``pct_clock_gate``.
+
+===================  ===========================================================
+Unit                 Function
+===================  ===========================================================
+``pct_decoder``      pin register, beat type decode, phases, packet length,
+                     errors, configuration bus
+``pct_crc32c``       256-bit parallel CRC-32C (section 3.5)
+``pct_distributor``  band repeater, one queue per slice, ``in_ready``,
+                     out-of-range drop and count
+``pct_sequencer``    phases after the decoder, ``ctl_*`` pulses, fixed counts,
+                     marker release, clear sweep
+``pct_collector``    result requests, chained result bus, records, output
+                     buffer
+===================  ===========================================================
+
+The decoder registers ``in_valid`` and ``in_data`` at the pins and forwards
+configuration entries to the slices on one common configuration bus. Each
+transfer on that bus carries the four entries of one beat, with ``cfg_bank``
+= j div 2, and slice s takes lane s mod 4 from beats whose j mod 2 equals
+s div 4.
+
+The distributor's repeater register sits halfway along the band, because the
+beat crosses about 500 um of band and one cycle would close only with LVT
+cells. Each slice queue sits under or over its slice's row port and takes up
+to four rows a cycle and gives one. Lanes with a group of 64 or more are
+dropped here and counted in pass 1. The ``in_ready`` register is cleared by
+the pin decode of CFG_END and PASS_END and by reset stage 1.
+
+The sequencer starts the clear sweep only when every slice reports
+``sta_idle``, so a slice cannot miss it. The collector requests results in
+group order (g = 8 x bank + slice), builds the records with the function bits
+kept from the configuration bus and loads them into the output buffer.
+
+
+9. Slice Units
+==============
+
+9.1 Intake
+----------
+
+The intake registers the row at the pins. In the next stage it compares the
+key's upper 8(k - 1) bits with the bank's prefix, selects digit k and decodes
+the bank from ``row_data[35:32]``. In pass 1 it also counts n for the bank.
+Rows that miss the prefix are dropped here. A slice receives at most one row
+per cycle, so the intake feeds at most one bank pipeline per cycle.
+
+9.2 Bank pipeline
+-----------------
+
+Each bank has its own pipeline. Word w = digit[7:1] holds buckets 2w (bits
+31 to 0) and 2w + 1 (bits 63 to 32). The pipeline reads word w, registers the
+read data, increments the half selected by digit[0] and writes that half back
+through the write mask.
+
+Forwarding matches on the word address, not on the bucket. A row whose word
+equals the word of the row one stage ahead (W1) or two stages ahead (W2) uses
+that row's whole written 64-bit word instead of its read data, with W1 first.
+The row two stages ahead writes at the edge that captures this row's read
+address, so the macro's read-during-write result would be used otherwise. It
+never is. From three stages apart the read follows the write.
+
+The update loop is the forward register, the forward multiplexer and a 32-bit
+incrementer, about ten gates, fed by the registered read data. The
+incrementer output also drives the macro's write data, so a run of rows on one
+bucket is counted at one per cycle.
+
+9.3 Banks
+---------
+
+Each bank is one ``fakeregfile_128x64`` (two ports, 128 words of 64 bits, bit
+write mask) behind the wrapper ``pct_bank_ram``. The macro's read port, write
+port and clock-to-output (218 ps, typical view) are given in its Liberty
+file. Its contents start unknown, and it returns X for a read of the word
+written at the same edge.
+
+9.4 Scan
+--------
+
+``ctl_scan_start`` makes every bank read words 0 to 127 in lockstep, one a
+cycle, and write zero behind each read. For each bank the scan accumulates the
+two counts of every word against the remaining rank and records the first
+bucket b at which the counts up to and including b reach it. At the end it
+sets prefix = {prefix, b} and subtracts the counts below b from the rank. A
+bank with n = 0 is marked empty and is skipped. ``ctl_clear_start`` runs the
+same sweep with zero writes only.
+
+9.5 Group state and rank multiplier
+-----------------------------------
+
+Each bank keeps the group state below.
+
+==========  ====  ==========================  ======================
+Field       Bits  Written by                  Cleared by
+==========  ====  ==========================  ======================
+code        40    configuration entry         none
+function    1     configuration entry         none
+n           32    intake, pass 1              ``ctl_batch_start``
+rank        32    rank multiplier, scan       ``ctl_batch_start``
+prefix      32    scan                        ``ctl_batch_start``
+empty       1     rank step, when n = 0       ``ctl_batch_start``
+==========  ====  ==========================  ======================
+
+After ``ctl_rank_start`` one pipelined 40 x 32 multiplier per slice serves
+banks 0 to 7 in turn. It forms the 72-bit product of n and the code, with
+2\ :sup:`38` for MEDIAN and codes above 2\ :sup:`39` limited to 2\ :sup:`39`.
+The rank is bits 71 to 39 of the product, plus 1 when bits 38 to 0 are not
+all zero, limited to the range 1 to n.
+
+9.6 Result port
+---------------
+
+The result port answers a request with ``res_data`` = {empty, prefix} of the
+requested bank at the latency of section 7.2. It has no ready, because the
+collector requests only with room for the answer.
+
+
+10. Floorplan
+=============
+
+10.1 Slice outline
+------------------
+
+The slice outline is derived from the cell count below. Utilization counts
+cells and macros over the core, and the planned growth from the scan netlist
+to the routed slice (hold buffers and repair) is 10%.
+
+=====================================================  ==========  ==========
+Item                                                   Count       um2
+=====================================================  ==========  ==========
+macros, 8.36 x 33.6 um each                            8           2,247
+scan flops (SDFHx1, 0.3645 um2)                        3,300       1,203
+other cells, about 0.07 um2 on average                 22,700      1,600
+cells after synthesis                                  26,000      2,800
+cells after 10% growth                                             3,080
+core at 54% utilization                                            9,860
+=====================================================  ==========  ==========
+
+At 1.5:1 this gives an outline of about 122 x 81 um (9,880 um2), snapped to
+the placement grid (0.054 um sites, 0.27 um rows). A growth of 8% lowers the
+utilization to 53% and a growth of 24% raises it to 58%. The outline is fixed
+after the first synthesis from the measured cell area and is not changed
+afterwards.
+
+The cell counts and the choice of ``BANKS`` are recorded below once measured.
+
+==============================  ===========  ==================
+Item                            Estimate     First synthesis
+==============================  ===========  ==================
+``pct_slice`` cells             26,000       to be measured
+``pct_slice`` flops             3,300        to be measured
+``pct_engine`` top cells        17,000       to be measured
+``pct_engine`` top flops                     to be measured
+``BANKS``                       8            to be measured
+Slice outline (um)              122 x 81     to be measured
+==============================  ===========  ==================
+
+10.2 Slice placement
+--------------------
+
+The eight macros stand upright along the north edge, flush with the core. They
+are placed in four mirrored pairs whose pin edges face one common channel of
+8 um, so a pair is 2 x 8.36 + 8 = 24.7 um wide and the row is about 99 um of
+the 122 um edge. The channel holds only the read data registers, the write
+drivers and the macros' hold buffers. Each bank's pipeline, scan and group
+state are placed in the 47 um below its pair, with intake, multiplier, reset
+and result logic near the pins.
+
+All 142 signal pins are on the south edge, with the row port at its centre.
+At two M3 or M5 tracks apiece they take less than 15 um of the edge.
+
+10.3 Engine and band
+--------------------
+
+The engine is two rows of four slices around a horizontal distributor band.
+The upper row (``u_slice0`` to ``u_slice3``, west to east) is placed R0 with
+its pins facing south. The lower row (``u_slice4`` to ``u_slice7``) is placed
+MX with its pins facing north. Channels between neighbouring slices are plain
+and at most 10 um wide. The decoder, CRC, sequencer and collector sit at the
+west end of the band, and each slice queue sits next to its slice's row port.
+
+M7 is vertical and M8 and M9 carry power, so every east-west net in the band
+runs on M2, M4 or M6. M2 is left to cell pins, and the band height is set from
+the M4 and M6 tracks. The nets that cross the band at its west end are counted
+below.
+
+=========================================================  ======
+Net group                                                  Nets
+=========================================================  ======
+lane fields, 4 x (key 32, group 7, valid 1)                160
+configuration bus, 4 x 41, valid, bank 4, slice half 1     170
+result requests, one per slice, bank 4                     12
+chained result bus, valid, empty, key 32                   34
+sequencer controls, ``ctl_pass`` 2 and four pulses         6
+status to the west end, ``sta_idle`` 8, queue flags 16     24
+reset and test enables                                     3
+slice scan chains, 32 in and 32 out                        64
+total                                                      473
+=========================================================  ======
+
+M4 has one track per 48 nm and M6 one per 64 nm, so each um of band height
+gives 36.5 tracks, and half of them is 18.2. The 473 nets need 26 um at no
+more than half of the M4 and M6 tracks. The band is set to 35 um (130 rows),
+which keeps the crossing nets at 37% of the tracks and leaves the rest of the
+half budget to the queues and the west-end units.
+
+The engine's 400 signal pins are on the west edge within the band's height, on
+M4 and M6 at two tracks apiece, which offers 637 places.
+
+10.4 Die
+--------
+
+The die size follows from the slices, the band and the channels, as listed
+below.
+
+=========  =====================================================  =====
+Direction  Items                                                  um
+=========  =====================================================  =====
+width      4 x 122 slices, 3 x 10 channels, 2 x 6 edge margins    530
+height     2 x 81 slices, 35 band, 2 x 1.5 edge margins           200
+=========  =====================================================  =====
+
+10.5 Layers and power
+---------------------
+
+Slice signals use M1 to M6 and engine signals use up to M7. M8 and M9 carry
+only power. The slice grid ends at M6 and its supply pins are M6 straps. The
+engine adds M8 and M9 over the whole die, with via stacks through M7 onto the
+slices' M6 pins, and its own supply pins are on M9.
+
+The static IR-drop limit of 3% per rail is divided between the levels, because
+their drops add. The slice is allowed 2.0% and the engine 1.0%, and each macro
+counts 3 mW. A slice therefore draws 24 mW for its macros plus its logic power
+from the workload activity. The engine's IR-drop run must draw each slice's
+full power at the slice's M6 supply pins, not only the top logic's.
+
+
+11. Clocking and Constraints
+============================
+
+11.1 Clock and modes
+--------------------
+
+``clk`` is the only clock. It enters on the engine's west edge and is built as
+one tree, balanced so that the top's band registers are clocked together with
+the slices' internal registers. The modes are listed below.
+
+=========  ========  ==========  ==========  =========================
+Mode       Period    ``dft_se``  ``dft_tm``  Use
+=========  ========  ==========  ==========  =========================
+``func``   1.0 ns    0           0           functional, 1.0 GHz
+``shift``  10.0 ns   1           1           scan shift, 100 MHz
+=========  ========  ==========  ==========  =========================
+
+``dft_se`` and ``dft_tm`` are held constant by case analysis in each mode.
+
+11.2 Port budgets
+-----------------
+
+Port budgets count from the mean clock arrival at the registers. The budgets
+below apply in ``func``. The last column is what the cycle leaves inside the
+level after the 30 ps setup uncertainty.
+
+=================================  =====  =====  ==========  ===========
+Ports                              Level  Dir    Budget ps   Inside ps
+=================================  =====  =====  ==========  ===========
+``row_valid``, ``row_data``        slice  in     650         320
+``row_ready``                      slice  out    650         320
+other functional slice inputs      slice  in     600         370
+slice outputs other than ready     slice  out    600         370
+``in_valid``, ``in_data``          top    in     450         520
+``in_ready``                       top    out    450         520
+``res_valid``, ``res_data``        top    out    500         470
+``res_ready``                      top    in     500         470
+=================================  =====  =====  ==========  ===========
+
+The row port keeps 650 ps outside the slice in both directions, because the
+distributor arbitrates and drives in the same cycle in which ``row_ready``
+reaches it. The slice's first register therefore sits at the pins and
+``row_ready`` comes from a flop. The other slice budgets start at 600 ps,
+because those inputs also go straight to pin registers and the outputs come
+from flops, and they are rebudgeted once from flat timing of the assembled
+engine. One slice constraint set must hold in all eight placements. In
+``shift`` the scan data ports are budgeted at 60% of the period.
+
+11.3 Corners, derates and cells
+-------------------------------
+
+The derates and limits below apply at both levels.
+
+===================================  ===============================
+Item                                 Value
+===================================  ===============================
+setup uncertainty                    30 ps
+hold uncertainty                     8 ps
+on-chip variation                    5%, early and late
+extra derate on the SRAM view        10% (typical view only)
+SLVT cells                           at most 28% of cells per level
+setup corner                         SS, 0.63 V, 100 C
+hold corners                         SS and FF
+===================================  ===============================
+
+Timing through the macro rests on its typical-only view, so those figures are
+estimates.
+
+
+12. Scan and Clock Gates
+========================
+
+Scan flops are SDFH cells, swapped in for the DFFHQN flops by a project script
+after synthesis. Both cells have a QN output, so the swap is one for one. The
+flops are stitched into chains by placement location. Each slice has 4
+chains and the top has 4, and the engine ports carry all 36. Chains 0 to 3
+belong to the top and chains 4 + 4s to 7 + 4s to slice s. ``dft_so`` is tied
+to 0 in the RTL until scan insertion. The macros are not on the chains.
+
+``clk``, ``dft_se`` and ``dft_tm`` are exempt from the slice's pin registers.
+A registered test control would become a scan flop itself and would load chain
+data in shift mode.
+
+Clock gates sit behind the wrapper ``pct_clock_gate``, which contains
+``ICGx1_ASAP7_75t_R``. Each bank pipeline, each scan accumulator and each slice
+queue has one. The gate's test enable is ``dft_tm`` or ``dft_se``, so every
+gated clock runs in ``shift``.
+
+
+13. Verification
+================
+
+The self-checking testbench drives ``pct_engine`` and checks every record
+against the reference model. Each run is selected by ``+test=NAME`` and covers
+the cases below.
+
+============  ================================================================
+Run           Cases
+============  ================================================================
+workload      one batch, N >= 2048 rows per pass, uniform groups, no idle
+              cycles, prints ``FIGURE batch_cycles`` and ``FIGURE batch_rows``
+random        random batches, codes, functions and group spreads, empty and
+              out-of-range groups, random ``in_valid`` gaps and ``res_ready``
+errors        every row of the table in section 5.4, aborted batch then good
+              batch
+review        adjacent buckets of one word at distances 1, 2 and 3, beat in
+              the cycle after PASS_END and after CFG_END, alternating
+              ``res_ready``, the drain case of section 5.3, the codes of
+              section 2.2
+reset         minimum length, mid-traffic on both streams, random start
+              state, access in the first cycle after reset
+mapping       every group's slice and bank, configuration lanes, bank 7
+              rank changed between batches
+============  ================================================================
+
+The eight-edge bound of section 7.1 is checked by assertions in the RTL during
+every run.

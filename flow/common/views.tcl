@@ -1,0 +1,21 @@
+# ============================================================================
+# views.tcl : abstract LEF and one corner's Liberty
+# ============================================================================
+
+# The session loads exactly one corner (LIB_FILES), so the timing model
+# carries that corner's clock-to-output only.
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+read_sdc $::env(SLICE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) \
+    -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
+
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

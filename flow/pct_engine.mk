@@ -1,0 +1,120 @@
+# ============================================================================
+# pct_engine.mk : make rules for the engine through placement
+# ============================================================================
+
+ENGINE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ENGINE_CONFIG  := $(ENGINE_ROOT)/flow/pct_engine/setup.mk
+ENGINE_WORK    := $(ENGINE_ROOT)/build/pct_engine
+ENGINE_VARIANT ?= base
+ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/pct_engine/$(ENGINE_VARIANT)
+ENGINE_REPORTS := $(ENGINE_WORK)/reports/asap7/pct_engine/$(ENGINE_VARIANT)
+ENGINE_STAMPS  := $(ENGINE_WORK)/stamps/$(ENGINE_VARIANT)
+
+# ============================================================================
+# Flow settings
+# ============================================================================
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 and the other flops without an SDFH twin are barred, so that
+# every register maps to DFFHQN.
+ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_*
+ENGINE_RTL      ?= $(addprefix $(ENGINE_ROOT)/rtl/, \
+    pct_pkg.sv pct_clock_gate.sv pct_crc32c.sv pct_decoder.sv pct_distributor.sv \
+    pct_sequencer.sv pct_collector.sv pct_engine.sv)
+
+# The slice enters as its abstract: LEF, and Liberty at SS and FF.
+ENGINE_DEFAULT_VIEWS := $(ENGINE_ROOT)/build/pct_slice/views
+ENGINE_SLICE_VIEWS   ?= $(ENGINE_DEFAULT_VIEWS)
+ENGINE_SLICE_LEF     := $(ENGINE_SLICE_VIEWS)/pct_slice.lef
+ENGINE_SLICE_LIBS    := $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib $(ENGINE_SLICE_VIEWS)/pct_slice_ff.lib
+
+ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
+    FLOW_VARIANT=$(ENGINE_VARIANT) NUM_CORES=4 \
+    ENGINE_RTL="$(ENGINE_RTL)" ENGINE_SLICE_VIEWS=$(ENGINE_SLICE_VIEWS) \
+    DONT_USE_CELLS="$(ENGINE_DONT_USE)"
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage reruns when the content of its inputs or settings changes, not
+# their dates. Each stamp holds a hash and is rewritten only when it differs.
+ENGINE_TCL          = $(ENGINE_ROOT)/flow/pct_engine
+ENGINE_SYNTH_IN     = $(ENGINE_RTL) $(ENGINE_ROOT)/constraints/pct_engine.sdc $(ENGINE_CONFIG) \
+    $(ENGINE_SLICE_LIBS)
+ENGINE_FLOORPLAN_IN = $(ENGINE_SLICE_LEF) $(addprefix $(ENGINE_TCL)/, band.tcl outline.tcl \
+    floorplan.tcl post_floorplan.tcl regions.tcl pdn.tcl post_pdn.tcl) \
+    $(ENGINE_ROOT)/flow/common/scan.tcl $(ENGINE_ROOT)/flow/common/checks.tcl
+ENGINE_PLACE_IN     = $(ENGINE_TCL)/post_place.tcl \
+    $(ENGINE_ROOT)/flow/common/scan.tcl $(ENGINE_ROOT)/flow/common/checks.tcl
+ENGINE_REPORT_IN    = $(ENGINE_TCL)/report.tcl $(ENGINE_ROOT)/flow/common/picture.tcl
+
+define engine_hash
+	@mkdir -p $(dir $@)
+	@for file in $(1); do \
+	    test -f $$file || { echo "$(notdir $@): missing input $$file" >&2; exit 1; }; \
+	done
+	@{ sha256sum $(sort $(1)) | sed 's| .*/| |'; echo '$(ENGINE_DONT_USE)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: engine-hash-force
+engine-hash-force:
+
+$(ENGINE_STAMPS)/synth.hash: engine-hash-force
+	$(call engine_hash,$(ENGINE_SYNTH_IN))
+$(ENGINE_STAMPS)/floorplan.hash: engine-hash-force
+	$(call engine_hash,$(ENGINE_FLOORPLAN_IN))
+$(ENGINE_STAMPS)/place.hash: engine-hash-force
+	$(call engine_hash,$(ENGINE_PLACE_IN))
+$(ENGINE_STAMPS)/report.hash: engine-hash-force
+	$(call engine_hash,$(ENGINE_REPORT_IN))
+
+# The slice's own rules build its views first, where they are included and
+# the engine reads the default views.
+.SECONDEXPANSION:
+ENGINE_SLICE_DEPS = $(if $(and $(SLICE_STAMPS),$(filter $(ENGINE_DEFAULT_VIEWS),$(ENGINE_SLICE_VIEWS))), \
+    $(SLICE_STAMPS)/views.done)
+
+# ============================================================================
+# Stages
+# ============================================================================
+$(ENGINE_STAMPS)/synth.done: $$(ENGINE_SLICE_DEPS) $(ENGINE_STAMPS)/synth.hash
+	$(ENGINE_ORFS) clean_synth
+	$(ENGINE_ORFS) synth
+	touch $@
+
+$(ENGINE_STAMPS)/floorplan.done: $(ENGINE_STAMPS)/synth.done $(ENGINE_STAMPS)/floorplan.hash
+	$(ENGINE_ORFS) do-floorplan
+	touch $@
+
+$(ENGINE_STAMPS)/place.done: $(ENGINE_STAMPS)/floorplan.done $(ENGINE_STAMPS)/place.hash
+	$(ENGINE_ORFS) do-place
+	touch $@
+
+$(ENGINE_STAMPS)/report.done: $(ENGINE_STAMPS)/place.done $(ENGINE_STAMPS)/report.hash
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_TCL)/report.tcl \
+	    RUN_LOG_NAME_STEM=3_report_place REPORT_ODB=$(ENGINE_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(ENGINE_ORFS) run \
+	    OPENROAD_CMD="openroad -gui -exit" RUN_LOG_NAME_STEM=3_picture \
+	    RUN_SCRIPT=$(ENGINE_ROOT)/flow/common/picture.tcl \
+	    PICTURE_ODB=$(ENGINE_RESULTS)/3_place.odb PICTURE_PNG=$(ENGINE_WORK)/pct_engine_placed.png
+	touch $@
+
+# ============================================================================
+# Targets
+# ============================================================================
+.PHONY: engine-synth engine-floorplan engine-place engine-clean
+
+engine-synth: $(ENGINE_STAMPS)/synth.done
+	@grep -E "Chip area|cells$$" $(ENGINE_REPORTS)/synth_stat.txt | tail -3
+
+engine-floorplan: $(ENGINE_STAMPS)/floorplan.done
+
+engine-place: $(ENGINE_STAMPS)/report.done
+	@cat $(ENGINE_REPORTS)/3_place_summary.rpt
+
+engine-clean:
+	rm -rf $(ENGINE_WORK)/results/asap7/pct_engine/$(ENGINE_VARIANT) \
+	    $(ENGINE_WORK)/logs/asap7/pct_engine/$(ENGINE_VARIANT) \
+	    $(ENGINE_WORK)/reports/asap7/pct_engine/$(ENGINE_VARIANT) \
+	    $(ENGINE_WORK)/objects/asap7/pct_engine/$(ENGINE_VARIANT) $(ENGINE_STAMPS)

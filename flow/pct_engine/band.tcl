@@ -1,0 +1,95 @@
+# ============================================================================
+# band.tcl : band columns of the top units and slices
+# ============================================================================
+
+# The band is read as columns: the top units at the west end (-1), each
+# slice with its station at its own column (0 to 3, west to east), and the
+# repeater halfway along (1.5). Engine ports are on the west edge.
+
+# Instance name prefixes of each column, from the RTL's instance names.
+proc band_prefixes {} {
+    set prefixes {}
+    foreach unit $::env(ENGINE_WEST_UNITS) {
+        lappend prefixes $unit -1
+    }
+    foreach unit $::env(ENGINE_REPEATER_UNITS) {
+        lappend prefixes $unit 1.5
+    }
+    for {set slice 0} {$slice < 8} {incr slice} {
+        lappend prefixes [format $::env(ENGINE_STATION_UNIT) $slice] [expr {$slice % 4}]
+        lappend prefixes u_slice$slice [expr {$slice % 4}]
+    }
+    return $prefixes
+}
+
+# Hierarchical names carry escaped brackets in the database.
+proc band_plain_name {name} {
+    return [string map {\\ ""} $name]
+}
+
+proc band_column {name prefixes} {
+    set name [band_plain_name $name]
+    foreach {prefix column} $prefixes {
+        if {$name eq $prefix || [string first "$prefix/" $name] == 0} {
+            return $column
+        }
+    }
+    return ""
+}
+
+# Instances of one unit prefix.
+proc band_unit_insts {prefix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [band_plain_name [$inst getName]]
+        if {$name eq $prefix || [string first "$prefix/" $name] == 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Nets across each cut between neighbouring columns, from the netlist alone.
+# Cells outside the named units are left out, since they follow their nets.
+proc band_crossings {} {
+    set prefixes [band_prefixes]
+    set columns [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set column [band_column [$inst getName] $prefixes]
+        if {$column ne ""} {
+            dict set columns $inst $column
+        }
+    }
+
+    set cuts {-0.5 0.5 1.25 1.75 2.5}
+    set counts [dict create]
+    foreach cut $cuts {
+        dict set counts $cut 0
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set seen {}
+        if {[llength [$net getBTerms]]} {
+            lappend seen -1
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $columns $inst]} {
+                lappend seen [dict get $columns $inst]
+            }
+        }
+        if {[llength $seen] < 2} {
+            continue
+        }
+        set low  [tcl::mathfunc::min {*}$seen]
+        set high [tcl::mathfunc::max {*}$seen]
+        foreach cut $cuts {
+            if {$low < $cut && $cut < $high} {
+                dict incr counts $cut
+            }
+        }
+    }
+    return $counts
+}

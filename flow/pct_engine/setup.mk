@@ -1,0 +1,99 @@
+# ============================================================================
+# setup.mk : ORFS design settings for pct_engine
+# ============================================================================
+
+ENGINE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT    := $(abspath $(ENGINE_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = pct_engine
+export DESIGN_NICKNAME = pct_engine
+export PLATFORM        = asap7
+export FLOW_COMMON     = $(PROJECT_ROOT)/flow/common
+export ENGINE_FLOW     = $(ENGINE_FLOW_DIR)
+
+# ============================================================================
+# Sources
+# ============================================================================
+# ENGINE_RTL and ENGINE_SLICE_VIEWS come from flow/pct_engine.mk, which also
+# hashes them. The slice is read from its abstract only: its RTL is not in
+# the list, so the synthesis front end takes pct_slice from the Liberty view.
+ifeq ($(strip $(ENGINE_RTL)),)
+  $(error ENGINE_RTL is empty: run the engine through flow/pct_engine.mk)
+endif
+ifeq ($(strip $(ENGINE_SLICE_VIEWS)),)
+  $(error ENGINE_SLICE_VIEWS is empty: run the engine through flow/pct_engine.mk)
+endif
+
+export VERILOG_FILES      = $(ENGINE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export ENGINE_SDC         = $(PROJECT_ROOT)/constraints/pct_engine.sdc
+export SDC_FILE           = $(ENGINE_SDC)
+
+export ADDITIONAL_LEFS = $(ENGINE_SLICE_VIEWS)/pct_slice.lef
+export ADDITIONAL_LIBS = $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# Synthesis and placement time at the slow corner. The first threshold
+# voltage named gives the flops, ties and clock buffers. The hierarchy is
+# kept, so that every cell carries its unit's name for the band regions.
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export ABC_AREA                = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Instance names of the band units, from the RTL. ENGINE_STATION_UNIT takes
+# the slice index.
+export ENGINE_WEST_UNITS     = u_decoder u_crc u_sequencer u_collector
+export ENGINE_STATION_UNIT   = g_slice[%d].u_station
+export ENGINE_REPEATER_UNITS = u_repeater
+
+export ENGINE_CHANNEL           = 5.4
+export ENGINE_CORE_MARGIN       = 1.08
+export ENGINE_BAND_TRACK_SHARE  = 0.5
+export ENGINE_PIN_TRACKS        = 2
+export ENGINE_UNIT_DENSITY      = 0.55
+export ENGINE_STATION_MIN_WIDTH = 21.6
+
+export PRE_FLOORPLAN_TCL  = $(ENGINE_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL      = $(ENGINE_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW_DIR)/post_floorplan.tcl
+
+# The keep-out beside a slice covers the whole channel, so no rows stand in
+# it. Above and below a slice it leaves room to reach the slice pins.
+export MACRO_ROWS_HALO_X = 2.7
+export MACRO_ROWS_HALO_Y = 1.08
+
+# The slices are placed by script and fixed, and the macro placer only
+# keeps them. Its halo is held to the keep-out, or the band looks full.
+export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+export PDN_TCL      = $(ENGINE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(ENGINE_FLOW_DIR)/post_pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY         = 0.45
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/post_place.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ENGINE_FLOW_DIR)/clock.tcl
+
+# ============================================================================
+# Final report
+# ============================================================================
+export PRE_FINAL_REPORT_TCL = $(ENGINE_FLOW_DIR)/final.tcl

@@ -1,0 +1,76 @@
+# ============================================================================
+# setup.mk : ORFS design settings for pct_slice
+# ============================================================================
+
+SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT   := $(abspath $(SLICE_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = pct_slice
+export DESIGN_NICKNAME = pct_slice
+export PLATFORM        = asap7
+export FLOW_COMMON     = $(PROJECT_ROOT)/flow/common
+
+# ============================================================================
+# Sources
+# ============================================================================
+# SLICE_RTL comes from flow/pct_slice.mk, which also hashes it.
+ifeq ($(strip $(SLICE_RTL)),)
+  $(error SLICE_RTL is empty: run the slice through flow/pct_slice.mk)
+endif
+
+export VERILOG_FILES      = $(SLICE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SLICE_SDC          = $(PROJECT_ROOT)/constraints/pct_slice.sdc
+export SDC_FILE           = $(SLICE_SDC)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# Synthesis and placement time at the slow corner. The first threshold
+# voltage named gives the flops, ties and clock buffers.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_AREA               = 0
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+export SLICE_UTILIZATION     = 54
+export SLICE_GROWTH          = 16
+export SLICE_ASPECT          = 1.5
+export SLICE_CHANNEL         = 8.0
+export SLICE_CHANNEL_DENSITY = 50
+export SLICE_CORE_MARGIN     = 1.08
+export SLICE_PIN_LAYER       = M5
+export SLICE_PIN_PITCH       = 0.576
+
+export PRE_FLOORPLAN_TCL  = $(SLICE_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL      = $(SLICE_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/post_floorplan.tcl
+
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+
+export PDN_TCL      = $(SLICE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW_DIR)/post_pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY         = 0.50
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_place.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/clock.tcl

@@ -1,0 +1,356 @@
+// ============================================================================
+// pct_distributor.sv : row distribution band, credits and in_ready
+// ============================================================================
+
+module pct_distributor
+  import pct_pkg::*;
+#(
+  parameter int ENTRY_W = 5
+)(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  output logic                               band_rst_n,
+  input  logic                               dft_se,
+  input  logic                               dft_tm,
+
+  // Input stream
+  output logic                               in_ready,
+  input  logic                               open,
+  input  logic                               busy,
+  input  logic                               stop,
+
+  // Decoder pin stage
+  input  logic [255:0]                       beat,
+  input  logic [3:0]                         lane_live,
+  input  logic [3:0]                         lane_drop,
+  input  logic                               entry_valid,
+  input  logic [ENTRY_W-1:0]                 entry_index,
+  input  logic                               batch_start,
+
+  // Sequencer
+  input  logic [1:0]                         pass,
+  input  logic                               seq_batch_start,
+  input  logic                               seq_rank_start,
+  input  logic                               seq_scan_start,
+  input  logic                               seq_clear_start,
+  output logic                               band_empty,
+  output logic                               slices_idle,
+
+  // Collector
+  input  logic                               request,
+  input  logic [SLICE_W-1:0]                 request_slice,
+  input  logic [BANK_W-1:0]                  request_bank,
+  output logic                               answer_valid,
+  output logic [KEY_W:0]                     answer_data,
+  output logic [31:0]                        dropped,
+
+  // Slices
+  output logic                               slice_rst_n,
+  output logic [SLICES-1:0]                  row_valid,
+  output logic [SLICES-1:0][BANK_W+KEY_W-1:0] row_data,
+  input  logic [SLICES-1:0]                  row_ready,
+  output logic [SLICES-1:0]                  cfg_valid,
+  output logic [BANK_W-1:0]                  cfg_bank,
+  output logic [SLICES-1:0][CFG_W-1:0]       cfg_data,
+  output logic [1:0]                         ctl_pass,
+  output logic                               ctl_batch_start,
+  output logic                               ctl_rank_start,
+  output logic                               ctl_scan_start,
+  output logic                               ctl_clear_start,
+  output logic [SLICES-1:0]                  res_req,
+  output logic [SLICES-1:0][BANK_W-1:0]      res_bank,
+  input  logic [SLICES-1:0]                  res_valid,
+  input  logic [SLICES-1:0][KEY_W:0]         res_data,
+  input  logic [SLICES-1:0]                  sta_idle
+);
+
+  localparam int COLUMNS    = SLICES / 2;
+  localparam int SLOT_W     = 4;
+  localparam int CAPACITY   = (1 << SLOT_W) + 1;
+  localparam int ROOM_LIMIT = CAPACITY - 8;
+
+  logic                                  pin_rst_n;
+  logic                                  reset_n;
+  logic                                  test_enable;
+
+  logic [3:0][CFG_W-1:0]                 beat_lane;
+  logic [1:0]                            cfg_half;
+
+  logic [SLICES-1:0][3:0]                beat_match;
+  logic [SLICES-1:0][4:0]                at_least;
+  logic [SLICES-1:0][2:0]                beat_rows;
+  logic [SLICES-1:0][CAPACITY-1:0]       credit;
+  logic [SLICES-1:0][CAPACITY-1:0]       credit_drained;
+  logic [SLICES-1:0][CAPACITY+3:0]       credit_sum;
+  logic [SLICES-1:0][CAPACITY-1:0]       credit_next;
+  logic [SLICES-1:0]                     room;
+  logic [SLICES-1:0]                     owed_next;
+  logic                                  credits_clear;
+
+  logic [2:0]                            drop_rows;
+  logic [2:0]                            drop_rows_q;
+  logic [32:0]                           dropped_sum;
+
+  logic [3:0][CFG_W-1:0]                 band_lane;
+  logic [3:0]                            band_live;
+  logic [1:0]                            band_cfg_valid;
+  logic [SLICES-1:0]                     band_request;
+  logic [BANK_W-1:0]                     band_request_bank;
+  logic [SLICES-1:0]                     station_pop;
+  logic [SLICES-1:0]                     pop_return;
+  logic [SLICES-1:0]                     idle_return;
+  logic [SLICES-1:0][KEY_W+1:0]          chain_in;
+  logic [SLICES-1:0][KEY_W+1:0]          chain_out;
+
+  // ==========================================================================
+  // Reset, first and third stages
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    pin_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_n <= band_rst_n;
+  end
+
+  assign slice_rst_n = band_rst_n;
+  assign test_enable = dft_se | dft_tm;
+
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+
+  // Each slice has a thermometer count of the rows sent towards it that its
+  // station has not yet been seen to pass on. Rows are counted when they
+  // leave the pin stage, pops come back two edges late, so the count never
+  // falls below the rows really held by the repeater and the queue.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      beat_lane[lane] = beat[64*lane +: CFG_W];
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        beat_match[slice][lane] = lane_live[lane] && beat_lane[lane][KEY_W +: SLICE_W] == SLICE_W'(slice);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      at_least[slice][0] = 1'b1;
+      at_least[slice][1] = |beat_match[slice];
+      at_least[slice][2] = (beat_match[slice][0] & beat_match[slice][1])
+                         | (beat_match[slice][0] & beat_match[slice][2])
+                         | (beat_match[slice][0] & beat_match[slice][3])
+                         | (beat_match[slice][1] & beat_match[slice][2])
+                         | (beat_match[slice][1] & beat_match[slice][3])
+                         | (beat_match[slice][2] & beat_match[slice][3]);
+      at_least[slice][3] = (beat_match[slice][0] & beat_match[slice][1] & beat_match[slice][2])
+                         | (beat_match[slice][0] & beat_match[slice][1] & beat_match[slice][3])
+                         | (beat_match[slice][0] & beat_match[slice][2] & beat_match[slice][3])
+                         | (beat_match[slice][1] & beat_match[slice][2] & beat_match[slice][3]);
+      at_least[slice][4] = &beat_match[slice];
+      beat_rows[slice]   = 3'(at_least[slice][1]) + 3'(at_least[slice][2])
+                         + 3'(at_least[slice][3]) + 3'(at_least[slice][4]);
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      credit_drained[slice] = pop_return[slice] ? credit[slice] >> 1 : credit[slice];
+      credit_sum[slice]     = {credit_drained[slice], 4'b1111} >> (3'd4 - beat_rows[slice]);
+      credit_next[slice]    = credit_sum[slice][CAPACITY-1:0];
+      owed_next[slice]      = credit_next[slice][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit <= '0;
+    end else begin
+      credit <= credit_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        assert (credit_sum[slice][CAPACITY+3:CAPACITY] == '0);
+        assert (!(pop_return[slice] && !credit[slice][0]));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // in_ready
+  // ==========================================================================
+
+  // Room is judged on the count before the pin-stage beat, that beat's own
+  // rows, and four rows each for the beat at the pins and the next one.
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      room[slice] = 1'b1;
+      for (int rows = 0; rows <= 4; rows++) begin
+        room[slice] = room[slice] & !(at_least[slice][rows] & credit[slice][ROOM_LIMIT-rows]);
+      end
+    end
+  end
+
+  // Cleared from the first reset stage, one stage ahead of the logic behind it
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= open && !busy && !stop && &room;
+    end
+  end
+
+  // ==========================================================================
+  // Band empty
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits_clear <= 1'b0;
+    end else begin
+      credits_clear <= owed_next == '0;
+    end
+  end
+
+  assign band_empty  = credits_clear && lane_live == '0;
+  assign slices_idle = &idle_return;
+
+  // ==========================================================================
+  // Rows out of range, pass 1
+  // ==========================================================================
+
+  assign drop_rows = 3'(lane_drop[0]) + 3'(lane_drop[1]) + 3'(lane_drop[2]) + 3'(lane_drop[3]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drop_rows_q <= '0;
+    end else begin
+      drop_rows_q <= drop_rows;
+    end
+  end
+
+  assign dropped_sum = 33'(dropped) + 33'(drop_rows_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || batch_start) begin
+      dropped <= '0;
+    end else if (drop_rows_q != '0) begin
+      dropped <= dropped_sum[32] ? '1 : dropped_sum[31:0];
+    end
+  end
+
+  // ==========================================================================
+  // Band repeater
+  // ==========================================================================
+
+  // Entry beat j carries groups 4j to 4j+3: slices 0 to 3 on even beats and
+  // 4 to 7 on odd beats, all of bank j/2.
+  assign cfg_half[0] = entry_valid && !entry_index[0];
+  assign cfg_half[1] = entry_valid && entry_index[0];
+
+  pct_repeater u_repeater (
+    .clk              (clk),
+    .pin_rst_n        (pin_rst_n),
+    .band_rst_n       (band_rst_n),
+    .lane_in          (beat_lane),
+    .live_in          (lane_live),
+    .cfg_valid_in     (cfg_half),
+    .cfg_bank_in      (BANK_W'(entry_index >> 1)),
+    .lane_out         (band_lane),
+    .live_out         (band_live),
+    .cfg_valid_out    (band_cfg_valid),
+    .cfg_bank_out     (cfg_bank),
+    .pass_in          (pass),
+    .batch_start_in   (seq_batch_start),
+    .rank_start_in    (seq_rank_start),
+    .scan_start_in    (seq_scan_start),
+    .clear_start_in   (seq_clear_start),
+    .pass_out         (ctl_pass),
+    .batch_start_out  (ctl_batch_start),
+    .rank_start_out   (ctl_rank_start),
+    .scan_start_out   (ctl_scan_start),
+    .clear_start_out  (ctl_clear_start),
+    .request_in       (request),
+    .request_slice_in (request_slice),
+    .request_bank_in  (request_bank),
+    .request_out      (band_request),
+    .request_bank_out (band_request_bank),
+    .pop_in           (station_pop),
+    .idle_in          (sta_idle),
+    .pop_out          (pop_return),
+    .idle_out         (idle_return)
+  );
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_valid[slice] = band_cfg_valid[slice / 4];
+      cfg_data[slice]  = band_lane[slice % 4];
+    end
+  end
+
+  // ==========================================================================
+  // Stations
+  // ==========================================================================
+
+  // The result chain runs east to west through each column, lower station
+  // first, and leaves through the chain register of station 0.
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (column == COLUMNS - 1) begin
+        chain_in[column + COLUMNS] = '0;
+      end else begin
+        chain_in[column + COLUMNS] = chain_out[column + 1];
+      end
+      chain_in[column] = chain_out[column + COLUMNS];
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_station
+    logic [3:0][KEY_W-1:0]   station_key;
+    logic [3:0][GROUP_W-1:0] station_group;
+
+    always_comb begin
+      for (int lane = 0; lane < 4; lane++) begin
+        station_key[lane]   = band_lane[lane][KEY_W-1:0];
+        station_group[lane] = band_lane[lane][KEY_W +: GROUP_W];
+      end
+    end
+
+    pct_station #(
+      .SLICE  (slice),
+      .SLOT_W (SLOT_W)
+    ) u_station (
+      .clk                (clk),
+      .band_rst_n         (band_rst_n),
+      .test_enable        (test_enable),
+      .lane_key           (station_key),
+      .lane_group         (station_group),
+      .lane_live          (band_live),
+      .row_valid          (row_valid[slice]),
+      .row_data           (row_data[slice]),
+      .row_ready          (row_ready[slice]),
+      .pop                (station_pop[slice]),
+      .request            (band_request[slice]),
+      .request_bank       (band_request_bank),
+      .slice_request      (res_req[slice]),
+      .slice_request_bank (res_bank[slice]),
+      .answer_valid       (res_valid[slice]),
+      .answer_data        (res_data[slice]),
+      .chain_in           (chain_in[slice]),
+      .chain_out          (chain_out[slice])
+    );
+  end
+
+  assign answer_valid = chain_out[0][KEY_W+1];
+  assign answer_data  = chain_out[0][KEY_W:0];
+
+endmodule

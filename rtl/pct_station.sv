@@ -1,0 +1,234 @@
+// ============================================================================
+// pct_station.sv : band station beside one slice row port
+// ============================================================================
+
+module pct_station
+  import pct_pkg::*;
+#(
+  parameter int SLICE  = 0,
+  parameter int SLOT_W = 4
+)(
+  input  logic                         clk,
+  input  logic                         band_rst_n,
+  input  logic                         test_enable,
+
+  input  logic [3:0][KEY_W-1:0]        lane_key,
+  input  logic [3:0][GROUP_W-1:0]      lane_group,
+  input  logic [3:0]                   lane_live,
+
+  output logic                         row_valid,
+  output logic [BANK_W+KEY_W-1:0]      row_data,
+  input  logic                         row_ready,
+  output logic                         pop,
+
+  input  logic                         request,
+  input  logic [BANK_W-1:0]            request_bank,
+  output logic                         slice_request,
+  output logic [BANK_W-1:0]            slice_request_bank,
+
+  input  logic                         answer_valid,
+  input  logic [KEY_W:0]               answer_data,
+  input  logic [KEY_W+1:0]             chain_in,
+  output logic [KEY_W+1:0]             chain_out
+);
+
+  localparam int ROW_W    = BANK_W + KEY_W;
+  localparam int COLUMNS  = SLICES / 2;
+  localparam int POSITION = SLICE % COLUMNS;
+  localparam int DELAY    = COLUMNS - 1 - POSITION;
+  localparam int DEPTH    = 1 << SLOT_W;
+  localparam int LINES    = DEPTH / 4;
+  localparam int STORED_W = SLOT_W + 1;
+
+  logic                              reset_n;
+
+  logic [3:0]                        lane_match;
+  logic [3:0][ROW_W-1:0]             lane_row;
+  logic [3:0][1:0]                   lane_offset;
+  logic [2:0]                        arrivals;
+  logic [ROW_W-1:0]                  first_row;
+
+  logic [SLOT_W-1:0]                 write_slot;
+  logic [SLOT_W-1:0]                 read_slot;
+  logic [3:0][1:0]                   way_rank;
+  logic [3:0]                        way_write;
+  logic [3:0][SLOT_W-3:0]            way_line;
+  logic [3:0][ROW_W-1:0]             way_row;
+  logic [LINES-1:0][3:0]             entry_clk;
+  logic [LINES-1:0][3:0][ROW_W-1:0]  storage;
+  logic [ROW_W-1:0]                  stored_row;
+  logic [STORED_W-1:0]               stored_count;
+  logic                              stored;
+
+  logic                              head_free;
+  logic                              advance;
+
+  logic [DELAY:0]                    request_line;
+  logic [DELAY:0][BANK_W-1:0]        bank_line;
+
+  logic [KEY_W+1:0]                  answer;
+
+  // ==========================================================================
+  // Reset, third stage
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    reset_n <= band_rst_n;
+  end
+
+  // ==========================================================================
+  // Lanes for this slice
+  // ==========================================================================
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_match[lane] = lane_live[lane] && lane_group[lane][SLICE_W-1:0] == SLICE_W'(SLICE);
+      lane_row[lane]   = {lane_group[lane][GROUP_W-1:SLICE_W], lane_key[lane]};
+    end
+  end
+
+  assign lane_offset[0] = 2'd0;
+  assign lane_offset[1] = 2'(lane_match[0]);
+  assign lane_offset[2] = 2'(lane_match[0]) + 2'(lane_match[1]);
+  assign lane_offset[3] = 2'(lane_match[0]) + 2'(lane_match[1]) + 2'(lane_match[2]);
+  assign arrivals       = 3'(lane_offset[3]) + 3'(lane_match[3]);
+
+  always_comb begin
+    first_row = lane_row[3];
+    for (int lane = 2; lane >= 0; lane--) begin
+      if (lane_match[lane]) begin
+        first_row = lane_row[lane];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Queue storage
+  // ==========================================================================
+
+  // Slot s sits in way s % 4, so the rows of one beat always land in
+  // different ways and each way needs one lane select, not each entry.
+  // Every matching lane is written, the first one too. When the queue was
+  // empty the head register takes that first lane at the same edge and the
+  // read slot steps over it, so the write side never depends on row_ready.
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      way_rank[way]  = 2'(way) - write_slot[1:0];
+      way_write[way] = 3'(way_rank[way]) < arrivals;
+      way_line[way]  = (SLOT_W-2)'((write_slot + SLOT_W'(way_rank[way])) >> 2);
+      way_row[way]   = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_match[lane] && lane_offset[lane] == way_rank[way]) begin
+          way_row[way] = way_row[way] | lane_row[lane];
+        end
+      end
+    end
+  end
+
+  // One clock gate per entry stands in for an enable mux on every bit
+  for (genvar line = 0; line < LINES; line++) begin : g_line
+    for (genvar way = 0; way < 4; way++) begin : g_way
+      pct_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (way_write[way] && way_line[way] == (SLOT_W-2)'(line)),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk[line][way])
+      );
+
+      logic [ROW_W-1:0] entry_row;
+
+      always_ff @(posedge entry_clk[line][way]) begin
+        entry_row <= way_row[way];
+      end
+
+      assign storage[line][way] = entry_row;
+    end
+  end
+
+  assign stored_row = storage[read_slot[SLOT_W-1:2]][read_slot[1:0]];
+
+  // ==========================================================================
+  // Pointers and head register
+  // ==========================================================================
+
+  assign stored    = stored_count != '0;
+  assign head_free = !row_valid || row_ready;
+  assign advance   = head_free && (stored || lane_match != '0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_slot   <= '0;
+      read_slot    <= '0;
+      stored_count <= '0;
+      row_valid    <= 1'b0;
+      pop          <= 1'b0;
+    end else begin
+      write_slot   <= write_slot + SLOT_W'(arrivals);
+      read_slot    <= read_slot + SLOT_W'(advance);
+      stored_count <= stored_count + STORED_W'(arrivals) - STORED_W'(advance);
+      row_valid    <= !head_free || advance;
+      pop          <= row_valid && row_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      row_data <= stored ? stored_row : first_row;
+    end
+  end
+
+  // The credits at the west end keep the queue from overflowing
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (stored_count + STORED_W'(arrivals) <= STORED_W'(DEPTH) + STORED_W'(advance));
+    end
+  end
+
+  // ==========================================================================
+  // Result request, delayed to equalize the round trip
+  // ==========================================================================
+
+  // A request waits one stage for every column between this slice and the
+  // east end, and its answer then travels the same number of chain stages
+  // back, so every slice answers the collector after the same latency.
+  assign request_line[0] = request;
+  assign bank_line[0]    = request_bank;
+
+  for (genvar stage = 1; stage <= DELAY; stage++) begin : g_delay
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        request_line[stage] <= 1'b0;
+      end else begin
+        request_line[stage] <= request_line[stage-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_line[stage] <= bank_line[stage-1];
+    end
+  end
+
+  assign slice_request      = request_line[DELAY];
+  assign slice_request_bank = bank_line[DELAY];
+
+  // ==========================================================================
+  // Result chain
+  // ==========================================================================
+
+  assign answer = answer_valid ? {1'b1, answer_data} : '0;
+
+  // Upper stations hold the chain register of their column. The lower
+  // station of a column only merges its answer on the way to it.
+  if (SLICE < COLUMNS) begin : g_chain_register
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        chain_out <= '0;
+      end else begin
+        chain_out <= chain_in | answer;
+      end
+    end
+  end else begin : g_chain_merge
+    assign chain_out = chain_in | answer;
+  end
+
+endmodule
