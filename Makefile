@@ -31,14 +31,14 @@ SIM_DIR     := $(BUILD)/sim
 
 $(SIM_DIR)/Vpct_engine_tb: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	mkdir -p $(SIM_DIR)
-	verilator --binary --timing -j $(CORES) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(CORES) --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module pct_engine_tb -Mdir $(SIM_DIR) -o Vpct_engine_tb \
 	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) >$(SIM_DIR)/build.log 2>&1 || { tail -40 $(SIM_DIR)/build.log; exit 1; }
 
 sim: $(SIM_DIR)/Vpct_engine_tb
 	$(PYTHON) scripts/design_files.py designs/pct_engine.json plusargs | while read -r args; do \
 	  echo "== $$args"; \
-	  $(SIM_DIR)/Vpct_engine_tb $$args +period_ns=1 | tail -3; \
+	  $(SIM_DIR)/Vpct_engine_tb $$args +period_ns=1 | grep -v "^- " | tail -4; \
 	done
 
 # ----------------------------------------------------------------------------

@@ -43,7 +43,8 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=errors",
       "+test=review",
       "+test=reset",

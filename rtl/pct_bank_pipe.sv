@@ -75,8 +75,26 @@ module pct_bank_pipe
   assign request_read = row_valid | (sweep_valid & sweep_read);
   assign request_word = sweep_valid ? sweep_word : row_digit[DIGIT_W-1:1];
 
+  // Assertion guard
+  // Registers, the reset stages too, hold random values until the first reset,
+  // so the checks start once reset has been low for three edges here.
+  logic [1:0] assert_reset_run = 2'd0;
+  logic       assert_armed     = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (!(row_valid && sweep_valid));
+    if (reset_n) begin
+      assert_reset_run <= 2'd0;
+    end else if (assert_reset_run != 2'd3) begin
+      assert_reset_run <= assert_reset_run + 2'd1;
+    end else begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && assert_armed) begin
+      assert (!(row_valid && sweep_valid));
+    end
   end
 
   // ==========================================================================

@@ -6,7 +6,7 @@ module pct_collector
   import pct_pkg::*;
 #(
   parameter int ENTRY_W      = 5,
-  parameter int RECORD_DEPTH = 10
+  parameter int RECORD_DEPTH = 8
 )(
   input  logic               clk,
   input  logic               band_rst_n,
@@ -44,8 +44,8 @@ module pct_collector
 
   // Record: kind, function, group, key or payload
   localparam int RECORD_W  = 4 + 1 + GROUP_W + 32;
-  localparam int POINTER_W = 4;
-  localparam int CREDIT_W  = 4;
+  localparam int POINTER_W = 3;
+  localparam int CREDIT_W  = POINTER_W + 1;
 
   logic                   reset_n;
   logic                   test_enable;
@@ -77,6 +77,10 @@ module pct_collector
   logic [RECORD_W-1:0]    spare_record;
   logic                   spare_valid;
   logic                   out_free;
+  logic                   out_load;
+  logic                   spare_load;
+  logic                   out_clk;
+  logic                   spare_clk;
 
   // ==========================================================================
   // Reset, third stage
@@ -118,7 +122,6 @@ module pct_collector
       issue_count  <= '0;
       answer_count <= '0;
       end_reserved <= 1'b0;
-      request      <= 1'b0;
       results_done <= 1'b0;
     end else begin
       if (results_start) begin
@@ -145,20 +148,33 @@ module pct_collector
         end_reserved <= 1'b0;
       end
 
-      request      <= issue_group;
       results_done <= write_end;
     end
   end
 
+  // The repeater registers the request, so it leaves here straight from the count
+  assign request       = issue_group;
+  assign request_slice = issue_count[SLICE_W-1:0];
+  assign request_bank  = BANK_W'(issue_count[GROUP_W-1:SLICE_W]);
+
+  // Assertion guard
+  // Registers, the reset stages too, hold random values until the first reset,
+  // so the checks start once reset has been low for three edges here.
+  logic [1:0] assert_reset_run = 2'd0;
+  logic       assert_armed     = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (issue_group) begin
-      request_slice <= issue_count[SLICE_W-1:0];
-      request_bank  <= BANK_W'(issue_count[GROUP_W-1:SLICE_W]);
+    if (reset_n) begin
+      assert_reset_run <= 2'd0;
+    end else if (assert_reset_run != 2'd3) begin
+      assert_reset_run <= assert_reset_run + 2'd1;
+    end else begin
+      assert_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && assert_armed) begin
       assert (!(answer_valid && write_end));
       assert (!(answer_valid && answer_count >= issue_count));
     end
@@ -203,10 +219,10 @@ module pct_collector
       credit        <= CREDIT_W'(RECORD_DEPTH);
     end else begin
       if (record_write) begin
-        write_pointer <= write_pointer == POINTER_W'(RECORD_DEPTH - 1) ? '0 : write_pointer + 1'b1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (record_take) begin
-        read_pointer <= read_pointer == POINTER_W'(RECORD_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+        read_pointer <= read_pointer + 1'b1;
       end
       record_count <= record_count + CREDIT_W'(record_write) - CREDIT_W'(record_take);
       credit       <= credit - CREDIT_W'(issue_group || issue_end || write_error) + CREDIT_W'(record_take);
@@ -231,7 +247,7 @@ module pct_collector
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && assert_armed) begin
       assert (!(record_write && record_count == CREDIT_W'(RECORD_DEPTH)));
     end
   end
@@ -256,18 +272,31 @@ module pct_collector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free && spare_valid) begin
-      out_record <= spare_record;
-    end else if (out_free && record_take) begin
-      out_record <= records[read_pointer];
-    end
+  // Both entries load through clock gates, so res_ready fans out to two
+  // enables instead of a mux on every record bit.
+  assign out_load   = out_free && (spare_valid || record_take);
+  assign spare_load = !out_free && record_take;
+
+  pct_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  pct_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_record <= spare_valid ? spare_record : records[read_pointer];
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_free && record_take) begin
-      spare_record <= records[read_pointer];
-    end
+  always_ff @(posedge spare_clk) begin
+    spare_record <= records[read_pointer];
   end
 
   assign res_data = {out_record[RECORD_W-1 -: 4],

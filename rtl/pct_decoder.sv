@@ -36,11 +36,6 @@ module pct_decoder
 
   localparam int ENTRY_BEATS = GROUPS / 4;
 
-  localparam logic [1:0] PHASE_IDLE   = 2'd0;
-  localparam logic [1:0] PHASE_CONFIG = 2'd1;
-  localparam logic [1:0] PHASE_ROWS   = 2'd2;
-  localparam logic [1:0] PHASE_CHECK  = 2'd3;
-
   logic               reset_n;
 
   logic               accept;
@@ -49,21 +44,27 @@ module pct_decoder
   logic               type_pass_end;
   logic               type_entry;
   logic               type_end;
-  logic               entries_full;
-  logic               last_pass;
+  logic               type_other;
   logic [3:0]         lane_valid;
   logic [3:0]         lane_in_range;
 
-  logic [1:0]         phase_q;
-  logic [1:0]         phase_next;
-  logic [ENTRY_W-1:0] entry_count_q;
-  logic [ENTRY_W-1:0] entry_count_next;
+  logic               phase_idle;
+  logic               phase_config;
+  logic               phase_rows;
+  logic               phase_check;
+  logic [ENTRY_W-1:0] entry_count;
+  logic               entries_full;
+  logic               entries_last;
+  logic               last_pass;
+
   logic               take_rows;
   logic               take_entry;
   logic               take_end;
   logic               take_marker;
-  logic [7:0]         beat_error;
+  logic               beat_error;
+  logic [7:0]         beat_error_code;
   logic               crc_error;
+  logic               finish;
 
   logic               end_valid;
   logic               verdict_valid;
@@ -81,13 +82,15 @@ module pct_decoder
   // Beat type at the pins
   // ==========================================================================
 
+  // The phase flops are one-hot and the counter flags are registered, so
+  // every decision below is a short function of the beat type at the pins.
   assign accept        = in_valid & in_ready;
   assign beat_type     = in_data[255:248];
   assign type_rows     = beat_type == BEAT_ROWS;
   assign type_pass_end = beat_type == BEAT_PASS_END;
   assign type_entry    = beat_type == BEAT_CFG_ENTRY;
   assign type_end      = beat_type == BEAT_CFG_END;
-  assign entries_full  = entry_count_q == ENTRY_W'(ENTRY_BEATS);
+  assign type_other    = !type_rows && !type_pass_end && !type_entry && !type_end;
   assign last_pass     = pass == 2'(PASSES - 1);
 
   always_comb begin
@@ -97,114 +100,73 @@ module pct_decoder
     end
   end
 
-  // Any beat that ends a phase or is refused closes in_ready at its own
-  // accepting edge, so the beat behind it always meets the new phase.
+  assign take_rows   = accept && type_rows && phase_rows;
+  assign take_marker = accept && type_pass_end && phase_rows;
+  assign take_entry  = accept && type_entry && (phase_idle || (phase_config && !entries_full));
+  assign take_end    = accept && type_end && phase_config && entries_full;
+  assign finish      = take_marker && last_pass;
+
+  assign beat_error = accept && (type_other
+                              || (type_end && (phase_idle || (phase_config && !entries_full)))
+                              || (type_entry && phase_config && entries_full)
+                              || ((type_rows || type_pass_end) && phase_config)
+                              || ((type_entry || type_end) && phase_rows));
+
   always_comb begin
-    stop = accept;
-    if (type_rows && (phase_q == PHASE_IDLE || phase_q == PHASE_ROWS)) begin
-      stop = 1'b0;
-    end
-    if (type_entry && (phase_q == PHASE_IDLE || (phase_q == PHASE_CONFIG && !entries_full))) begin
-      stop = 1'b0;
+    if (type_other) begin
+      beat_error_code = ERR_TYPE;
+    end else if (phase_rows || type_rows || type_pass_end) begin
+      beat_error_code = ERR_SEQUENCE;
+    end else begin
+      beat_error_code = ERR_LENGTH;
     end
   end
+
+  // Any beat that ends a phase or is refused closes in_ready at its own
+  // accepting edge, so the beat behind it always meets the new phase.
+  assign stop = accept && !(type_rows && (phase_idle || phase_rows))
+                       && !(type_entry && (phase_idle || (phase_config && !entries_full)));
+
+  assign crc_error   = phase_check && verdict_valid && !verdict_good;
+  assign batch_start = phase_check && verdict_valid && verdict_good;
 
   // ==========================================================================
   // Port phase
   // ==========================================================================
 
-  always_comb begin
-    phase_next       = phase_q;
-    entry_count_next = entry_count_q;
-    take_rows        = 1'b0;
-    take_entry       = 1'b0;
-    take_end         = 1'b0;
-    take_marker      = 1'b0;
-    beat_error       = 8'd0;
-
-    if (accept) begin
-      case (phase_q)
-        PHASE_IDLE: begin
-          if (type_entry) begin
-            phase_next       = PHASE_CONFIG;
-            entry_count_next = ENTRY_W'(1);
-            take_entry       = 1'b1;
-          end else if (type_end) begin
-            beat_error = ERR_LENGTH;
-          end else if (!type_rows && !type_pass_end) begin
-            beat_error = ERR_TYPE;
-          end
-        end
-
-        PHASE_CONFIG: begin
-          if (type_entry && !entries_full) begin
-            entry_count_next = entry_count_q + 1'b1;
-            take_entry       = 1'b1;
-          end else if (type_entry) begin
-            beat_error = ERR_LENGTH;
-          end else if (type_end && entries_full) begin
-            phase_next = PHASE_CHECK;
-            take_end   = 1'b1;
-          end else if (type_end) begin
-            beat_error = ERR_LENGTH;
-          end else if (type_rows || type_pass_end) begin
-            beat_error = ERR_SEQUENCE;
-          end else begin
-            beat_error = ERR_TYPE;
-          end
-        end
-
-        PHASE_ROWS: begin
-          if (type_rows) begin
-            take_rows = 1'b1;
-          end else if (type_pass_end) begin
-            take_marker = 1'b1;
-            if (last_pass) begin
-              phase_next = PHASE_IDLE;
-            end
-          end else if (type_entry || type_end) begin
-            beat_error = ERR_SEQUENCE;
-          end else begin
-            beat_error = ERR_TYPE;
-          end
-        end
-
-        default: begin
-        end
-      endcase
-    end
-
-    if (beat_error != 8'd0) begin
-      phase_next = PHASE_IDLE;
-    end
-
-    if (phase_q == PHASE_CHECK && verdict_valid) begin
-      if (verdict_good) begin
-        phase_next = PHASE_ROWS;
-      end else begin
-        phase_next = PHASE_IDLE;
-      end
-    end
-
-    if (phase_next != PHASE_CONFIG) begin
-      entry_count_next = '0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      phase_idle   <= 1'b1;
+      phase_config <= 1'b0;
+      phase_rows   <= 1'b0;
+      phase_check  <= 1'b0;
+    end else begin
+      phase_idle   <= beat_error || crc_error || finish || (phase_idle && !take_entry);
+      phase_config <= !beat_error && ((phase_config && !take_end) || (phase_idle && take_entry));
+      phase_rows   <= batch_start || (phase_rows && !beat_error && !finish);
+      phase_check  <= take_end || (phase_check && !verdict_valid);
     end
   end
 
-  assign crc_error = phase_q == PHASE_CHECK && verdict_valid && !verdict_good;
-
+  // Entry count of the open packet, with its last and full flags registered
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      phase_q       <= PHASE_IDLE;
-      entry_count_q <= '0;
-    end else begin
-      phase_q       <= phase_next;
-      entry_count_q <= entry_count_next;
+      entry_count  <= '0;
+      entries_last <= 1'b0;
+      entries_full <= 1'b0;
+    end else if (take_entry) begin
+      entry_count  <= phase_idle ? ENTRY_W'(1) : entry_count + 1'b1;
+      entries_last <= phase_idle ? ENTRY_BEATS == 2 : entry_count == ENTRY_W'(ENTRY_BEATS - 2);
+      entries_full <= !phase_idle && entries_last;
+    end else if (!phase_config || accept) begin
+      entry_count  <= '0;
+      entries_last <= 1'b0;
+      entries_full <= 1'b0;
     end
   end
 
   // The marker flop covers the one cycle before the sequencer closes open
-  assign busy = phase_q == PHASE_CHECK || error_valid || marker;
+  assign busy = phase_check || error_valid || marker;
 
   // ==========================================================================
   // Pin register and beat class
@@ -222,21 +184,19 @@ module pct_decoder
       end_valid   <= 1'b0;
       marker      <= 1'b0;
       abort       <= 1'b0;
-      batch_start <= 1'b0;
     end else begin
       lane_live   <= {4{take_rows}} & lane_valid & lane_in_range;
       lane_drop   <= {4{take_rows && pass == 2'd0}} & lane_valid & ~lane_in_range;
       entry_valid <= take_entry;
       end_valid   <= take_end;
       marker      <= take_marker;
-      abort       <= beat_error != 8'd0 && phase_q == PHASE_ROWS;
-      batch_start <= phase_q == PHASE_CHECK && verdict_valid && verdict_good;
+      abort       <= beat_error && phase_rows;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take_entry) begin
-      entry_index <= phase_q == PHASE_CONFIG ? entry_count_q : '0;
+      entry_index <= phase_idle ? '0 : entry_count;
     end
   end
 
@@ -263,7 +223,7 @@ module pct_decoder
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       error_valid <= 1'b0;
-    end else if (beat_error != 8'd0 || crc_error) begin
+    end else if (beat_error || crc_error) begin
       error_valid <= 1'b1;
     end else if (error_taken) begin
       error_valid <= 1'b0;
@@ -271,18 +231,35 @@ module pct_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (beat_error != 8'd0) begin
-      error_code  <= beat_error;
-      error_phase <= {6'd0, phase_q};
+    if (beat_error) begin
+      error_code  <= beat_error_code;
+      error_phase <= {6'd0, phase_rows, phase_config};
     end else if (crc_error) begin
       error_code  <= ERR_CRC;
-      error_phase <= {6'd0, PHASE_CONFIG};
+      error_phase <= 8'd1;
+    end
+  end
+
+  // Assertion guard
+  // Registers, the reset stages too, hold random values until the first reset,
+  // so the checks start once reset has been low for three edges here.
+  logic [1:0] assert_reset_run = 2'd0;
+  logic       assert_armed     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert_reset_run <= 2'd0;
+    end else if (assert_reset_run != 2'd3) begin
+      assert_reset_run <= assert_reset_run + 2'd1;
+    end else begin
+      assert_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(error_valid && (beat_error != 8'd0 || crc_error)));
+    if (reset_n && assert_armed) begin
+      assert (!(error_valid && (beat_error || crc_error)));
+      assert (3'(phase_idle) + 3'(phase_config) + 3'(phase_rows) + 3'(phase_check) == 3'd1);
     end
   end
 

@@ -84,15 +84,15 @@ module pct_distributor
   logic [SLICES-1:0][CAPACITY+3:0]       credit_sum;
   logic [SLICES-1:0][CAPACITY-1:0]       credit_next;
   logic [SLICES-1:0]                     room;
-  logic [SLICES-1:0]                     owed_next;
-  logic                                  credits_clear;
+  logic [SLICES-1:0]                     owed;
 
   logic [2:0]                            drop_rows;
   logic [2:0]                            drop_rows_q;
   logic [32:0]                           dropped_sum;
 
   logic [3:0][CFG_W-1:0]                 band_lane;
-  logic [3:0]                            band_live;
+  logic [SLICES-1:0][3:0]                band_match;
+  logic [SLICES-1:0][2:0]                band_rows;
   logic [1:0]                            band_cfg_valid;
   logic [SLICES-1:0]                     band_request;
   logic [BANK_W-1:0]                     band_request_bank;
@@ -123,7 +123,7 @@ module pct_distributor
 
   // Each slice has a thermometer count of the rows sent towards it that its
   // station has not yet been seen to pass on. Rows are counted when they
-  // leave the pin stage, pops come back two edges late, so the count never
+  // leave the pin stage and pops come back one edge late, so the count never
   // falls below the rows really held by the repeater and the queue.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -164,7 +164,6 @@ module pct_distributor
       credit_drained[slice] = pop_return[slice] ? credit[slice] >> 1 : credit[slice];
       credit_sum[slice]     = {credit_drained[slice], 4'b1111} >> (3'd4 - beat_rows[slice]);
       credit_next[slice]    = credit_sum[slice][CAPACITY-1:0];
-      owed_next[slice]      = credit_next[slice][0];
     end
   end
 
@@ -176,8 +175,24 @@ module pct_distributor
     end
   end
 
+  // Assertion guard
+  // Registers, the reset stages too, hold random values until the first reset,
+  // so the checks start once reset has been low for three edges here.
+  logic [1:0] assert_reset_run = 2'd0;
+  logic       assert_armed     = 1'b0;
+
   always_ff @(posedge clk) begin
     if (reset_n) begin
+      assert_reset_run <= 2'd0;
+    end else if (assert_reset_run != 2'd3) begin
+      assert_reset_run <= assert_reset_run + 2'd1;
+    end else begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && assert_armed) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         assert (credit_sum[slice][CAPACITY+3:CAPACITY] == '0);
         assert (!(pop_return[slice] && !credit[slice][0]));
@@ -213,15 +228,14 @@ module pct_distributor
   // Band empty
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      credits_clear <= 1'b0;
-    end else begin
-      credits_clear <= owed_next == '0;
+  // Pin stage, repeater and every queue, judged on registered counts
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      owed[slice] = credit[slice][0];
     end
   end
 
-  assign band_empty  = credits_clear && lane_live == '0;
+  assign band_empty  = owed == '0 && lane_live == '0;
   assign slices_idle = &idle_return;
 
   // ==========================================================================
@@ -262,11 +276,13 @@ module pct_distributor
     .pin_rst_n        (pin_rst_n),
     .band_rst_n       (band_rst_n),
     .lane_in          (beat_lane),
-    .live_in          (lane_live),
+    .match_in         (beat_match),
+    .rows_in          (beat_rows),
     .cfg_valid_in     (cfg_half),
     .cfg_bank_in      (BANK_W'(entry_index >> 1)),
     .lane_out         (band_lane),
-    .live_out         (band_live),
+    .match_out        (band_match),
+    .rows_out         (band_rows),
     .cfg_valid_out    (band_cfg_valid),
     .cfg_bank_out     (cfg_bank),
     .pass_in          (pass),
@@ -315,13 +331,13 @@ module pct_distributor
   end
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_station
-    logic [3:0][KEY_W-1:0]   station_key;
-    logic [3:0][GROUP_W-1:0] station_group;
+    logic [3:0][KEY_W-1:0]  station_key;
+    logic [3:0][BANK_W-1:0] station_bank;
 
     always_comb begin
       for (int lane = 0; lane < 4; lane++) begin
-        station_key[lane]   = band_lane[lane][KEY_W-1:0];
-        station_group[lane] = band_lane[lane][KEY_W +: GROUP_W];
+        station_key[lane]  = band_lane[lane][KEY_W-1:0];
+        station_bank[lane] = band_lane[lane][KEY_W+SLICE_W +: BANK_W];
       end
     end
 
@@ -333,8 +349,9 @@ module pct_distributor
       .band_rst_n         (band_rst_n),
       .test_enable        (test_enable),
       .lane_key           (station_key),
-      .lane_group         (station_group),
-      .lane_live          (band_live),
+      .lane_bank          (station_bank),
+      .lane_match         (band_match[slice]),
+      .arrivals           (band_rows[slice]),
       .row_valid          (row_valid[slice]),
       .row_data           (row_data[slice]),
       .row_ready          (row_ready[slice]),

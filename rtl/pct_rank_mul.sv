@@ -1,5 +1,5 @@
 // ============================================================================
-// pct_rank_mul.sv : pipelined rank multiplier shared by the banks
+// pct_rank_mul.sv : pipelined rank multiplier serving every bank
 // ============================================================================
 
 module pct_rank_mul
@@ -101,8 +101,26 @@ module pct_rank_mul
     end
   end
 
+  // Assertion guard
+  // Registers, the reset stages too, hold random values until the first reset,
+  // so the checks start once reset has been low for three edges here.
+  logic [1:0] assert_reset_run = 2'd0;
+  logic       assert_armed     = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (!(start && issue_active));
+    if (reset_n) begin
+      assert_reset_run <= 2'd0;
+    end else if (assert_reset_run != 2'd3) begin
+      assert_reset_run <= assert_reset_run + 2'd1;
+    end else begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && assert_armed) begin
+      assert (!(start && issue_active));
+    end
   end
 
   always_comb begin

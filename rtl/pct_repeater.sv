@@ -11,11 +11,13 @@ module pct_repeater
 
   // Eastbound lanes and configuration
   input  logic [3:0][CFG_W-1:0]   lane_in,
-  input  logic [3:0]              live_in,
+  input  logic [SLICES-1:0][3:0]  match_in,
+  input  logic [SLICES-1:0][2:0]  rows_in,
   input  logic [1:0]              cfg_valid_in,
   input  logic [BANK_W-1:0]       cfg_bank_in,
   output logic [3:0][CFG_W-1:0]   lane_out,
-  output logic [3:0]              live_out,
+  output logic [SLICES-1:0][3:0]  match_out,
+  output logic [SLICES-1:0][2:0]  rows_out,
   output logic [1:0]              cfg_valid_out,
   output logic [BANK_W-1:0]       cfg_bank_out,
 
@@ -67,7 +69,8 @@ module pct_repeater
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      live_out        <= '0;
+      match_out       <= '0;
+      rows_out        <= '0;
       cfg_valid_out   <= '0;
       batch_start_out <= 1'b0;
       rank_start_out  <= 1'b0;
@@ -75,7 +78,8 @@ module pct_repeater
       clear_start_out <= 1'b0;
       request_out     <= '0;
     end else begin
-      live_out        <= live_in;
+      match_out       <= match_in;
+      rows_out        <= rows_in;
       cfg_valid_out   <= cfg_valid_in;
       batch_start_out <= batch_start_in;
       rank_start_out  <= rank_start_in;

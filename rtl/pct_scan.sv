@@ -43,6 +43,7 @@ module pct_scan
   logic [BANKS-1:0][COUNT_W-1:0]      remaining;
   logic [BANKS-1:0]                   found;
   logic [BANKS-1:0][DIGIT_W-1:0]      found_bucket;
+  logic [BANKS-1:0][COUNT_W-1:0]      found_index;
 
   logic [BANKS-1:0]                   pair_borrow;
   logic [BANKS-1:0][COUNT_W-1:0]      pair_difference;
@@ -72,9 +73,27 @@ module pct_scan
     end
   end
 
+  // Assertion guard
+  // Registers, the reset stages too, hold random values until the first reset,
+  // so the checks start once reset has been low for three edges here.
+  logic [1:0] assert_reset_run = 2'd0;
+  logic       assert_armed     = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (!(scan_start && clear_start));
-    assert (!((scan_start || clear_start) && (sweep_valid || read_valid || data_valid || pair_valid || update_valid)));
+    if (reset_n) begin
+      assert_reset_run <= 2'd0;
+    end else if (assert_reset_run != 2'd3) begin
+      assert_reset_run <= assert_reset_run + 2'd1;
+    end else begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && assert_armed) begin
+      assert (!(scan_start && clear_start));
+      assert (!((scan_start || clear_start) && (sweep_valid || read_valid || data_valid || pair_valid || update_valid)));
+    end
   end
 
   // Scan words follow the bank pipe: read, read data, pair sum, compare
@@ -118,8 +137,9 @@ module pct_scan
 
   // Rank is held as an index from zero, so bucket b holds the rank exactly
   // when the index is below the counts up to and including b. One subtract
-  // per bank then gives both the compare (its borrow) and the next index,
-  // and the index stops at its value within the found bucket.
+  // per bank then gives both the compare (its borrow) and the next index.
+  // The index within the found bucket goes to its own register, so the loop
+  // keeps a two-way select.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
     assign {pair_borrow[bank], pair_difference[bank]} = {1'b0, remaining[bank]} - {1'b0, pair_count[bank]};
@@ -139,14 +159,12 @@ module pct_scan
         remaining[bank] <= rank_index[bank];
         found[bank]     <= 1'b0;
       end else if (pair_valid && !found[bank]) begin
-        if (!pair_borrow[bank]) begin
-          remaining[bank] <= pair_difference[bank];
-        end else begin
+        if (pair_borrow[bank]) begin
           found[bank]        <= 1'b1;
           found_bucket[bank] <= {pair_word, ~low_borrow[bank]};
-          if (!low_borrow[bank]) begin
-            remaining[bank] <= low_difference[bank];
-          end
+          found_index[bank]  <= low_borrow[bank] ? remaining[bank] : low_difference[bank];
+        end else begin
+          remaining[bank] <= pair_difference[bank];
         end
       end
     end
@@ -160,7 +178,7 @@ module pct_scan
   assign update_pass   = scan_pass;
   assign update_found  = found;
   assign update_bucket = found_bucket;
-  assign update_index  = remaining;
+  assign update_index  = found_index;
 
   // Rows may enter again once the last read data has been taken, because the
   // new prefix is loaded before a row accepted then reaches the compare.

@@ -36,11 +36,20 @@ module pct_sequencer
   localparam int SLICE_RANK_DONE  = 13;
   localparam int SLICE_CLEAR_DONE = 131;
 
-  // Top: control flop to slice pin, beat acceptance to slice pin, and the
-  // last row at a slice pin to the edge that sees the band empty
-  localparam int CTL_EDGES  = 2;
-  localparam int BAND_EDGES = 3;
-  localparam int EMPTY_LAG  = 3;
+  // Top: control flop to slice pin, results start to the earliest request
+  // at a slice pin, beat acceptance to slice pin, and the last row at a
+  // slice pin to the edge that sees the band empty
+  localparam int CTL_EDGES     = 2;
+  localparam int REQUEST_EDGES = 2;
+  localparam int BAND_EDGES    = 3;
+  localparam int EMPTY_LAG     = 2;
+
+  // The next pass opens OPEN_LEAD cycles before its first row could enter a
+  // slice. Those beats wait in the queues behind row_ready, which the slices
+  // hold low until the scan no longer needs the bank, and the wait hides the
+  // band latency. Ten beats is about what the queues take at the credit limit
+  // when groups are spread evenly.
+  localparam int OPEN_LEAD = 10;
 
   // The scan must read word 0 after the last row is written. The empty flag
   // already lags the last row by EMPTY_LAG edges, so the settle count is
@@ -49,8 +58,8 @@ module pct_sequencer
   localparam int DRAIN_CYCLES  = DRAIN_GAP > 0 ? DRAIN_GAP : 0;
   localparam int RANK_CYCLES   = SLICE_RANK_DONE;
   localparam int SWEEP_CYCLES  = SLICE_SCAN_DONE;
-  localparam int OPEN_CYCLES   = CTL_EDGES + SLICE_SCAN_ROWS - BAND_EDGES - 2;
-  localparam int RESULT_CYCLES = SLICE_SCAN_DONE - 1;
+  localparam int OPEN_CYCLES   = CTL_EDGES + SLICE_SCAN_ROWS - BAND_EDGES - 2 - OPEN_LEAD;
+  localparam int RESULT_CYCLES = CTL_EDGES + SLICE_SCAN_DONE - REQUEST_EDGES;
   localparam int CLEAR_CYCLES  = CTL_EDGES + SLICE_CLEAR_DONE;
   localparam int FLUSH_CYCLES  = SLICE_ROW_WRITE;
 

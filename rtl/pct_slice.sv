@@ -176,9 +176,33 @@ module pct_slice
   // Latency check: a row in the intake register is written three edges later,
   // the seventh edge after the top accepts its beat.
   always_ff @(posedge clk) begin
-    intake_age1 <= intake_valid;
-    intake_age2 <= intake_age1;
+    if (!reset_n) begin
+      intake_age1 <= '0;
+      intake_age2 <= '0;
+    end else begin
+      intake_age1 <= intake_valid;
+      intake_age2 <= intake_age1;
+    end
+  end
+
+  // Assertion guard
+  // Registers, the reset stages too, hold random values until the first reset,
+  // so the checks start once reset has been low for three edges here.
+  logic [1:0] assert_reset_run = 2'd0;
+  logic       assert_armed     = 1'b0;
+
+  always_ff @(posedge clk) begin
     if (reset_n) begin
+      assert_reset_run <= 2'd0;
+    end else if (assert_reset_run != 2'd3) begin
+      assert_reset_run <= assert_reset_run + 2'd1;
+    end else begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && assert_armed) begin
       assert (bank_row_write == intake_age2);
     end
   end
@@ -210,7 +234,9 @@ module pct_slice
 
   // Every rank must be loaded before a scan copies it
   always_ff @(posedge clk) begin
-    assert (!(pin_scan_start && rank_busy));
+    if (reset_n && assert_armed) begin
+      assert (!(pin_scan_start && rank_busy));
+    end
   end
 
   // ==========================================================================

@@ -13,8 +13,9 @@ module pct_station
   input  logic                         test_enable,
 
   input  logic [3:0][KEY_W-1:0]        lane_key,
-  input  logic [3:0][GROUP_W-1:0]      lane_group,
-  input  logic [3:0]                   lane_live,
+  input  logic [3:0][BANK_W-1:0]       lane_bank,
+  input  logic [3:0]                   lane_match,
+  input  logic [2:0]                   arrivals,
 
   output logic                         row_valid,
   output logic [BANK_W+KEY_W-1:0]      row_data,
@@ -42,10 +43,8 @@ module pct_station
 
   logic                              reset_n;
 
-  logic [3:0]                        lane_match;
   logic [3:0][ROW_W-1:0]             lane_row;
   logic [3:0][1:0]                   lane_offset;
-  logic [2:0]                        arrivals;
   logic [ROW_W-1:0]                  first_row;
 
   logic [SLOT_W-1:0]                 write_slot;
@@ -58,6 +57,7 @@ module pct_station
   logic [LINES-1:0][3:0][ROW_W-1:0]  storage;
   logic [ROW_W-1:0]                  stored_row;
   logic [STORED_W-1:0]               stored_count;
+  logic [STORED_W-1:0]               stored_count_next;
   logic                              stored;
 
   logic                              head_free;
@@ -80,10 +80,11 @@ module pct_station
   // Lanes for this slice
   // ==========================================================================
 
+  // The lane match and the row count of this slice arrive decoded from the
+  // repeater, which keeps the decode out of the entry clock-gate enables.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_match[lane] = lane_live[lane] && lane_group[lane][SLICE_W-1:0] == SLICE_W'(SLICE);
-      lane_row[lane]   = {lane_group[lane][GROUP_W-1:SLICE_W], lane_key[lane]};
+      lane_row[lane] = {lane_bank[lane], lane_key[lane]};
     end
   end
 
@@ -91,7 +92,6 @@ module pct_station
   assign lane_offset[1] = 2'(lane_match[0]);
   assign lane_offset[2] = 2'(lane_match[0]) + 2'(lane_match[1]);
   assign lane_offset[3] = 2'(lane_match[0]) + 2'(lane_match[1]) + 2'(lane_match[2]);
-  assign arrivals       = 3'(lane_offset[3]) + 3'(lane_match[3]);
 
   always_comb begin
     first_row = lane_row[3];
@@ -151,8 +151,10 @@ module pct_station
   // Pointers and head register
   // ==========================================================================
 
-  assign stored    = stored_count != '0;
   assign head_free = !row_valid || row_ready;
+  assign pop       = row_valid && row_ready;
+
+  assign stored_count_next = stored_count + STORED_W'(arrivals) - STORED_W'(advance);
   assign advance   = head_free && (stored || lane_match != '0);
 
   always_ff @(posedge clk) begin
@@ -160,14 +162,14 @@ module pct_station
       write_slot   <= '0;
       read_slot    <= '0;
       stored_count <= '0;
+      stored       <= 1'b0;
       row_valid    <= 1'b0;
-      pop          <= 1'b0;
     end else begin
       write_slot   <= write_slot + SLOT_W'(arrivals);
       read_slot    <= read_slot + SLOT_W'(advance);
-      stored_count <= stored_count + STORED_W'(arrivals) - STORED_W'(advance);
+      stored_count <= stored_count_next;
+      stored       <= stored_count_next != '0;
       row_valid    <= !head_free || advance;
-      pop          <= row_valid && row_ready;
     end
   end
 
@@ -177,9 +179,25 @@ module pct_station
     end
   end
 
-  // The credits at the west end keep the queue from overflowing
+  // Assertion guard
+  // Registers, the reset stages too, hold random values until the first reset,
+  // so the checks start once reset has been low for three edges here.
+  logic [1:0] assert_reset_run = 2'd0;
+  logic       assert_armed     = 1'b0;
+
   always_ff @(posedge clk) begin
     if (reset_n) begin
+      assert_reset_run <= 2'd0;
+    end else if (assert_reset_run != 2'd3) begin
+      assert_reset_run <= assert_reset_run + 2'd1;
+    end else begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  // The credits at the west end keep the queue from overflowing
+  always_ff @(posedge clk) begin
+    if (reset_n && assert_armed) begin
       assert (stored_count + STORED_W'(arrivals) <= STORED_W'(DEPTH) + STORED_W'(advance));
     end
   end
@@ -217,9 +235,10 @@ module pct_station
 
   assign answer = answer_valid ? {1'b1, answer_data} : '0;
 
-  // Upper stations hold the chain register of their column. The lower
-  // station of a column only merges its answer on the way to it.
-  if (SLICE < COLUMNS) begin : g_chain_register
+  // Upper stations hold the chain register of their column, and the lower
+  // station of a column only merges its answer on the way to it. Column 0
+  // needs no register because the collector record queue is next to it.
+  if (SLICE < COLUMNS && POSITION != 0) begin : g_chain_register
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         chain_out <= '0;
