@@ -52,6 +52,24 @@ mutants:
 	signoff run signoff/pct_engine.toml -j $(CORES) --only mutants --out $(BUILD)/signoff/ci_engine_mutants
 
 # ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+include flow/pct_slice.mk
+include flow/pct_engine.mk
+
+SLICE_PLACED := $(BUILD)/pct_slice/results/asap7/pct_slice/base/3_place.odb
+ENGINE_SYNTH := $(BUILD)/pct_engine/results/asap7/pct_engine/base/1_2_yosys.v
+
+early: slice-place engine-synth
+	signoff run signoff/pct_slice.toml -j $(CORES) --early $(SLICE_PLACED) --out $(BUILD)/signoff/ci_slice_early
+	signoff run signoff/pct_engine.toml -j $(CORES) --early $(ENGINE_SYNTH) --out $(BUILD)/signoff/ci_engine_early
+
+check-floorplan: slice-check
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-test bench-signoff
+# The function checks and mutants run beside the slice flow.
+ci:
+	$(MAKE) --no-print-directory -j 3 model-test bench-signoff mutants slice-place
+	$(MAKE) --no-print-directory early check-floorplan

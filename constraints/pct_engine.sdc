@@ -80,7 +80,8 @@ set outside [at_mean_arrival clk]
 
 set row_budget    [expr {0.45 * $clock_period}]
 set result_budget [expr {0.50 * $clock_period}]
-set other_budget  [expr {0.50 * $clock_period}]
+set reset_budget  [expr {0.50 * $clock_period}]
+set scan_budget   [expr {0.25 * $clock_period}]
 
 # Row stream
 set_input_delay  {*}$outside -max $row_budget $row_inputs
@@ -95,11 +96,14 @@ set_output_delay {*}$outside -max $result_budget $result_outputs
 set_output_delay {*}$outside -min 0              $result_outputs
 
 # Reset
-set_input_delay  {*}$outside -max $other_budget $reset_inputs
+set_input_delay  {*}$outside -max $reset_budget $reset_inputs
 set_input_delay  {*}$outside -min 0             $reset_inputs
 
 # Scan
-set_input_delay  {*}$outside -max $other_budget $scan_inputs
-set_input_delay  {*}$outside -min 0             $scan_inputs
-set_output_delay {*}$outside -max $other_budget $scan_outputs
-set_output_delay {*}$outside -min 0             $scan_outputs
+# The scan ports sit on the west edge, while the chains of the eastern
+# slices and stations end up to 550 um away. A quarter of the period outside
+# leaves those wires their time in every mode.
+set_input_delay  {*}$outside -max $scan_budget $scan_inputs
+set_input_delay  {*}$outside -min 0            $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0            $scan_outputs

@@ -48,6 +48,7 @@
       "+test=errors",
       "+test=review",
       "+test=reset",
+      "+test=reset +seed=3 +verilator+rand+reset+2",
       "+test=mapping"
     ],
     "timescale": "1ns/1ps"

@@ -685,18 +685,28 @@ utilization to 53% and a growth of 24% raises it to 58%. The outline is fixed
 after the first synthesis from the measured cell area and is not changed
 afterwards.
 
-The cell counts and the choice of ``BANKS`` are recorded below once measured.
+The cell counts below come from the first synthesis of each level at the SS
+corner (run P1 in runs/), before scan insertion and placement.
 
-==============================  ===========  ==================
-Item                            Estimate     First synthesis
-==============================  ===========  ==================
-``pct_slice`` cells             26,000       to be measured
-``pct_slice`` flops             3,300        to be measured
-``pct_engine`` top cells        17,000       to be measured
-``pct_engine`` top flops                     to be measured
-``BANKS``                       8            to be measured
-Slice outline (um)              122 x 81     to be measured
-==============================  ===========  ==================
+==============================  ===========  ========================
+Item                            Estimate     First synthesis (P1)
+==============================  ===========  ========================
+``pct_slice`` cells             26,000       27,982 (8 of them macros)
+``pct_slice`` flops             3,300        4,775
+``pct_engine`` top cells        17,000       31,742 (slices excluded)
+``pct_engine`` top flops                     6,579
+``BANKS``                       8            8 (see below)
+Slice core (um)                 122 x 81     141.156 x 94.230
+==============================  ===========  ========================
+
+The slice was also synthesized with ``BANKS`` = 7, which gives 25,594 cells,
+nearer the estimate of 26,000 than the 27,982 cells at ``BANKS`` = 8. At 7
+banks every testbench run fails (wrong keys from the first record on). The
+cause, in the RTL or in the testbench, is not yet found, so ``BANKS`` stays
+at 8.
+The design is therefore about 8% over the slice estimate and the top level
+about 87% over its own, mainly in the slice queues and the band stations.
+This stands as an open item.
 
 10.2 Slice placement
 --------------------

@@ -18,8 +18,8 @@ ENGINE_STAMPS  := $(ENGINE_WORK)/stamps/$(ENGINE_VARIANT)
 # every register maps to DFFHQN.
 ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQNx1_*
 ENGINE_RTL      ?= $(addprefix $(ENGINE_ROOT)/rtl/, \
-    pct_pkg.sv pct_clock_gate.sv pct_crc32c.sv pct_decoder.sv pct_distributor.sv \
-    pct_sequencer.sv pct_collector.sv pct_engine.sv)
+    pct_pkg.sv pct_clock_gate.sv pct_crc32c.sv pct_decoder.sv pct_repeater.sv \
+    pct_station.sv pct_distributor.sv pct_sequencer.sv pct_collector.sv pct_engine.sv)
 
 # The slice enters as its abstract: LEF, and Liberty at SS and FF.
 ENGINE_DEFAULT_VIEWS := $(ENGINE_ROOT)/build/pct_slice/views
@@ -42,11 +42,11 @@ ENGINE_TCL          = $(ENGINE_ROOT)/flow/pct_engine
 ENGINE_SYNTH_IN     = $(ENGINE_RTL) $(ENGINE_ROOT)/constraints/pct_engine.sdc $(ENGINE_CONFIG) \
     $(ENGINE_SLICE_LIBS)
 ENGINE_FLOORPLAN_IN = $(ENGINE_SLICE_LEF) $(addprefix $(ENGINE_TCL)/, band.tcl outline.tcl \
-    floorplan.tcl post_floorplan.tcl regions.tcl pdn.tcl post_pdn.tcl) \
+    floorplan.tcl post_floorplan.tcl keepouts.tcl pdn.tcl post_pdn.tcl) \
     $(ENGINE_ROOT)/flow/common/scan.tcl $(ENGINE_ROOT)/flow/common/checks.tcl
 ENGINE_PLACE_IN     = $(ENGINE_TCL)/post_place.tcl \
     $(ENGINE_ROOT)/flow/common/scan.tcl $(ENGINE_ROOT)/flow/common/checks.tcl
-ENGINE_REPORT_IN    = $(ENGINE_TCL)/report.tcl $(ENGINE_ROOT)/flow/common/picture.tcl
+ENGINE_REPORT_IN    = $(addprefix $(ENGINE_TCL)/, band.tcl report.tcl picture.tcl)
 
 define engine_hash
 	@mkdir -p $(dir $@)
@@ -94,10 +94,10 @@ $(ENGINE_STAMPS)/place.done: $(ENGINE_STAMPS)/floorplan.done $(ENGINE_STAMPS)/pl
 $(ENGINE_STAMPS)/report.done: $(ENGINE_STAMPS)/place.done $(ENGINE_STAMPS)/report.hash
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_TCL)/report.tcl \
 	    RUN_LOG_NAME_STEM=3_report_place REPORT_ODB=$(ENGINE_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen $(ENGINE_ORFS) run \
-	    OPENROAD_CMD="openroad -gui -exit" RUN_LOG_NAME_STEM=3_picture \
-	    RUN_SCRIPT=$(ENGINE_ROOT)/flow/common/picture.tcl \
+	QT_QPA_PLATFORM=offscreen $(ENGINE_ORFS) run RUN_LOG_NAME_STEM=3_picture \
+	    RUN_SCRIPT=$(ENGINE_TCL)/picture.tcl \
 	    PICTURE_ODB=$(ENGINE_RESULTS)/3_place.odb PICTURE_PNG=$(ENGINE_WORK)/pct_engine_placed.png
+	cp $(ENGINE_RESULTS)/3_place.odb $(ENGINE_WORK)/placed.odb
 	touch $@
 
 # ============================================================================

@@ -33,14 +33,15 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ============================================================================
 # A stage reruns when the content of its inputs or settings changes, not
 # their dates. Each stamp holds a hash and is rewritten only when it differs.
-SLICE_COMMON_TCL  = $(wildcard $(SLICE_ROOT)/flow/common/*.tcl)
-SLICE_SYNTH_IN    = $(SLICE_RTL) $(SLICE_ROOT)/constraints/pct_slice.sdc $(SLICE_CONFIG)
+SLICE_COMMON_TCL   = $(addprefix $(SLICE_ROOT)/flow/common/, pins.tcl scan.tcl checks.tcl)
+SLICE_SYNTH_IN     = $(SLICE_RTL) $(SLICE_ROOT)/constraints/pct_slice.sdc $(SLICE_CONFIG)
 SLICE_FLOORPLAN_IN = $(SLICE_COMMON_TCL) $(addprefix $(SLICE_ROOT)/flow/pct_slice/, \
     outline.tcl floorplan.tcl post_floorplan.tcl pdn.tcl post_pdn.tcl)
-SLICE_PLACE_IN    = $(SLICE_COMMON_TCL) $(SLICE_ROOT)/flow/pct_slice/post_place.tcl
-SLICE_REPORT_IN   = $(SLICE_ROOT)/flow/common/report_place.tcl $(SLICE_ROOT)/flow/common/picture.tcl
-SLICE_VIEWS_IN    = $(SLICE_ROOT)/flow/common/views.tcl
-SLICE_CHECK_IN    = $(SLICE_ROOT)/scripts/check_floorplan.tcl $(SLICE_CONFIG)
+SLICE_PLACE_IN     = $(SLICE_COMMON_TCL) $(addprefix $(SLICE_ROOT)/flow/pct_slice/, \
+    post_place.tcl post_detail_place.tcl)
+SLICE_REPORT_IN    = $(SLICE_ROOT)/flow/common/report_place.tcl $(SLICE_ROOT)/flow/common/picture.tcl
+SLICE_VIEWS_IN     = $(SLICE_ROOT)/flow/common/views.tcl
+SLICE_CHECK_IN     = $(SLICE_ROOT)/scripts/check_floorplan.tcl $(SLICE_CONFIG)
 
 define slice_hash
 	@mkdir -p $(dir $@)
@@ -100,14 +101,15 @@ $(SLICE_STAMPS)/check.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/check.has
 	touch $@
 
 # Each corner's view is written in a session of its own: with several
-# corners loaded, every view gets the slow corner's clock-to-output.
+# corners loaded, every view gets the slow corner's clock-to-output. The
+# views are of the functional mode, without port drivers.
 $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/views.hash
 	mkdir -p $(SLICE_VIEWS)
 	$(SLICE_ORFS) run CORNER=WC RUN_SCRIPT=$(SLICE_ROOT)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=views_ss SLICE_IDEAL_DRIVERS=1 VIEW_ODB=$(SLICE_RESULTS)/3_place.odb \
+	    RUN_LOG_NAME_STEM=views_ss SLICE_MODE=func SLICE_IDEAL_DRIVERS=1 VIEW_ODB=$(SLICE_RESULTS)/3_place.odb \
 	    VIEW_LIB=$(SLICE_VIEWS)/pct_slice_ss.lib VIEW_LEF=$(SLICE_VIEWS)/pct_slice.lef
 	$(SLICE_ORFS) run CORNER=BC RUN_SCRIPT=$(SLICE_ROOT)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=views_ff SLICE_IDEAL_DRIVERS=1 VIEW_ODB=$(SLICE_RESULTS)/3_place.odb \
+	    RUN_LOG_NAME_STEM=views_ff SLICE_MODE=func SLICE_IDEAL_DRIVERS=1 VIEW_ODB=$(SLICE_RESULTS)/3_place.odb \
 	    VIEW_LIB=$(SLICE_VIEWS)/pct_slice_ff.lib
 	touch $@
 

@@ -8,38 +8,38 @@ module pct_collector
   parameter int ENTRY_W      = 5,
   parameter int RECORD_DEPTH = 8
 )(
-  input  logic               clk,
-  input  logic               band_rst_n,
-  input  logic               dft_se,
-  input  logic               dft_tm,
+  input  logic                  clk,
+  input  logic                  band_rst_n,
+  input  logic                  dft_se,
+  input  logic                  dft_tm,
 
   // Sequencer
-  input  logic               results_start,
-  output logic               results_done,
+  input  logic                  results_start,
+  output logic                  results_done,
 
   // Group functions from the configuration beats
-  input  logic               entry_valid,
-  input  logic [ENTRY_W-1:0] entry_index,
-  input  logic [255:0]       beat,
+  input  logic                  entry_valid,
+  input  logic [ENTRY_W-1:0]    entry_index,
+  input  logic [3:0][CFG_W-1:0] lane_field,
 
   // Decoder errors
-  input  logic               error_valid,
-  input  logic [7:0]         error_code,
-  input  logic [7:0]         error_phase,
-  output logic               error_taken,
+  input  logic                  error_valid,
+  input  logic [7:0]            error_code,
+  input  logic [7:0]            error_phase,
+  output logic                  error_taken,
 
   // Slice results
-  output logic               request,
-  output logic [SLICE_W-1:0] request_slice,
-  output logic [BANK_W-1:0]  request_bank,
-  input  logic               answer_valid,
-  input  logic [KEY_W:0]     answer_data,
-  input  logic [31:0]        dropped,
+  output logic                  request,
+  output logic [SLICE_W-1:0]    request_slice,
+  output logic [BANK_W-1:0]     request_bank,
+  input  logic                  answer_valid,
+  input  logic [KEY_W:0]        answer_data,
+  input  logic [31:0]           dropped,
 
   // Result stream
-  output logic               res_valid,
-  output logic [63:0]        res_data,
-  input  logic               res_ready
+  output logic                  res_valid,
+  output logic [63:0]           res_data,
+  input  logic                  res_ready
 );
 
   // Record: kind, function, group, key or payload
@@ -47,40 +47,40 @@ module pct_collector
   localparam int POINTER_W = 3;
   localparam int CREDIT_W  = POINTER_W + 1;
 
-  logic                   reset_n;
-  logic                   test_enable;
-  logic [RECORD_DEPTH-1:0] record_clk;
+  logic                                  reset_n;
+  logic                                  test_enable;
+  logic [RECORD_DEPTH-1:0]               record_clk;
 
-  logic [GROUPS-1:0]      function_bits;
-  logic [GROUP_W-1:0]     answer_group;
-  logic                   answer_function;
+  logic [GROUPS-1:0]                     function_bits;
+  logic [GROUP_W-1:0]                    answer_group;
+  logic                                  answer_function;
 
-  logic                   active;
-  logic [GROUP_W:0]       issue_count;
-  logic [GROUP_W:0]       answer_count;
-  logic                   end_reserved;
-  logic                   issue_group;
-  logic                   issue_end;
-  logic                   write_end;
-  logic                   write_error;
-  logic [CREDIT_W-1:0]    credit;
+  logic                                  active;
+  logic [GROUP_W:0]                      issue_count;
+  logic [GROUP_W:0]                      answer_count;
+  logic                                  end_reserved;
+  logic                                  issue_group;
+  logic                                  issue_end;
+  logic                                  write_end;
+  logic                                  write_error;
+  logic [CREDIT_W-1:0]                   credit;
 
-  logic                   record_write;
-  logic [RECORD_W-1:0]    record_in;
+  logic                                  record_write;
+  logic [RECORD_W-1:0]                   record_in;
   logic [RECORD_DEPTH-1:0][RECORD_W-1:0] records;
-  logic [POINTER_W-1:0]   write_pointer;
-  logic [POINTER_W-1:0]   read_pointer;
-  logic [CREDIT_W-1:0]    record_count;
-  logic                   record_take;
+  logic [POINTER_W-1:0]                  write_pointer;
+  logic [POINTER_W-1:0]                  read_pointer;
+  logic [CREDIT_W-1:0]                   record_count;
+  logic                                  record_take;
 
-  logic [RECORD_W-1:0]    out_record;
-  logic [RECORD_W-1:0]    spare_record;
-  logic                   spare_valid;
-  logic                   out_free;
-  logic                   out_load;
-  logic                   spare_load;
-  logic                   out_clk;
-  logic                   spare_clk;
+  logic [RECORD_W-1:0]                   out_record;
+  logic [RECORD_W-1:0]                   spare_record;
+  logic                                  spare_valid;
+  logic                                  out_free;
+  logic                                  out_load;
+  logic                                  spare_load;
+  logic                                  out_clk;
+  logic                                  spare_clk;
 
   // ==========================================================================
   // Reset, third stage
@@ -96,10 +96,10 @@ module pct_collector
   // Group functions
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
+  for (genvar group = 0; group < GROUPS; group++) begin : g_function
+    always_ff @(posedge clk) begin
       if (entry_valid && entry_index == ENTRY_W'(group / 4)) begin
-        function_bits[group] <= beat[64*(group % 4) + PCT_W];
+        function_bits[group] <= lane_field[group % 4][PCT_W];
       end
     end
   end
@@ -184,6 +184,8 @@ module pct_collector
   // Record queue
   // ==========================================================================
 
+  // Eight entries cover the seven edges from a request to its record, so
+  // requests run at one per cycle while res_ready stays 1.
   assign answer_group = answer_count[GROUP_W-1:0];
 
   always_comb begin

@@ -40,38 +40,39 @@ module pct_crc32c (
     return next;
   endfunction
 
-  // Row k holds the beat bits that feed state bit k
-  function automatic logic [31:0][255:0] data_matrix();
-    logic [31:0][255:0] matrix;
-    logic [31:0]        column;
+  // Row k (bits 256k and up) holds the beat bits that feed state bit k
+  function automatic logic [32*256-1:0] data_matrix();
+    logic [32*256-1:0] matrix;
+    logic [31:0]       column;
     matrix = '0;
     column = POLY;
     for (int bit_index = 255; bit_index >= 0; bit_index--) begin
       for (int row = 0; row < 32; row++) begin
-        matrix[row][bit_index] = column[row];
+        matrix[256*row + bit_index] = column[row];
       end
       column = shift_zero(column);
     end
     return matrix;
   endfunction
 
-  // Row k holds the state bits that feed state bit k
-  function automatic logic [31:0][31:0] state_matrix();
-    logic [31:0][31:0] matrix;
-    logic [31:0]       column;
+  // Row k (bits 32k and up) holds the state bits that feed state bit k
+  function automatic logic [32*32-1:0] state_matrix();
+    logic [32*32-1:0] matrix;
+    logic [31:0]      column;
     matrix = '0;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       column = shift_beat(32'd1 << bit_index);
       for (int row = 0; row < 32; row++) begin
-        matrix[row][bit_index] = column[row];
+        matrix[32*row + bit_index] = column[row];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [31:0][255:0] H_MATRIX   = data_matrix();
-  localparam logic [31:0][31:0]  F_MATRIX   = state_matrix();
-  localparam logic [31:0]        INIT_TERM  = shift_beat(32'hFFFF_FFFF);
+  // Flat vectors, because some simulators take no packed array parameters
+  localparam logic [32*256-1:0] H_MATRIX  = data_matrix();
+  localparam logic [32*32-1:0]  F_MATRIX  = state_matrix();
+  localparam logic [31:0]       INIT_TERM = shift_beat(32'hFFFF_FFFF);
 
   logic [31:0] data_term;
   logic [31:0] data_term_q;
@@ -88,7 +89,7 @@ module pct_crc32c (
 
   always_comb begin
     for (int row = 0; row < 32; row++) begin
-      data_term[row] = ^(H_MATRIX[row] & beat);
+      data_term[row] = ^(H_MATRIX[256*row +: 256] & beat);
     end
   end
 
@@ -113,7 +114,7 @@ module pct_crc32c (
   // the constant F x 0xFFFFFFFF.
   always_comb begin
     for (int row = 0; row < 32; row++) begin
-      state_term[row] = ^(F_MATRIX[row] & state_q);
+      state_term[row] = ^(F_MATRIX[32*row +: 32] & state_q);
     end
   end
 

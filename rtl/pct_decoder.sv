@@ -7,36 +7,37 @@ module pct_decoder
 #(
   parameter int ENTRY_W = 5
 )(
-  input  logic               clk,
-  input  logic               band_rst_n,
+  input  logic                  clk,
+  input  logic                  band_rst_n,
 
-  input  logic               in_valid,
-  input  logic [255:0]       in_data,
-  input  logic               in_ready,
-  input  logic [1:0]         pass,
+  input  logic                  in_valid,
+  input  logic [255:0]          in_data,
+  input  logic                  in_ready,
+  input  logic [1:0]            pass,
 
-  output logic               stop,
-  output logic               busy,
+  output logic                  stop,
+  output logic                  busy,
 
-  output logic [255:0]       beat,
-  output logic [3:0]         lane_live,
-  output logic [3:0]         lane_drop,
-  output logic               entry_valid,
-  output logic [ENTRY_W-1:0] entry_index,
+  output logic [3:0][CFG_W-1:0] lane_field,
+  output logic [3:0]            lane_live,
+  output logic [3:0]            lane_drop,
+  output logic                  entry_valid,
+  output logic [ENTRY_W-1:0]    entry_index,
 
-  output logic               batch_start,
-  output logic               marker,
-  output logic               abort,
+  output logic                  batch_start,
+  output logic                  marker,
+  output logic                  abort,
 
-  output logic               error_valid,
-  output logic [7:0]         error_code,
-  output logic [7:0]         error_phase,
-  input  logic               error_taken
+  output logic                  error_valid,
+  output logic [7:0]            error_code,
+  output logic [7:0]            error_phase,
+  input  logic                  error_taken
 );
 
   localparam int ENTRY_BEATS = GROUPS / 4;
 
   logic               reset_n;
+  logic [255:0]       beat;
 
   logic               accept;
   logic [7:0]         beat_type;
@@ -174,6 +175,10 @@ module pct_decoder
 
   always_ff @(posedge clk) begin
     beat <= in_data;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_field
+    assign lane_field[lane] = beat[64*lane +: CFG_W];
   end
 
   always_ff @(posedge clk) begin

@@ -7,61 +7,61 @@ module pct_distributor
 #(
   parameter int ENTRY_W = 5
 )(
-  input  logic                               clk,
-  input  logic                               rst_n,
-  output logic                               band_rst_n,
-  input  logic                               dft_se,
-  input  logic                               dft_tm,
+  input  logic                                clk,
+  input  logic                                rst_n,
+  output logic                                band_rst_n,
+  input  logic                                dft_se,
+  input  logic                                dft_tm,
 
   // Input stream
-  output logic                               in_ready,
-  input  logic                               open,
-  input  logic                               busy,
-  input  logic                               stop,
+  output logic                                in_ready,
+  input  logic                                open,
+  input  logic                                busy,
+  input  logic                                stop,
 
   // Decoder pin stage
-  input  logic [255:0]                       beat,
-  input  logic [3:0]                         lane_live,
-  input  logic [3:0]                         lane_drop,
-  input  logic                               entry_valid,
-  input  logic [ENTRY_W-1:0]                 entry_index,
-  input  logic                               batch_start,
+  input  logic [3:0][CFG_W-1:0]               lane_field,
+  input  logic [3:0]                          lane_live,
+  input  logic [3:0]                          lane_drop,
+  input  logic                                entry_valid,
+  input  logic [ENTRY_W-1:0]                  entry_index,
+  input  logic                                batch_start,
 
   // Sequencer
-  input  logic [1:0]                         pass,
-  input  logic                               seq_batch_start,
-  input  logic                               seq_rank_start,
-  input  logic                               seq_scan_start,
-  input  logic                               seq_clear_start,
-  output logic                               band_empty,
-  output logic                               slices_idle,
+  input  logic [1:0]                          pass,
+  input  logic                                seq_batch_start,
+  input  logic                                seq_rank_start,
+  input  logic                                seq_scan_start,
+  input  logic                                seq_clear_start,
+  output logic                                band_empty,
+  output logic                                slices_idle,
 
   // Collector
-  input  logic                               request,
-  input  logic [SLICE_W-1:0]                 request_slice,
-  input  logic [BANK_W-1:0]                  request_bank,
-  output logic                               answer_valid,
-  output logic [KEY_W:0]                     answer_data,
-  output logic [31:0]                        dropped,
+  input  logic                                request,
+  input  logic [SLICE_W-1:0]                  request_slice,
+  input  logic [BANK_W-1:0]                   request_bank,
+  output logic                                answer_valid,
+  output logic [KEY_W:0]                      answer_data,
+  output logic [31:0]                         dropped,
 
   // Slices
-  output logic                               slice_rst_n,
-  output logic [SLICES-1:0]                  row_valid,
+  output logic                                slice_rst_n,
+  output logic [SLICES-1:0]                   row_valid,
   output logic [SLICES-1:0][BANK_W+KEY_W-1:0] row_data,
-  input  logic [SLICES-1:0]                  row_ready,
-  output logic [SLICES-1:0]                  cfg_valid,
-  output logic [BANK_W-1:0]                  cfg_bank,
-  output logic [SLICES-1:0][CFG_W-1:0]       cfg_data,
-  output logic [1:0]                         ctl_pass,
-  output logic                               ctl_batch_start,
-  output logic                               ctl_rank_start,
-  output logic                               ctl_scan_start,
-  output logic                               ctl_clear_start,
-  output logic [SLICES-1:0]                  res_req,
-  output logic [SLICES-1:0][BANK_W-1:0]      res_bank,
-  input  logic [SLICES-1:0]                  res_valid,
-  input  logic [SLICES-1:0][KEY_W:0]         res_data,
-  input  logic [SLICES-1:0]                  sta_idle
+  input  logic [SLICES-1:0]                   row_ready,
+  output logic [SLICES-1:0]                   cfg_valid,
+  output logic [BANK_W-1:0]                   cfg_bank,
+  output logic [SLICES-1:0][CFG_W-1:0]        cfg_data,
+  output logic [1:0]                          ctl_pass,
+  output logic                                ctl_batch_start,
+  output logic                                ctl_rank_start,
+  output logic                                ctl_scan_start,
+  output logic                                ctl_clear_start,
+  output logic [SLICES-1:0]                   res_req,
+  output logic [SLICES-1:0][BANK_W-1:0]       res_bank,
+  input  logic [SLICES-1:0]                   res_valid,
+  input  logic [SLICES-1:0][KEY_W:0]          res_data,
+  input  logic [SLICES-1:0]                   sta_idle
 );
 
   localparam int COLUMNS    = SLICES / 2;
@@ -69,38 +69,34 @@ module pct_distributor
   localparam int CAPACITY   = (1 << SLOT_W) + 1;
   localparam int ROOM_LIMIT = CAPACITY - 8;
 
-  logic                                  pin_rst_n;
-  logic                                  reset_n;
-  logic                                  test_enable;
+  logic                         pin_rst_n;
+  logic                         reset_n;
+  logic                         test_enable;
 
-  logic [3:0][CFG_W-1:0]                 beat_lane;
-  logic [1:0]                            cfg_half;
+  logic [1:0]                   cfg_half;
 
-  logic [SLICES-1:0][3:0]                beat_match;
-  logic [SLICES-1:0][4:0]                at_least;
-  logic [SLICES-1:0][2:0]                beat_rows;
-  logic [SLICES-1:0][CAPACITY-1:0]       credit;
-  logic [SLICES-1:0][CAPACITY-1:0]       credit_drained;
-  logic [SLICES-1:0][CAPACITY+3:0]       credit_sum;
-  logic [SLICES-1:0][CAPACITY-1:0]       credit_next;
-  logic [SLICES-1:0]                     room;
-  logic [SLICES-1:0]                     owed;
+  logic [SLICES-1:0][3:0]       beat_match;
+  logic [SLICES-1:0][2:0]       beat_rows;
+  logic [SLICES-1:0]            room;
+  logic [SLICES-1:0]            owed;
 
-  logic [2:0]                            drop_rows;
-  logic [2:0]                            drop_rows_q;
-  logic [32:0]                           dropped_sum;
+  logic [2:0]                   drop_rows;
+  logic [2:0]                   drop_rows_q;
+  logic [32:0]                  dropped_sum;
 
-  logic [3:0][CFG_W-1:0]                 band_lane;
-  logic [SLICES-1:0][3:0]                band_match;
-  logic [SLICES-1:0][2:0]                band_rows;
-  logic [1:0]                            band_cfg_valid;
-  logic [SLICES-1:0]                     band_request;
-  logic [BANK_W-1:0]                     band_request_bank;
-  logic [SLICES-1:0]                     station_pop;
-  logic [SLICES-1:0]                     pop_return;
-  logic [SLICES-1:0]                     idle_return;
-  logic [SLICES-1:0][KEY_W+1:0]          chain_in;
-  logic [SLICES-1:0][KEY_W+1:0]          chain_out;
+  logic [3:0][CFG_W-1:0]        band_lane;
+  logic [SLICES-1:0][3:0]       band_match;
+  logic [SLICES-1:0][2:0]       band_rows;
+  logic [1:0]                   band_cfg_valid;
+  logic [SLICES-1:0]            band_request;
+  logic [BANK_W-1:0]            band_request_bank;
+  logic [SLICES-1:0]            station_pop;
+  logic [SLICES-1:0]            pop_return;
+  logic [SLICES-1:0]            idle_return;
+  logic [SLICES-1:0][KEY_W+1:0] chain_in;
+  logic [SLICES-1:0][KEY_W+1:0] chain_out;
+  logic [3:0][KEY_W-1:0]        station_key;
+  logic [3:0][BANK_W-1:0]       station_bank;
 
   // ==========================================================================
   // Reset, first and third stages
@@ -116,64 +112,6 @@ module pct_distributor
 
   assign slice_rst_n = band_rst_n;
   assign test_enable = dft_se | dft_tm;
-
-  // ==========================================================================
-  // Credits
-  // ==========================================================================
-
-  // Each slice has a thermometer count of the rows sent towards it that its
-  // station has not yet been seen to pass on. Rows are counted when they
-  // leave the pin stage and pops come back one edge late, so the count never
-  // falls below the rows really held by the repeater and the queue.
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      beat_lane[lane] = beat[64*lane +: CFG_W];
-    end
-  end
-
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        beat_match[slice][lane] = lane_live[lane] && beat_lane[lane][KEY_W +: SLICE_W] == SLICE_W'(slice);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      at_least[slice][0] = 1'b1;
-      at_least[slice][1] = |beat_match[slice];
-      at_least[slice][2] = (beat_match[slice][0] & beat_match[slice][1])
-                         | (beat_match[slice][0] & beat_match[slice][2])
-                         | (beat_match[slice][0] & beat_match[slice][3])
-                         | (beat_match[slice][1] & beat_match[slice][2])
-                         | (beat_match[slice][1] & beat_match[slice][3])
-                         | (beat_match[slice][2] & beat_match[slice][3]);
-      at_least[slice][3] = (beat_match[slice][0] & beat_match[slice][1] & beat_match[slice][2])
-                         | (beat_match[slice][0] & beat_match[slice][1] & beat_match[slice][3])
-                         | (beat_match[slice][0] & beat_match[slice][2] & beat_match[slice][3])
-                         | (beat_match[slice][1] & beat_match[slice][2] & beat_match[slice][3]);
-      at_least[slice][4] = &beat_match[slice];
-      beat_rows[slice]   = 3'(at_least[slice][1]) + 3'(at_least[slice][2])
-                         + 3'(at_least[slice][3]) + 3'(at_least[slice][4]);
-    end
-  end
-
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      credit_drained[slice] = pop_return[slice] ? credit[slice] >> 1 : credit[slice];
-      credit_sum[slice]     = {credit_drained[slice], 4'b1111} >> (3'd4 - beat_rows[slice]);
-      credit_next[slice]    = credit_sum[slice][CAPACITY-1:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      credit <= '0;
-    end else begin
-      credit <= credit_next;
-    end
-  end
 
   // Assertion guard
   // Registers, the reset stages too, hold random values until the first reset,
@@ -191,29 +129,75 @@ module pct_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_n && assert_armed) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        assert (credit_sum[slice][CAPACITY+3:CAPACITY] == '0);
-        assert (!(pop_return[slice] && !credit[slice][0]));
+  // ==========================================================================
+  // Credits
+  // ==========================================================================
+
+  // Each slice has a thermometer count of the rows sent towards it that its
+  // station has not yet been seen to pass on. Rows are counted when they
+  // leave the pin stage and pops come back one edge late, so the count never
+  // falls below the rows really held by the repeater and the queue.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
+    logic [3:0]          match;
+    logic [4:1]          at_least;
+    logic [2:0]          rows;
+    logic [CAPACITY-1:0] owed_rows;
+    logic [CAPACITY-1:0] drained;
+    logic [CAPACITY+3:0] sum;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_match
+      assign match[lane] = lane_live[lane] && lane_field[lane][KEY_W +: SLICE_W] == SLICE_W'(slice);
+    end
+
+    assign at_least[1] = |match;
+    assign at_least[2] = (match[0] & match[1])
+                       | (match[0] & match[2])
+                       | (match[0] & match[3])
+                       | (match[1] & match[2])
+                       | (match[1] & match[3])
+                       | (match[2] & match[3]);
+    assign at_least[3] = (match[0] & match[1] & match[2])
+                       | (match[0] & match[1] & match[3])
+                       | (match[0] & match[2] & match[3])
+                       | (match[1] & match[2] & match[3]);
+    assign at_least[4] = &match;
+    assign rows        = 3'(at_least[1]) + 3'(at_least[2]) + 3'(at_least[3]) + 3'(at_least[4]);
+
+    // Pop first, then add the pin-stage rows as a shift of the thermometer
+    assign drained = pop_return[slice] ? owed_rows >> 1 : owed_rows;
+    assign sum     = {drained, 4'b1111} >> (3'd4 - rows);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        owed_rows <= '0;
+      end else begin
+        owed_rows <= sum[CAPACITY-1:0];
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (reset_n && assert_armed) begin
+        assert (sum[CAPACITY+3:CAPACITY] == '0);
+        assert (!(pop_return[slice] && !owed_rows[0]));
+      end
+    end
+
+    // Room is judged on the count before the pin-stage beat, that beat's own
+    // rows, and four rows each for the beat at the pins and the next one.
+    assign room[slice] = !owed_rows[ROOM_LIMIT]
+                      && !(at_least[1] && owed_rows[ROOM_LIMIT-1])
+                      && !(at_least[2] && owed_rows[ROOM_LIMIT-2])
+                      && !(at_least[3] && owed_rows[ROOM_LIMIT-3])
+                      && !(at_least[4] && owed_rows[ROOM_LIMIT-4]);
+
+    assign owed[slice]       = owed_rows[0];
+    assign beat_match[slice] = match;
+    assign beat_rows[slice]  = rows;
   end
 
   // ==========================================================================
   // in_ready
   // ==========================================================================
-
-  // Room is judged on the count before the pin-stage beat, that beat's own
-  // rows, and four rows each for the beat at the pins and the next one.
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      room[slice] = 1'b1;
-      for (int rows = 0; rows <= 4; rows++) begin
-        room[slice] = room[slice] & !(at_least[slice][rows] & credit[slice][ROOM_LIMIT-rows]);
-      end
-    end
-  end
 
   // Cleared from the first reset stage, one stage ahead of the logic behind it
   always_ff @(posedge clk) begin
@@ -229,12 +213,6 @@ module pct_distributor
   // ==========================================================================
 
   // Pin stage, repeater and every queue, judged on registered counts
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      owed[slice] = credit[slice][0];
-    end
-  end
-
   assign band_empty  = owed == '0 && lane_live == '0;
   assign slices_idle = &idle_return;
 
@@ -275,7 +253,7 @@ module pct_distributor
     .clk              (clk),
     .pin_rst_n        (pin_rst_n),
     .band_rst_n       (band_rst_n),
-    .lane_in          (beat_lane),
+    .lane_in          (lane_field),
     .match_in         (beat_match),
     .rows_in          (beat_rows),
     .cfg_valid_in     (cfg_half),
@@ -318,7 +296,7 @@ module pct_distributor
   // ==========================================================================
 
   // The result chain runs east to west through each column, lower station
-  // first, and leaves through the chain register of station 0.
+  // first, and reaches the collector through station 0.
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
       if (column == COLUMNS - 1) begin
@@ -330,17 +308,12 @@ module pct_distributor
     end
   end
 
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign station_key[lane]  = band_lane[lane][KEY_W-1:0];
+    assign station_bank[lane] = band_lane[lane][KEY_W+SLICE_W +: BANK_W];
+  end
+
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_station
-    logic [3:0][KEY_W-1:0]  station_key;
-    logic [3:0][BANK_W-1:0] station_bank;
-
-    always_comb begin
-      for (int lane = 0; lane < 4; lane++) begin
-        station_key[lane]  = band_lane[lane][KEY_W-1:0];
-        station_bank[lane] = band_lane[lane][KEY_W+SLICE_W +: BANK_W];
-      end
-    end
-
     pct_station #(
       .SLICE  (slice),
       .SLOT_W (SLOT_W)

@@ -24,62 +24,62 @@ module pct_engine
 
   localparam int ENTRY_W = 5;
 
-  logic                               band_rst_n;
-  logic                               slice_rst_n;
+  logic                                band_rst_n;
+  logic                                slice_rst_n;
 
   // Decoder
-  logic                               stop;
-  logic                               busy;
-  logic [255:0]                       beat;
-  logic [3:0]                         lane_live;
-  logic [3:0]                         lane_drop;
-  logic                               entry_valid;
-  logic [ENTRY_W-1:0]                 entry_index;
-  logic                               batch_start;
-  logic                               marker;
-  logic                               abort;
-  logic                               error_valid;
-  logic [7:0]                         error_code;
-  logic [7:0]                         error_phase;
-  logic                               error_taken;
+  logic                                stop;
+  logic                                busy;
+  logic [3:0][CFG_W-1:0]               lane_field;
+  logic [3:0]                          lane_live;
+  logic [3:0]                          lane_drop;
+  logic                                entry_valid;
+  logic [ENTRY_W-1:0]                  entry_index;
+  logic                                batch_start;
+  logic                                marker;
+  logic                                abort;
+  logic                                error_valid;
+  logic [7:0]                          error_code;
+  logic [7:0]                          error_phase;
+  logic                                error_taken;
 
   // Sequencer
-  logic                               open;
-  logic [1:0]                         pass;
-  logic                               seq_batch_start;
-  logic                               seq_rank_start;
-  logic                               seq_scan_start;
-  logic                               seq_clear_start;
-  logic                               results_start;
-  logic                               results_done;
-  logic                               band_empty;
-  logic                               slices_idle;
+  logic                                open;
+  logic [1:0]                          pass;
+  logic                                seq_batch_start;
+  logic                                seq_rank_start;
+  logic                                seq_scan_start;
+  logic                                seq_clear_start;
+  logic                                results_start;
+  logic                                results_done;
+  logic                                band_empty;
+  logic                                slices_idle;
 
   // Collector
-  logic                               request;
-  logic [SLICE_W-1:0]                 request_slice;
-  logic [BANK_W-1:0]                  request_bank;
-  logic                               answer_valid;
-  logic [KEY_W:0]                     answer_data;
-  logic [31:0]                        dropped;
+  logic                                request;
+  logic [SLICE_W-1:0]                  request_slice;
+  logic [BANK_W-1:0]                   request_bank;
+  logic                                answer_valid;
+  logic [KEY_W:0]                      answer_data;
+  logic [31:0]                         dropped;
 
   // Slice ports
-  logic [SLICES-1:0]                  row_valid;
+  logic [SLICES-1:0]                   row_valid;
   logic [SLICES-1:0][BANK_W+KEY_W-1:0] row_data;
-  logic [SLICES-1:0]                  row_ready;
-  logic [SLICES-1:0]                  cfg_valid;
-  logic [BANK_W-1:0]                  cfg_bank;
-  logic [SLICES-1:0][CFG_W-1:0]       cfg_data;
-  logic [1:0]                         ctl_pass;
-  logic                               ctl_batch_start;
-  logic                               ctl_rank_start;
-  logic                               ctl_scan_start;
-  logic                               ctl_clear_start;
-  logic [SLICES-1:0]                  res_req;
-  logic [SLICES-1:0][BANK_W-1:0]      res_bank;
-  logic [SLICES-1:0]                  slice_res_valid;
-  logic [SLICES-1:0][KEY_W:0]         slice_res_data;
-  logic [SLICES-1:0]                  sta_idle;
+  logic [SLICES-1:0]                   row_ready;
+  logic [SLICES-1:0]                   cfg_valid;
+  logic [BANK_W-1:0]                   cfg_bank;
+  logic [SLICES-1:0][CFG_W-1:0]        cfg_data;
+  logic [1:0]                          ctl_pass;
+  logic                                ctl_batch_start;
+  logic                                ctl_rank_start;
+  logic                                ctl_scan_start;
+  logic                                ctl_clear_start;
+  logic [SLICES-1:0]                   res_req;
+  logic [SLICES-1:0][BANK_W-1:0]       res_bank;
+  logic [SLICES-1:0]                   slice_res_valid;
+  logic [SLICES-1:0][KEY_W:0]          slice_res_data;
+  logic [SLICES-1:0]                   sta_idle;
 
   // Top chains are stitched at scan insertion
   assign dft_so[TOP_CHAINS-1:0] = '0;
@@ -99,7 +99,7 @@ module pct_engine
     .pass        (pass),
     .stop        (stop),
     .busy        (busy),
-    .beat        (beat),
+    .lane_field  (lane_field),
     .lane_live   (lane_live),
     .lane_drop   (lane_drop),
     .entry_valid (entry_valid),
@@ -125,7 +125,7 @@ module pct_engine
     .open            (open),
     .busy            (busy),
     .stop            (stop),
-    .beat            (beat),
+    .lane_field      (lane_field),
     .lane_live       (lane_live),
     .lane_drop       (lane_drop),
     .entry_valid     (entry_valid),
@@ -192,7 +192,7 @@ module pct_engine
     .results_done  (results_done),
     .entry_valid   (entry_valid),
     .entry_index   (entry_index),
-    .beat          (beat),
+    .lane_field    (lane_field),
     .error_valid   (error_valid),
     .error_code    (error_code),
     .error_phase   (error_phase),

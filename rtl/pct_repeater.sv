@@ -5,46 +5,46 @@
 module pct_repeater
   import pct_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    pin_rst_n,
-  output logic                    band_rst_n,
+  input  logic                   clk,
+  input  logic                   pin_rst_n,
+  output logic                   band_rst_n,
 
   // Eastbound lanes and configuration
-  input  logic [3:0][CFG_W-1:0]   lane_in,
-  input  logic [SLICES-1:0][3:0]  match_in,
-  input  logic [SLICES-1:0][2:0]  rows_in,
-  input  logic [1:0]              cfg_valid_in,
-  input  logic [BANK_W-1:0]       cfg_bank_in,
-  output logic [3:0][CFG_W-1:0]   lane_out,
-  output logic [SLICES-1:0][3:0]  match_out,
-  output logic [SLICES-1:0][2:0]  rows_out,
-  output logic [1:0]              cfg_valid_out,
-  output logic [BANK_W-1:0]       cfg_bank_out,
+  input  logic [3:0][CFG_W-1:0]  lane_in,
+  input  logic [SLICES-1:0][3:0] match_in,
+  input  logic [SLICES-1:0][2:0] rows_in,
+  input  logic [1:0]             cfg_valid_in,
+  input  logic [BANK_W-1:0]      cfg_bank_in,
+  output logic [3:0][CFG_W-1:0]  lane_out,
+  output logic [SLICES-1:0][3:0] match_out,
+  output logic [SLICES-1:0][2:0] rows_out,
+  output logic [1:0]             cfg_valid_out,
+  output logic [BANK_W-1:0]      cfg_bank_out,
 
   // Eastbound sequencer controls
-  input  logic [1:0]              pass_in,
-  input  logic                    batch_start_in,
-  input  logic                    rank_start_in,
-  input  logic                    scan_start_in,
-  input  logic                    clear_start_in,
-  output logic [1:0]              pass_out,
-  output logic                    batch_start_out,
-  output logic                    rank_start_out,
-  output logic                    scan_start_out,
-  output logic                    clear_start_out,
+  input  logic [1:0]             pass_in,
+  input  logic                   batch_start_in,
+  input  logic                   rank_start_in,
+  input  logic                   scan_start_in,
+  input  logic                   clear_start_in,
+  output logic [1:0]             pass_out,
+  output logic                   batch_start_out,
+  output logic                   rank_start_out,
+  output logic                   scan_start_out,
+  output logic                   clear_start_out,
 
   // Eastbound result requests
-  input  logic                    request_in,
-  input  logic [SLICE_W-1:0]      request_slice_in,
-  input  logic [BANK_W-1:0]       request_bank_in,
-  output logic [SLICES-1:0]       request_out,
-  output logic [BANK_W-1:0]       request_bank_out,
+  input  logic                   request_in,
+  input  logic [SLICE_W-1:0]     request_slice_in,
+  input  logic [BANK_W-1:0]      request_bank_in,
+  output logic [SLICES-1:0]      request_out,
+  output logic [BANK_W-1:0]      request_bank_out,
 
   // Westbound status
-  input  logic [SLICES-1:0]       pop_in,
-  input  logic [SLICES-1:0]       idle_in,
-  output logic [SLICES-1:0]       pop_out,
-  output logic [SLICES-1:0]       idle_out
+  input  logic [SLICES-1:0]      pop_in,
+  input  logic [SLICES-1:0]      idle_in,
+  output logic [SLICES-1:0]      pop_out,
+  output logic [SLICES-1:0]      idle_out
 );
 
   logic reset_n;

@@ -28,28 +28,33 @@ module pct_sequencer
   // Latencies
   // ==========================================================================
 
-  // Slice, in edges after its pin register captures the pulse or the row
+  // Slice, in edges after its pin register captures the row or the pulse:
+  // row to its count write, scan start to the first read, to the first row
+  // taken and to prefix and rank written, rank start to the last rank, clear
+  // start to the last zero write
   localparam int SLICE_ROW_WRITE  = 4;
   localparam int SLICE_SCAN_READ  = 2;
   localparam int SLICE_SCAN_ROWS  = 133;
   localparam int SLICE_SCAN_DONE  = 133;
-  localparam int SLICE_RANK_DONE  = 13;
+  localparam int SLICE_RANK_DONE  = 12;
   localparam int SLICE_CLEAR_DONE = 131;
 
   // Top: control flop to slice pin, results start to the earliest request
-  // at a slice pin, beat acceptance to slice pin, and the last row at a
-  // slice pin to the edge that sees the band empty
+  // at a slice pin, open to the first accepting edge, beat acceptance to
+  // slice pin, and the last row at a slice pin to the edge that sees the
+  // band empty
   localparam int CTL_EDGES     = 2;
   localparam int REQUEST_EDGES = 2;
+  localparam int READY_EDGES   = 2;
   localparam int BAND_EDGES    = 3;
   localparam int EMPTY_LAG     = 2;
 
-  // The next pass opens OPEN_LEAD cycles before its first row could enter a
+  // The next pass opens OPEN_AHEAD cycles before its first row could enter a
   // slice. Those beats wait in the queues behind row_ready, which the slices
   // hold low until the scan no longer needs the bank, and the wait hides the
   // band latency. Ten beats is about what the queues take at the credit limit
   // when groups are spread evenly.
-  localparam int OPEN_LEAD = 10;
+  localparam int OPEN_AHEAD = 10;
 
   // The scan must read word 0 after the last row is written. The empty flag
   // already lags the last row by EMPTY_LAG edges, so the settle count is
@@ -58,7 +63,7 @@ module pct_sequencer
   localparam int DRAIN_CYCLES  = DRAIN_GAP > 0 ? DRAIN_GAP : 0;
   localparam int RANK_CYCLES   = SLICE_RANK_DONE;
   localparam int SWEEP_CYCLES  = SLICE_SCAN_DONE;
-  localparam int OPEN_CYCLES   = CTL_EDGES + SLICE_SCAN_ROWS - BAND_EDGES - 2 - OPEN_LEAD;
+  localparam int OPEN_CYCLES   = CTL_EDGES + SLICE_SCAN_ROWS - BAND_EDGES - READY_EDGES - OPEN_AHEAD;
   localparam int RESULT_CYCLES = CTL_EDGES + SLICE_SCAN_DONE - REQUEST_EDGES;
   localparam int CLEAR_CYCLES  = CTL_EDGES + SLICE_CLEAR_DONE;
   localparam int FLUSH_CYCLES  = SLICE_ROW_WRITE;
@@ -189,10 +194,6 @@ module pct_sequencer
           pass_next  = 2'd0;
           state_next = STATE_IDLE;
         end
-      end
-
-      default: begin
-        state_next = STATE_FLUSH;
       end
     endcase
   end

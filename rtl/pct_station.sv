@@ -8,29 +8,29 @@ module pct_station
   parameter int SLICE  = 0,
   parameter int SLOT_W = 4
 )(
-  input  logic                         clk,
-  input  logic                         band_rst_n,
-  input  logic                         test_enable,
+  input  logic                    clk,
+  input  logic                    band_rst_n,
+  input  logic                    test_enable,
 
-  input  logic [3:0][KEY_W-1:0]        lane_key,
-  input  logic [3:0][BANK_W-1:0]       lane_bank,
-  input  logic [3:0]                   lane_match,
-  input  logic [2:0]                   arrivals,
+  input  logic [3:0][KEY_W-1:0]   lane_key,
+  input  logic [3:0][BANK_W-1:0]  lane_bank,
+  input  logic [3:0]              lane_match,
+  input  logic [2:0]              arrivals,
 
-  output logic                         row_valid,
-  output logic [BANK_W+KEY_W-1:0]      row_data,
-  input  logic                         row_ready,
-  output logic                         pop,
+  output logic                    row_valid,
+  output logic [BANK_W+KEY_W-1:0] row_data,
+  input  logic                    row_ready,
+  output logic                    pop,
 
-  input  logic                         request,
-  input  logic [BANK_W-1:0]            request_bank,
-  output logic                         slice_request,
-  output logic [BANK_W-1:0]            slice_request_bank,
+  input  logic                    request,
+  input  logic [BANK_W-1:0]       request_bank,
+  output logic                    slice_request,
+  output logic [BANK_W-1:0]       slice_request_bank,
 
-  input  logic                         answer_valid,
-  input  logic [KEY_W:0]               answer_data,
-  input  logic [KEY_W+1:0]             chain_in,
-  output logic [KEY_W+1:0]             chain_out
+  input  logic                    answer_valid,
+  input  logic [KEY_W:0]          answer_data,
+  input  logic [KEY_W+1:0]        chain_in,
+  output logic [KEY_W+1:0]        chain_out
 );
 
   localparam int ROW_W    = BANK_W + KEY_W;
@@ -41,32 +41,29 @@ module pct_station
   localparam int LINES    = DEPTH / 4;
   localparam int STORED_W = SLOT_W + 1;
 
-  logic                              reset_n;
+  logic                   reset_n;
 
-  logic [3:0][ROW_W-1:0]             lane_row;
-  logic [3:0][1:0]                   lane_offset;
-  logic [ROW_W-1:0]                  first_row;
+  logic [3:0][ROW_W-1:0]  lane_row;
+  logic [3:0][1:0]        lane_offset;
+  logic [ROW_W-1:0]       first_row;
 
-  logic [SLOT_W-1:0]                 write_slot;
-  logic [SLOT_W-1:0]                 read_slot;
-  logic [3:0][1:0]                   way_rank;
-  logic [3:0]                        way_write;
-  logic [3:0][SLOT_W-3:0]            way_line;
-  logic [3:0][ROW_W-1:0]             way_row;
-  logic [LINES-1:0][3:0]             entry_clk;
-  logic [LINES-1:0][3:0][ROW_W-1:0]  storage;
-  logic [ROW_W-1:0]                  stored_row;
-  logic [STORED_W-1:0]               stored_count;
-  logic [STORED_W-1:0]               stored_count_next;
-  logic                              stored;
+  logic [SLOT_W-1:0]      write_slot;
+  logic [SLOT_W-1:0]      read_slot;
+  logic [3:0][1:0]        way_rank;
+  logic [3:0]             way_write;
+  logic [3:0][SLOT_W-3:0] way_line;
+  logic [3:0][ROW_W-1:0]  way_row;
+  logic [LINES-1:0][3:0]  entry_clk;
+  logic [DEPTH*ROW_W-1:0] storage;
+  logic [ROW_W-1:0]       stored_row;
+  logic [STORED_W-1:0]    stored_count;
+  logic [STORED_W-1:0]    stored_count_next;
+  logic                   stored;
 
-  logic                              head_free;
-  logic                              advance;
+  logic                   head_free;
+  logic                   advance;
 
-  logic [DELAY:0]                    request_line;
-  logic [DELAY:0][BANK_W-1:0]        bank_line;
-
-  logic [KEY_W+1:0]                  answer;
+  logic [KEY_W+1:0]       answer;
 
   // ==========================================================================
   // Reset, third stage
@@ -141,11 +138,11 @@ module pct_station
         entry_row <= way_row[way];
       end
 
-      assign storage[line][way] = entry_row;
+      assign storage[ROW_W*(4*line + way) +: ROW_W] = entry_row;
     end
   end
 
-  assign stored_row = storage[read_slot[SLOT_W-1:2]][read_slot[1:0]];
+  assign stored_row = storage[ROW_W*read_slot +: ROW_W];
 
   // ==========================================================================
   // Pointers and head register
@@ -153,9 +150,9 @@ module pct_station
 
   assign head_free = !row_valid || row_ready;
   assign pop       = row_valid && row_ready;
+  assign advance   = head_free && (stored || lane_match != '0);
 
   assign stored_count_next = stored_count + STORED_W'(arrivals) - STORED_W'(advance);
-  assign advance   = head_free && (stored || lane_match != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -209,25 +206,28 @@ module pct_station
   // A request waits one stage for every column between this slice and the
   // east end, and its answer then travels the same number of chain stages
   // back, so every slice answers the collector after the same latency.
-  assign request_line[0] = request;
-  assign bank_line[0]    = request_bank;
+  if (DELAY == 0) begin : g_direct
+    assign slice_request      = request;
+    assign slice_request_bank = request_bank;
+  end else begin : g_delay
+    logic [DELAY-1:0]             request_delay;
+    logic [DELAY-1:0][BANK_W-1:0] bank_delay;
 
-  for (genvar stage = 1; stage <= DELAY; stage++) begin : g_delay
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        request_line[stage] <= 1'b0;
+        request_delay <= '0;
       end else begin
-        request_line[stage] <= request_line[stage-1];
+        request_delay <= DELAY'({request_delay, request});
       end
     end
 
     always_ff @(posedge clk) begin
-      bank_line[stage] <= bank_line[stage-1];
+      bank_delay <= (DELAY*BANK_W)'({bank_delay, request_bank});
     end
-  end
 
-  assign slice_request      = request_line[DELAY];
-  assign slice_request_bank = bank_line[DELAY];
+    assign slice_request      = request_delay[DELAY-1];
+    assign slice_request_bank = bank_delay[DELAY-1];
+  end
 
   // ==========================================================================
   // Result chain

@@ -5,7 +5,7 @@ include = "signoff/pct_engine.limits.toml"
 design  = "designs/pct_engine.json"
 
 [files]
-synth = "build/pct_engine/results/asap7/pct_engine/base/1_synth.v"
+synth = "build/pct_engine/results/asap7/pct_engine/base/1_2_yosys.v"
 odb   = "build/pct_engine/results/asap7/pct_engine/base/6_final.odb"
 gds   = "build/pct_engine/results/asap7/pct_engine/base/6_final.gds"
 
@@ -28,3 +28,26 @@ hold   = { dft_se = 0, dft_tm = 0 }
 ports  = ["dft_si*", "dft_so*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[macro]]
+name = "pct_slice"
+lef  = "build/pct_slice/views/pct_slice.lef"
+lib  = { slow = "build/pct_slice/views/pct_slice_ss.lib", fast = "build/pct_slice/views/pct_slice_ff.lib" }
+gds  = "build/pct_slice/results/asap7/pct_slice/base/6_final.gds"
+
+# Other engine ports: reset and scan, held by case analysis or static in a mode.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4

@@ -73,54 +73,54 @@ module pct_engine_tb;
   class bench_state;
 
     // Run
-    string       test_name     = "workload";
-    longint      cycle         = 0;
-    longint      cycle_limit   = 200000;
-    int          error_count   = 0;
-    bit          stop          = 0;
+    string        test_name           = "workload";
+    longint       cycle               = 0;
+    longint       cycle_limit         = 200000;
+    int           error_count         = 0;
+    bit           stop                = 0;
 
     // Random numbers
-    logic [63:0] random_state  = 64'h9E37_79B9_7F4A_7C15;
+    logic [63:0]  random_state        = 64'h9E37_79B9_7F4A_7C15;
 
     // Reference model
-    int          model_phase   = PHASE_IDLE;
-    int          model_entries = 0;
-    logic [31:0] model_crc     = '1;
-    int          model_pass    = 0;
-    logic [31:0] model_dropped = 0;
-    logic [39:0] model_code    [GROUPS];
-    logic        model_median  [GROUPS];
-    logic [31:0] model_keys    [GROUPS][$];
-    logic [63:0] expected      [$];
-    longint      model_started = 0;
-    longint      batch_starts  [$];
-    string       error_trace   = "";
-    bit          abort_pending = 0;
-    int          batches_done  = 0;
+    int           model_phase         = PHASE_IDLE;
+    int           model_entries       = 0;
+    logic [31:0]  model_crc           = '1;
+    int           model_pass          = 0;
+    logic [31:0]  model_dropped       = 0;
+    logic [39:0]  model_code          [GROUPS];
+    logic         model_median        [GROUPS];
+    logic [31:0]  model_keys          [GROUPS][$];
+    logic [63:0]  expected            [$];
+    longint       model_started       = 0;
+    longint       batch_starts        [$];
+    string        error_trace         = "";
+    bit           abort_pending       = 0;
+    int           batches_done        = 0;
 
     // Input stream source
-    logic [255:0] drive_beats  [$];
-    int unsigned  drive_gaps   [$];
-    logic [255:0] staged_beats [$];
-    bit           staging        = 0;
-    bit           drop_on_reset  = 1;
-    int           gap_percent    = 0;
-    int           gap_max        = 1;
-    int           fill_percent   = 100;
-    bit           shuffle_passes = 0;
+    logic [255:0] drive_beats         [$];
+    int unsigned  drive_gaps          [$];
+    logic [255:0] staged_beats        [$];
+    bit           staging             = 0;
+    bit           drop_on_reset       = 1;
+    int           gap_percent         = 0;
+    int           gap_max             = 1;
+    int           fill_percent        = 100;
+    bit           shuffle_passes      = 0;
 
     // Result stream sink
-    int           ready_mode     = READY_ALWAYS;
-    int           ready_percent  = 100;
-    logic [31:0]  ready_pattern  = '1;
-    int           ready_length   = 1;
-    int           ready_index    = 0;
+    int           ready_mode          = READY_ALWAYS;
+    int           ready_percent       = 100;
+    logic [31:0]  ready_pattern       = '1;
+    int           ready_length        = 1;
+    int           ready_index         = 0;
 
     // Batch being planned
-    logic [39:0]  plan_code   [GROUPS];
-    logic         plan_median [GROUPS];
-    logic [31:0]  plan_keys   [$];
-    logic [6:0]   plan_groups [$];
+    logic [39:0]  plan_code           [GROUPS];
+    logic         plan_median         [GROUPS];
+    logic [31:0]  plan_keys           [$];
+    logic [6:0]   plan_groups         [$];
 
     // Port history
     int           reset_countdown     = RESET_EDGES - 1;
@@ -134,15 +134,18 @@ module pct_engine_tb;
     longint       accepted_records    = 0;
     longint       last_batch_cycles   = 0;
     logic         previous_rst_n      = 1'b0;
+    bit           previous_rows_fire  = 0;
+    bit           watch_rows_ready    = 0;
+    int           rows_ready_drops    = 0;
     logic         previous_valid      = 1'b0;
     logic         previous_ready      = 1'b0;
     logic [63:0]  previous_data       = '0;
 
     // Next values for the engine inputs
-    logic         next_rst_n     = 1'b0;
-    logic         next_in_valid  = 1'b0;
-    logic [255:0] next_in_data   = '0;
-    logic         next_res_ready = 1'b0;
+    logic         next_rst_n          = 1'b0;
+    logic         next_in_valid       = 1'b0;
+    logic [255:0] next_in_data        = '0;
+    logic         next_res_ready      = 1'b0;
 
     // ------------------------------------------------------------------------
     // Random numbers
@@ -700,6 +703,8 @@ module pct_engine_tb;
         accepted_beats++;
         model_accept(in_data);
       end
+      if (watch_rows_ready && previous_rows_fire && in_valid && in_ready !== 1'b1) rows_ready_drops++;
+      previous_rows_fire = in_fire && in_data[255:248] == BEAT_ROWS && model_phase == PHASE_ROWS;
 
       // Result stream
       if (previous_valid && !previous_ready && rst_n && previous_rst_n && reset_age > 8) begin
@@ -925,6 +930,8 @@ module pct_engine_tb;
   // ==========================================================================
 
   task automatic run_errors();
+    string wanted;
+
     bench.use_ready(READY_RANDOM, 70);
     bench.gap_percent = 10;
     bench.gap_max = 3;
@@ -1006,6 +1013,24 @@ module pct_engine_tb;
     bench.send_typed(8'h12);
     bench.send_plan_rows(0, bench.plan_keys.size());
     good_batch_after("4.2 ", "type 12 as first row beat", 1);
+
+    // More errors than the record buffers hold, result stream stalled
+    wanted = "";
+    bench.use_ready(READY_LOW, 0);
+    bench.gap_percent = 0;
+    for (int beat = 0; beat < 16; beat++) begin
+      bench.send_typed(8'h00);
+      wanted = {wanted, "4.0 "};
+    end
+    wait_cycles(400);
+    bench.use_ready(READY_ALWAYS, 100);
+    for (int waited = 0; waited < 400 && (bench.drive_beats.size() != 0 || bench.expected.size() != 0); waited++)
+      @(negedge clk);
+    if (bench.expected.size() != 0) begin
+      bench.report_error($sformatf("%0d ERROR records lost behind a stalled result stream", bench.expected.size()));
+      bench.expected.delete();
+    end
+    good_batch_after(wanted, "errors behind a stalled result stream", 0);
   endtask
 
   // ==========================================================================
@@ -1013,7 +1038,8 @@ module pct_engine_tb;
   // ==========================================================================
 
   task automatic run_review();
-    int rows;
+    int          rows;
+    logic [39:0] boundary;
 
     // R1: forwarding on the word address, every bank of slice 5 busy
     bench.use_ready(READY_ALWAYS, 100);
@@ -1058,7 +1084,7 @@ module pct_engine_tb;
 
     bench.use_ready(READY_ALWAYS, 100);
 
-    // Second review case 1: after a pause, one beat to one slice, marker on the next cycle
+    // S1: after a pause, one beat to one slice, marker on the next cycle
     bench.plan_random_config();
     for (int pause = 0; pause < 7; pause++) begin
       bench.plan_clear_rows();
@@ -1079,7 +1105,7 @@ module pct_engine_tb;
     end
     wait_drained();
 
-    // Second review case 2: truncated percentile codes
+    // S2: truncated percentile codes
     bench.plan_random_config();
     bench.plan_clear_rows();
     bench.plan_percent(0, 10);
@@ -1094,6 +1120,36 @@ module pct_engine_tb;
       bench.report_error("truncated codes of 0.1 and 0.05 must select rank 1");
     bench.send_batch();
     wait_drained();
+
+    // Large groups next to a rank boundary
+    // Each slice gets one group of 1024 rows with code k x 2^29 -/+ 1, so n x code
+    // lies 1024 below or above k x 2^39. A multiplier error of 2^10 or more in
+    // that direction moves the rank by one.
+    bench.plan_random_config();
+    bench.plan_clear_rows();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      boundary = 40'(1 + 131 * slice) << 29;
+      bench.plan_median[9 * slice] = 1'b0;
+      bench.plan_code[9 * slice] = slice % 2 == 1 ? boundary - 40'd1 : boundary + 40'd1;
+    end
+    for (int row = 0; row < 1024; row++)
+      for (int slice = 0; slice < SLICES; slice++) bench.plan_row(bench.random32(), 9 * slice);
+    bench.send_batch();
+    wait_drained();
+
+    // in_ready through sparse row beats
+    bench.plan_random_config();
+    bench.plan_clear_rows();
+    for (int row = 0; row < 160; row++) bench.plan_row(bench.random32(), (9 * row) % GROUPS);
+    bench.fill_percent = 25;
+    bench.rows_ready_drops = 0;
+    bench.watch_rows_ready = 1;
+    bench.send_batch();
+    wait_drained();
+    bench.watch_rows_ready = 0;
+    bench.fill_percent = 100;
+    if (bench.rows_ready_drops != 0)
+      bench.report_error($sformatf("in_ready fell %0d times after a row beat while every slice queue had room", bench.rows_ready_drops));
   endtask
 
   // ==========================================================================
@@ -1106,6 +1162,11 @@ module pct_engine_tb;
     bench.gap_max = 2;
     bench.shuffle_passes = 1;
     bench.fill_percent = 100;
+
+    // First batch after power-up
+    bench.plan_good_batch(120);
+    bench.send_batch();
+    wait_drained();
 
     // Alone, at minimum length
     wait_cycles(200);

@@ -14,16 +14,22 @@ proc checks_sdc_names {sdc_files} {
     foreach query $queries {
         rename ::$query ::checks_loose_$query
         proc ::$query {args} [format {
-            if {[llength $args] == 1} {
-                foreach pattern [lindex $args 0] {
-                    if {![llength [::checks_loose_%1$s $pattern]]} {
-                        lappend ::checks_unmatched "%1$s $pattern"
-                    }
+            if {[llength $args] != 1} {
+                set found [::checks_loose_%1$s {*}$args]
+                if {![llength $found] && "-quiet" ni $args} {
+                    lappend ::checks_unmatched "%1$s $args"
                 }
-            } elseif {![llength [::checks_loose_%1$s {*}$args]] && "-quiet" ni $args} {
-                lappend ::checks_unmatched "%1$s $args"
+                return $found
             }
-            return [::checks_loose_%1$s {*}$args]
+            set found {}
+            foreach pattern [lindex $args 0] {
+                if {[catch {::checks_loose_%1$s $pattern} matches] || ![llength $matches]} {
+                    lappend ::checks_unmatched "%1$s $pattern"
+                } else {
+                    lappend found {*}$matches
+                }
+            }
+            return $found
         } $query]
     }
 
@@ -41,11 +47,11 @@ proc checks_sdc_names {sdc_files} {
         rename ::checks_loose_$query ::$query
     }
 
-    if {$failure ne ""} {
-        error "checks: constraints fail to read: $failure"
-    }
     if {[llength $::checks_unmatched]} {
         error "checks: constraint queries match nothing: [join $::checks_unmatched {; }]"
+    }
+    if {$failure ne ""} {
+        error "checks: constraints fail to read: $failure"
     }
     utl::info FLW 920 "Every constraint query matches."
 }

@@ -27,26 +27,42 @@ proc band_plain_name {name} {
     return [string map {\\ ""} $name]
 }
 
-proc band_column {name prefixes} {
+# The unit of an instance is the longest prefix that holds it, so that a
+# unit nested in another (the stations in the distributor) is its own.
+proc band_unit {name prefixes} {
     set name [band_plain_name $name]
+    set found ""
     foreach {prefix column} $prefixes {
-        if {$name eq $prefix || [string first "$prefix/" $name] == 0} {
-            return $column
-        }
-    }
-    return ""
-}
-
-# Instances of one unit prefix.
-proc band_unit_insts {prefix} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [band_plain_name [$inst getName]]
-        if {$name eq $prefix || [string first "$prefix/" $name] == 0} {
-            lappend found $inst
+        if {($name eq $prefix || [string first "$prefix/" $name] == 0) &&
+            [string length $prefix] > [string length $found]} {
+            set found $prefix
         }
     }
     return $found
+}
+
+proc band_column {name prefixes} {
+    set unit [band_unit $name $prefixes]
+    if {$unit eq ""} {
+        return ""
+    }
+    return [dict get $prefixes $unit]
+}
+
+# Instances of one unit. The units are sorted once for each session, after
+# the flops have been swapped.
+proc band_unit_insts {prefix} {
+    if {![info exists ::band_units]} {
+        set prefixes [band_prefixes]
+        set ::band_units [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            dict lappend ::band_units [band_unit [$inst getName] $prefixes] $inst
+        }
+    }
+    if {![dict exists $::band_units $prefix]} {
+        return {}
+    }
+    return [dict get $::band_units $prefix]
 }
 
 # Nets across each cut between neighbouring columns, from the netlist alone.

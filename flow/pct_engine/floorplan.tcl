@@ -18,7 +18,8 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 # ============================================================================
 # u_slice0 to u_slice3 form the upper row, west to east, in R0 with their
 # ports facing south. u_slice4 to u_slice7 form the lower row in MX, so that
-# their ports face north. Both rows sit flush with the core edges.
+# their ports face north. Both rows sit flush with the core edges. The
+# slices are locked, which also tells the macro placer to leave them.
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp {^u_slice(\d+)$} [$inst getName] -> index]} {
@@ -33,9 +34,10 @@ if {[llength $slices] != 8 || [lindex $slices 0 0] != 0 || [lindex $slices end 0
 set slice_master [[lindex $slices 0 1] getMaster]
 set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
-set channel [expr {($core_x1 - $core_x0 - 4 * $slice_width) / 3}]
-if {$channel > 10.0} {
-    error "floorplan: channels of [format %.3f $channel] um exceed 10 um"
+set site_width 0.054
+set channel [expr {round($::env(ENGINE_CHANNEL) / $site_width) * $site_width}]
+if {4 * $slice_width + 3 * $channel > $core_x1 - $core_x0 || $channel > 10.0} {
+    error "floorplan: channels of [format %.3f $channel] um do not fit or exceed 10 um"
 }
 
 foreach entry $slices {
@@ -50,27 +52,11 @@ foreach entry $slices {
         set orientation MX
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus LOCKED
 }
 
 set band_y0 [expr {$core_y0 + $slice_height}]
 set band_y1 [expr {$core_y1 - $slice_height}]
-
-# ----------------------------------------------------------------------------
-# Keep-outs
-# ----------------------------------------------------------------------------
-# A hard blockage covers each slice and its keep-out, which matches the halo
-# that the tap step cuts the rows back by.
-set keepout_x $::env(MACRO_ROWS_HALO_X)
-set keepout_y $::env(MACRO_ROWS_HALO_Y)
-foreach entry $slices {
-    set box [[lindex $entry 1] getBBox]
-    create_blockage -region [list \
-        [expr {max($core_x0, double([$box xMin]) / $dbu - $keepout_x)}] \
-        [expr {max($core_y0, double([$box yMin]) / $dbu - $keepout_y)}] \
-        [expr {min($core_x1, double([$box xMax]) / $dbu + $keepout_x)}] \
-        [expr {min($core_y1, double([$box yMax]) / $dbu + $keepout_y)}]]
-}
 
 # ============================================================================
 # Ports
@@ -122,8 +108,8 @@ if {[llength $port_order] != $port_count} {
     error "floorplan: the port order holds [llength $port_order] of $port_count ports"
 }
 
-set row_y0 [expr {$band_y0 + $keepout_y}]
-set row_y1 [expr {$band_y1 - $keepout_y}]
+set row_y0 [expr {$band_y0 + $::env(MACRO_ROWS_HALO_Y)}]
+set row_y1 [expr {$band_y1 - $::env(MACRO_ROWS_HALO_Y)}]
 set pin_tracks $::env(ENGINE_PIN_TRACKS)
 set slots [lsort -real -index 0 [concat \
     [floorplan_pin_slots M4 $row_y0 $row_y1 $pin_tracks] \

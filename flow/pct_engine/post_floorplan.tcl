@@ -1,10 +1,7 @@
 # ============================================================================
-# post_floorplan.tcl : scan flop swap and band regions
+# post_floorplan.tcl : scan flop swap after the floorplan
 # ============================================================================
 
 source $::env(FLOW_COMMON)/scan.tcl
 
 scan_swap_flops
-
-# The swap creates new instances, so the regions are made after it.
-source $::env(ENGINE_FLOW)/regions.tcl

@@ -135,6 +135,45 @@ foreach cut [lsort -real $cuts] {
 report_line "band track use (%)" [format %.1f [expr {100.0 * $worst / $tracks}]]
 
 # ============================================================================
+# Band units
+# ============================================================================
+# Centre of each unit's placed cells. A station is judged against the row
+# port of its own slice, the repeater against the middle of the band.
+source $::env(ENGINE_FLOW)/band.tcl
+
+proc report_centre {insts} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+    }
+    set count [llength $insts]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+foreach unit [concat $::env(ENGINE_WEST_UNITS) $::env(ENGINE_REPEATER_UNITS)] {
+    lassign [report_centre [band_unit_insts $unit]] x y
+    report_line "centre $unit (um)" [format "%.1f %.1f" $x $y]
+}
+for {set slice 0} {$slice < 8} {incr slice} {
+    set station [format $::env(ENGINE_STATION_UNIT) $slice]
+    lassign [report_centre [band_unit_insts $station]] x y
+    set port [list]
+    foreach iterm [[$block findInst u_slice$slice] getITerms] {
+        if {[string match row_* [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            lappend port [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+        }
+    }
+    set port_x [expr {[tcl::mathop::+ {*}$port] / [llength $port]}]
+    report_line "centre station $slice (um)" \
+        [format "%.1f %.1f, %.1f from its row port" $x $y [expr {$x - $port_x}]]
+}
+
+# ============================================================================
 # Congestion
 # ============================================================================
 # Global routing is run only to estimate overflow. The result is not saved.

@@ -37,7 +37,7 @@ export ADDITIONAL_LIBS = $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
 # ============================================================================
 # Synthesis and placement time at the slow corner. The first threshold
 # voltage named gives the flops, ties and clock buffers. The hierarchy is
-# kept, so that every cell carries its unit's name for the band regions.
+# kept, so that every cell carries its unit's name for the band net count.
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
@@ -50,18 +50,18 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Instance names of the band units, from the RTL. ENGINE_STATION_UNIT takes
-# the slice index.
-export ENGINE_WEST_UNITS     = u_decoder u_crc u_sequencer u_collector
-export ENGINE_STATION_UNIT   = g_slice[%d].u_station
-export ENGINE_REPEATER_UNITS = u_repeater
+# Instance names of the band units, from the RTL, for the band net count
+# and the placement report. ENGINE_STATION_UNIT takes the slice index. The
+# distributor's own cells (credits, in_ready, reset stages) count as west
+# units with the decoder, and its repeater and stations apart.
+export ENGINE_WEST_UNITS     = u_decoder u_sequencer u_collector u_distributor
+export ENGINE_STATION_UNIT   = u_distributor/g_station[%d].u_station
+export ENGINE_REPEATER_UNITS = u_distributor/u_repeater
 
-export ENGINE_CHANNEL           = 5.4
-export ENGINE_CORE_MARGIN       = 1.08
-export ENGINE_BAND_TRACK_SHARE  = 0.5
-export ENGINE_PIN_TRACKS        = 2
-export ENGINE_UNIT_DENSITY      = 0.55
-export ENGINE_STATION_MIN_WIDTH = 21.6
+export ENGINE_CHANNEL          = 5.4
+export ENGINE_CORE_MARGIN      = 1.08
+export ENGINE_BAND_TRACK_SHARE = 0.5
+export ENGINE_PIN_TRACKS       = 2
 
 export PRE_FLOORPLAN_TCL  = $(ENGINE_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL      = $(ENGINE_FLOW_DIR)/floorplan.tcl
@@ -72,9 +72,8 @@ export POST_FLOORPLAN_TCL = $(ENGINE_FLOW_DIR)/post_floorplan.tcl
 export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 1.08
 
-# The slices are placed by script and fixed, and the macro placer only
-# keeps them. Its halo is held to the keep-out, or the band looks full.
-export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW_DIR)/keepouts.tcl
 
 export PDN_TCL      = $(ENGINE_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(ENGINE_FLOW_DIR)/post_pdn.tcl

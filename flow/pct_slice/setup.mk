@@ -42,6 +42,8 @@ export ADDER_MAP_FILE         =
 # ============================================================================
 # Floorplan
 # ============================================================================
+# Cell area grows by 8 to 24% from the scan netlist to routing, and the
+# outline allows for the middle of that range.
 export SLICE_UTILIZATION     = 54
 export SLICE_GROWTH          = 16
 export SLICE_ASPECT          = 1.5
@@ -51,6 +53,8 @@ export SLICE_CORE_MARGIN     = 1.08
 export SLICE_PIN_LAYER       = M5
 export SLICE_PIN_PITCH       = 0.576
 
+# The floorplan script runs as FOOTPRINT_TCL, so the flow's own pin placer
+# leaves the ports where it puts them.
 export PRE_FLOORPLAN_TCL  = $(SLICE_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL      = $(SLICE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/post_floorplan.tcl
@@ -68,6 +72,7 @@ export PLACE_DENSITY         = 0.50
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_detail_place.tcl
 
 # ============================================================================
 # Clock tree

@@ -1,0 +1,26 @@
+==========
+Run Record
+==========
+
+1. Runs
+=======
+
+Each run that decided something has a record beside this file. The table
+below gives the stage each run reached and its main figures. Slack is setup
+slack at the SS corner with placement parasitics and an ideal clock, and hold
+is the same estimate for hold. Area is the standard-cell area without macros
+or slices.
+
+=====  ==========  =========  ========  =========  =========  =========  =====  ==========
+Run    Level       Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow   DRC    Area (um2)
+=====  ==========  =========  ========  =========  =========  =========  =====  ==========
+P1     pct_slice   placement  -25.0     -291.2     -2.5       0          n/a    4,275
+P1     pct_engine  placement  -290.0    -449.8     -1.3       0          n/a    4,937
+=====  ==========  =========  ========  =========  =========  =========  =====  ==========
+
+No run has reached clock-tree synthesis or routing, so there is no DRC count.
+
+2. Records
+==========
+
+* P1.rst: first synthesis and placement of both levels.

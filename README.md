@@ -1,0 +1,56 @@
+# Ashwell-PCT engine
+
+Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) of a data-warehouse accelerator, in ASAP7 at 1.0 GHz. Rows arrive on a 256-bit valid/ready stream, four per beat, each with a 32-bit order-normalized key and a 7-bit group index. A batch is one CRC-checked configuration packet and the same rows four times; the engine finds each group's key by radix selection on 8-bit digits, one digit a pass, and returns one 64-bit record per group. The top level `pct_engine` holds the packet decoder, the distributor, the pass sequencer and the collector, and eight placed copies `u_slice0` to `u_slice7` of one hardened slice `pct_slice`. Each slice owns eight groups, one `fakeregfile_128x64` histogram bank per group. The specification is doc/spec.rst, the ports and collision rules are in doc/interface.rst, and the design review table is doc/design_review.rst.
+
+![Placed engine, run P1](runs/P1/pct_engine_placed.png)
+
+**Status: not signed off.** Both levels are synthesized and placed. No level has a clock tree, routing or GDS yet, and the sign-off command has run only its function checks and its early constraint checks. Every open item is listed in signoff/pending.
+
+## Targets and results
+
+The table gives each target against the latest measured figure, with the run that made it. Run P1 is recorded in runs/P1.rst. Bench and mutant figures come from the sign-off command on the RTL of this landing.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, slice placed setup WNS | 0 ps (issue bar: -50 ps at placement) | -25.0 ps | P1, placement parasitics, ideal clock |
+| Core clock at SS, engine placed setup WNS | 0 ps (issue bar: -50 ps at placement) | -290.0 ps | P1, top RTL before this landing's last edits |
+| Hold at FF | 0 ps | not measured | none (no clock tree) |
+| Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, early check passes | `signoff --early` on the placed slice |
+| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC | not yet judged by `--early` |
+| Slice utilization | 54% | 49.5% placed, before clock tree and hold repair | P1 |
+| Channels between slices | at most 10 um | see doc/spec.rst section 10.3 | P1 floorplan |
+| SLVT share | at most 28% at each level | 0% at both levels | P1 |
+| Static IR drop | 2.0% slice, 1.0% engine | not measured | none |
+| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.028 (2,682 cycles, N = 2,048) | bench workload run |
+| Slice cells | estimate 26,000 | 27,982 at first synthesis | P1 |
+| Engine top cells | estimate 17,000, ceiling 34,000 | 31,742 at first synthesis | P1 |
+| Bench on RTL | every run passes | 7 of 7 runs pass, 3.9 s in all | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 6 survivors listed below | `signoff --only mutants` |
+
+## Building and testing
+
+The test command, which CI runs from .ci/run, is:
+
+    make ci
+
+It runs the reference model's own test, the sign-off command's `lock`, `design` and `bench` checks at both levels, its mutant check at the engine level, the slice flow through placement with its gates (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check script, and `signoff run --early` on the placed slice and on the engine's synthesized netlist. It takes about 25 minutes on 15 cores. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make sim` | builds the testbench in Verilator and runs every run |
+| `make slice-place`, `make slice-abstract` | slice synthesis, floorplan, placement, and its LEF and Liberty views |
+| `make engine-place` | engine synthesis, floorplan and placement on the slice views |
+
+Results go under build/, which is kept out of the repository. A stage reruns when the content of its inputs changes, not their dates.
+
+The project needs the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3. It installs no other package.
+
+## Known weaknesses
+
+- The engine misses placed timing by 290 ps on the `in_ready` decode from the beat-type pins (runs/P1.rst).
+- `BANKS` = 7 would come nearer the slice cell estimate, but the bench fails at 7 banks, so the RTL or the bench is not yet generic in `BANKS`.
+- The top level is 87% over its cell estimate.
+- The flow's own SDC gives `dft_se` and `dft_tm` a ten-cycle multicycle path so that placement does not buffer scan enable as a clock. The sign-off modes hold both inputs constant and never see it; it has no proof or testbench assertion yet.
+- Mutant survivors: a lost reset of a bank pipeline's forward valid flag and of the decoder's error flag (caught only from a random start state), one term of the decoder's stop logic, a multiplier partial-product bit and bit 24 of the multiplier's issue counter (no short test reaches large row counts), and a clock-gate enable held open (power only).
+- The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
+- Not yet written: flat timing, the scan shift simulation, the four-state reset simulation, the SLVT count script, and the engine's IR-drop run with each slice's power at its pins.
