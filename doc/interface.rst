@@ -52,10 +52,10 @@ CFG_END accepted                                       from that edge until
                                                        batch start reaches
                                                        the slices, or IDLE
 PASS_END accepted                                      from that edge until
-                                                       the scan ends, after
-                                                       pass 4 until RESULTS
-                                                       ends
-phases DRAIN, SCAN, RESULTS                            whole phase
+                                                       10 cycles before the
+                                                       scan ends, after pass
+                                                       4 until RESULTS ends
+phases DRAIN, RESULTS                                  whole phase
 a slice queue without room for the beats in flight     while it lasts
 error beat accepted                                    a few cycles, and while
                                                        the ERROR record waits

@@ -278,7 +278,7 @@ differ, every record is still sent in order, but the keys are unspecified.
 --------------------
 
 The decoder and sequencer run through the phases below. Only IDLE, CONFIG and
-ROWS accept beats.
+ROWS accept beats, apart from the end of SCAN(1) to SCAN(3) described below.
 
 =========  ==========  ==========================  =============================
 Phase      in_ready    Entered                     Left
@@ -292,7 +292,7 @@ CONFIG     1, then 0   first CFG_ENTRY             good CFG_END, to ROWS(1),
 ROWS(k)    1           batch start (k = 1), end    PASS_END accepted, to
                        of SCAN(k - 1)              DRAIN(k), or error, to CLEAR
 DRAIN(k)   0           PASS_END accepted           drain done, to SCAN(k)
-SCAN(k)    0           ``ctl_scan_start``          fixed length, to ROWS(k + 1)
+SCAN(k)    0, then 1   ``ctl_scan_start``          fixed length, to ROWS(k + 1)
                                                    or, after pass 4, to RESULTS
 RESULTS    0           end of SCAN(4)              BATCH_END loaded into the
                                                    output buffer, to IDLE
@@ -305,6 +305,12 @@ once ``ctl_batch_start`` has reached the slices. In ROWS it is 1 only while
 every slice queue has room for the rows of every beat that can still arrive
 before the queue's level is seen. With groups spread evenly a slice receives
 half a row per cycle on average and ``in_ready`` stays 1.
+
+In SCAN(1) to SCAN(3) ``in_ready`` rises 10 cycles before the scan ends, and
+the beats accepted then belong to the next pass. Their rows wait in the slice
+queues, because every slice holds ``row_ready`` at 0 until its scan has
+written the new prefixes, so no row of the next pass reaches a bank early.
+This saves about 27 cycles a batch.
 
 Configuration entries are written into the slices' group state as they
 arrive, without a commit step. A failed packet starts no batch and a good

@@ -111,6 +111,9 @@ $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/views.has
 	$(SLICE_ORFS) run CORNER=BC RUN_SCRIPT=$(SLICE_ROOT)/flow/common/views.tcl \
 	    RUN_LOG_NAME_STEM=views_ff SLICE_MODE=func SLICE_IDEAL_DRIVERS=1 VIEW_ODB=$(SLICE_RESULTS)/3_place.odb \
 	    VIEW_LIB=$(SLICE_VIEWS)/pct_slice_ff.lib
+	$(SLICE_ORFS) run CORNER=TC RUN_SCRIPT=$(SLICE_ROOT)/flow/common/views.tcl \
+	    RUN_LOG_NAME_STEM=views_tt SLICE_MODE=func SLICE_IDEAL_DRIVERS=1 VIEW_ODB=$(SLICE_RESULTS)/3_place.odb \
+	    VIEW_LIB=$(SLICE_VIEWS)/pct_slice_tt.lib
 	touch $@
 
 # ============================================================================

@@ -78,6 +78,8 @@ module pct_distributor
   logic [SLICES-1:0][3:0]       beat_match;
   logic [SLICES-1:0][2:0]       beat_rows;
   logic [SLICES-1:0]            room;
+  logic                         ready_hold;
+  logic                         ready_stop;
   logic [SLICES-1:0]            owed;
 
   logic [2:0]                   drop_rows;
@@ -199,14 +201,21 @@ module pct_distributor
   // in_ready
   // ==========================================================================
 
-  // Cleared from the first reset stage, one stage ahead of the logic behind it
+  // Cleared from the first reset stage, one stage ahead of the logic behind it.
+  // The terms from the pins (stop) and from the band (room) are registered
+  // apart and joined by one gate, so the beat type at the pins meets only its
+  // own decode before a flop.
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
-      in_ready <= 1'b0;
+      ready_hold <= 1'b0;
+      ready_stop <= 1'b0;
     end else begin
-      in_ready <= open && !busy && !stop && &room;
+      ready_hold <= open && !busy && &room;
+      ready_stop <= stop;
     end
   end
+
+  assign in_ready = ready_hold && !ready_stop;
 
   // ==========================================================================
   // Band empty

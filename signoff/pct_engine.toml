@@ -32,22 +32,22 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [[macro]]
 name = "pct_slice"
 lef  = "build/pct_slice/views/pct_slice.lef"
-lib  = { slow = "build/pct_slice/views/pct_slice_ss.lib", fast = "build/pct_slice/views/pct_slice_ff.lib" }
+lib  = { slow = "build/pct_slice/views/pct_slice_ss.lib", typical = "build/pct_slice/views/pct_slice_tt.lib", fast = "build/pct_slice/views/pct_slice_ff.lib" }
 gds  = "build/pct_slice/results/asap7/pct_slice/base/6_final.gds"
 
-# Other engine ports: reset and scan, held by case analysis or static in a mode.
+# Other engine ports: reset and scan, with a quarter of the cycle outside.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4

@@ -67,13 +67,32 @@ proc band_unit_insts {prefix} {
 
 # Nets across each cut between neighbouring columns, from the netlist alone.
 # Cells outside the named units are left out, since they follow their nets.
+# A buffer that synthesis put on a port of a unit takes the column of its
+# driver, because it is placed beside the loads it repeats to.
 proc band_crossings {} {
     set prefixes [band_prefixes]
     set columns [dict create]
+    set buffers {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+            continue
+        }
         set column [band_column [$inst getName] $prefixes]
         if {$column ne ""} {
             dict set columns $inst $column
+        }
+    }
+    foreach inst $buffers {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach source [[$iterm getNet] getITerms] {
+                if {[$source isOutputSignal] && [dict exists $columns [$source getInst]]} {
+                    dict set columns $inst [dict get $columns [$source getInst]]
+                }
+            }
         }
     }
 

@@ -1,8 +1,6 @@
 # ============================================================================
-# floorplan.tcl : engine slice rows, keep-outs and ports
+# floorplan.tcl : engine slice rows and west edge ports
 # ============================================================================
-
-source $::env(ENGINE_FLOW)/band.tcl
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

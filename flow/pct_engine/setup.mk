@@ -38,6 +38,9 @@ export ADDITIONAL_LIBS = $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
 # Synthesis and placement time at the slow corner. The first threshold
 # voltage named gives the flops, ties and clock buffers. The hierarchy is
 # kept, so that every cell carries its unit's name for the band net count.
+# Note that each unit is then mapped as if its inputs arrived at the clock
+# edge, so a late input (the pin decode into in_ready) can end up deep in
+# the mapped logic.
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
@@ -71,7 +74,6 @@ export POST_FLOORPLAN_TCL = $(ENGINE_FLOW_DIR)/post_floorplan.tcl
 # it. Above and below a slice it leaves room to reach the slice pins.
 export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 1.08
-
 
 export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW_DIR)/keepouts.tcl
 
