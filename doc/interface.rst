@@ -16,7 +16,7 @@ Port           Dir  Width  Meaning
 ``clk``        in   1      clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
 ``rst_n``      in   1      synchronous reset, active low
 ``in_valid``   in   1      beat offered
-``in_ready``   out  1      beat can be accepted, from a register
+``in_ready``   out  1      beat can be accepted, AND of two registers
 ``in_data``    in   256    beat, layout in the specification, section 3
 ``res_valid``  out  1      record offered, from the output buffer
 ``res_ready``  in   1      record can be taken

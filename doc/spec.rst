@@ -107,7 +107,8 @@ p      n    code (truncated)     r from truncated code  r from code + 1
 A beat is transferred at a rising edge of ``clk`` at which ``in_valid`` and
 ``in_ready`` are both 1. ``in_valid`` must not depend on ``in_ready``, and
 ``in_data`` must stay stable while ``in_valid`` is 1 and ``in_ready`` is 0.
-``in_ready`` comes from a register.
+``in_ready`` is the AND of two registers loaded at the same edge, one with
+the decode of the accepted beat's type and one with the phase and queue room.
 
 3.2 Beat types
 --------------

@@ -16,6 +16,7 @@ Run    Level       Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow   DRC    
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 P1     pct_slice   placement  -25.0     -291.2     -2.5       0          n/a    4,275
 P1     pct_engine  placement  -290.0    -449.8     -1.3       0          n/a    4,937
+P2     pct_engine  placement  41.0      0.0        -0.7       0          n/a    4,946
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 No run has reached clock-tree synthesis or routing, so there is no DRC count.
@@ -24,3 +25,4 @@ No run has reached clock-tree synthesis or routing, so there is no DRC count.
 ==========
 
 * P1.rst: first synthesis and placement of both levels.
+* P2.rst: engine placement after the ``in_ready`` change.

@@ -2,30 +2,30 @@
 
 Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) of a data-warehouse accelerator, in ASAP7 at 1.0 GHz. Rows arrive on a 256-bit valid/ready stream, four per beat, each with a 32-bit order-normalized key and a 7-bit group index. A batch is one CRC-checked configuration packet and the same rows four times; the engine finds each group's key by radix selection on 8-bit digits, one digit a pass, and returns one 64-bit record per group. The top level `pct_engine` holds the packet decoder, the distributor, the pass sequencer and the collector, and eight placed copies `u_slice0` to `u_slice7` of one hardened slice `pct_slice`. Each slice owns eight groups, one `fakeregfile_128x64` histogram bank per group. The specification is doc/spec.rst, the ports and collision rules are in doc/interface.rst, and the design review table is doc/design_review.rst.
 
-![Placed engine, run P1](runs/P1/pct_engine_placed.png)
+![Placed engine, run P2](runs/P2/pct_engine_placed.png)
 
 **Status: not signed off.** Both levels are synthesized and placed. No level has a clock tree, routing or GDS yet, and the sign-off command has run only its function checks and its early constraint checks. Every open item is listed in signoff/pending.
 
 ## Targets and results
 
-The table gives each target against the latest measured figure, with the run that made it. Run P1 is recorded in runs/P1.rst. Bench and mutant figures come from the sign-off command on the RTL of this landing.
+The table gives each target against the latest measured figure, with the run that made it. Run P1 (both levels; the slice RTL is unchanged since) and run P2 (the engine, on commit 9af1c14) are recorded in runs/. Bench and mutant figures come from the sign-off command on the RTL of this landing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, slice placed setup WNS | 0 ps (issue bar: -50 ps at placement) | -25.0 ps | P1, placement parasitics, ideal clock |
-| Core clock at SS, engine placed setup WNS | 0 ps (issue bar: -50 ps at placement) | -290.0 ps | P1, top RTL before this landing's last edits |
+| Core clock at SS, engine placed setup WNS | 0 ps (issue bar: -50 ps at placement) | +41.0 ps | P2, placement parasitics, ideal clock |
 | Hold at FF | 0 ps | not measured | none (no clock tree) |
 | Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, early check passes | `signoff --early` on the placed slice |
-| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC | not yet judged by `--early` |
+| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, early check passes | `signoff --early` on the engine netlist |
 | Slice utilization | 54% | 49.5% placed, before clock tree and hold repair | P1 |
 | Channels between slices | at most 10 um | see doc/spec.rst section 10.3 | P1 floorplan |
-| SLVT share | at most 28% at each level | 0% at both levels | P1 |
+| SLVT share | at most 28% at each level | 0% at both levels | P1, P2 (placement reports) |
 | Static IR drop | 2.0% slice, 1.0% engine | not measured | none |
 | Throughput, batch cycles / (N + 560) | at most 1.05 | 1.028 (2,682 cycles, N = 2,048) | bench workload run |
 | Slice cells | estimate 26,000 | 27,982 at first synthesis | P1 |
 | Engine top cells | estimate 17,000, ceiling 34,000 | 31,742 at first synthesis | P1 |
-| Bench on RTL | every run passes | 7 of 7 runs pass, 3.9 s in all | `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 6 survivors listed below | `signoff --only mutants` |
+| Bench on RTL | every run passes | 8 of 8 runs pass | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 in control | passes; of the 6 survivors of the first draw, 3 now have tests | `signoff --only mutants` |
 
 ## Building and testing
 
@@ -33,7 +33,7 @@ The test command, which CI runs from .ci/run, is:
 
     make ci
 
-It runs the reference model's own test, the sign-off command's `lock`, `design` and `bench` checks at both levels, its mutant check at the engine level, the slice flow through placement with its gates (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check script, and `signoff run --early` on the placed slice and on the engine's synthesized netlist. It takes about 25 minutes on 15 cores. Other targets:
+It runs the reference model's own test, the sign-off command's `lock`, `design` and `bench` checks at both levels, its mutant check at the engine level, the slice flow through placement with its gates (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check script, and `signoff run --early` on the placed slice and on the engine's synthesized netlist. It took 19 minutes on 15 cores in a clean clone. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -47,10 +47,10 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 
 ## Known weaknesses
 
-- The engine misses placed timing by 290 ps on the `in_ready` decode from the beat-type pins (runs/P1.rst).
+- The band stations of `u_slice3` and `u_slice7` are placed about 96 um west of their row ports (runs/P2.rst).
 - `BANKS` = 7 would come nearer the slice cell estimate, but the bench fails at 7 banks, so the RTL or the bench is not yet generic in `BANKS`.
 - The top level is 87% over its cell estimate.
 - The flow's own SDC gives `dft_se` and `dft_tm` a ten-cycle multicycle path so that placement does not buffer scan enable as a clock. The sign-off modes hold both inputs constant and never see it; it has no proof or testbench assertion yet.
-- Mutant survivors: a lost reset of a bank pipeline's forward valid flag and of the decoder's error flag (caught only from a random start state), one term of the decoder's stop logic, a multiplier partial-product bit and bit 24 of the multiplier's issue counter (no short test reaches large row counts), and a clock-gate enable held open (power only).
+- Mutant survivors of the first draw: the decoder's stop term, the error-record hold and a multiplier partial-product bit now have directed tests. A removed reset of a bank pipeline's forward valid flag and a clock-gate enable held open change no output (the reset is at least four cycles long and the gate only saves power). Bit 24 of the multiplier's issue counter needs 2^24 rows in one group, which no short run reaches.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
 - Not yet written: flat timing, the scan shift simulation, the four-state reset simulation, the SLVT count script, and the engine's IR-drop run with each slice's power at its pins.
