@@ -45,7 +45,9 @@ state: the three-operand add ``stage3_sum + stage3_carry + carry_in`` maps to a
 ripple chain of about 17 majority cells, then the ceiling and clamp select,
 866 ps of logic. The fix is in the RTL, either a register after the add or a
 split add, and the rank count in the sequencer grows by one cycle. The slack
-is within the 50 ps allowed at this stage.
+is within the 50 ps allowed at this stage. The slice part of this run was
+repeated in a clean clone at commit 9af1c14 by ``make ci`` and gave the same
+cell count, outline and slack to the last digit.
 
 3. Engine
 =========
