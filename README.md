@@ -12,8 +12,8 @@ The table gives each target against the latest measured figure, with the run tha
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice placed setup WNS | 0 ps (issue bar: -50 ps at placement) | -25.0 ps | P1, placement parasitics, ideal clock |
-| Core clock at SS, engine placed setup WNS | 0 ps (issue bar: -50 ps at placement) | +41.0 ps | P2, placement parasitics, ideal clock |
+| Core clock at SS, slice placed setup WNS | 0 ps (-50 ps allowed at placement) | -25.0 ps | P1, placement parasitics, ideal clock |
+| Core clock at SS, engine placed setup WNS | 0 ps (-50 ps allowed at placement) | +41.0 ps | P2, placement parasitics, ideal clock |
 | Hold at FF | 0 ps | not measured | none (no clock tree) |
 | Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, early check passes | `signoff --early` on the placed slice |
 | Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, early check passes | `signoff --early` on the engine netlist |
