@@ -48,8 +48,11 @@ Band track use (%)         37.4      34.8
 4. Not Checked
 ==============
 
-The stations of ``u_slice3`` and ``u_slice7`` are placed about 96 um west of
-their row ports (picture in the folder P2), so their row wires are longer than
-the floorplan intends. Timing meets with placement parasitics, but the
+The top units are placed without regions, because the global placer charges
+the fixed slices' area to every region (GPL-0302) and then diverges
+(GPL-0304). The stations of ``u_slice3`` and ``u_slice7`` are placed about
+96 um west of their row ports, those of ``u_slice0`` and ``u_slice4`` about
+57 um east, and the repeater at x = 167 um instead of about 295 um (picture in
+the folder P2), so some row wires are longer than the floorplan intends. Timing meets with placement parasitics, but the
 placement guides for the east stations must be corrected before routing.
 Hold, the clock tree and the shift mode were not run.

@@ -47,7 +47,7 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 
 ## Known weaknesses
 
-- The band stations of `u_slice3` and `u_slice7` are placed about 96 um west of their row ports (runs/P2.rst).
+- The top units are not held in place: the placer rejects regions beside the fixed slices (GPL-0302, then GPL-0304), so the flow places them without regions. The band stations of `u_slice3` and `u_slice7` land about 96 um west of their row ports, those of `u_slice0` and `u_slice4` about 57 um east, and the repeater at x = 167 um instead of about 295 um (runs/P2.rst).
 - `BANKS` = 7 would come nearer the slice cell estimate, but the bench fails at 7 banks, so the RTL or the bench is not yet generic in `BANKS`.
 - The top level is 87% over its cell estimate.
 - The flow's own SDC gives `dft_se` and `dft_tm` a ten-cycle multicycle path so that placement does not buffer scan enable as a clock. The sign-off modes hold both inputs constant and never see it; it has no proof or testbench assertion yet.
