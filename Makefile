@@ -57,12 +57,16 @@ mutants:
 include flow/pct_slice.mk
 include flow/pct_engine.mk
 
+# The early engine check runs on a synthesis of its own (variant early) on
+# the placed slice views, so that it needs no routed slice.
 SLICE_PLACED := $(BUILD)/pct_slice/results/asap7/pct_slice/base/3_place.odb
-ENGINE_SYNTH := $(BUILD)/pct_engine/results/asap7/pct_engine/base/1_2_yosys.v
+ENGINE_EARLY := $(BUILD)/pct_engine/results/asap7/pct_engine/early/1_2_yosys.v
 
-early: slice-place engine-synth
+early: slice-place
+	$(MAKE) --no-print-directory engine-synth ENGINE_VARIANT=early ENGINE_SLICE_VIEWS=$(abspath $(BUILD))/pct_slice/views_placed
 	signoff run signoff/pct_slice.toml -j $(CORES) --early $(SLICE_PLACED) --out $(BUILD)/signoff/ci_slice_early
-	signoff run signoff/pct_engine.toml -j $(CORES) --early $(ENGINE_SYNTH) --out $(BUILD)/signoff/ci_engine_early
+	signoff run signoff/pct_engine.toml -j $(CORES) --early $(ENGINE_EARLY) -D views=build/pct_slice/views_placed \
+	  --out $(BUILD)/signoff/ci_engine_early
 
 check-floorplan: slice-check
 

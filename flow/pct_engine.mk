@@ -70,10 +70,11 @@ $(ENGINE_STAMPS)/report.hash: engine-hash-force
 	$(call engine_hash,$(ENGINE_REPORT_IN))
 
 # The slice's own rules build its views first, where they are included and
-# the engine reads the default views.
+# the engine reads the routed or the placed views.
 .SECONDEXPANSION:
-ENGINE_SLICE_DEPS = $(if $(and $(SLICE_STAMPS),$(filter $(ENGINE_DEFAULT_VIEWS),$(ENGINE_SLICE_VIEWS))), \
-    $(SLICE_STAMPS)/views.done)
+ENGINE_SLICE_DEPS = $(if $(SLICE_STAMPS), \
+    $(if $(filter $(ENGINE_DEFAULT_VIEWS),$(ENGINE_SLICE_VIEWS)),$(SLICE_STAMPS)/views.done) \
+    $(if $(filter $(SLICE_PLACED_VIEWS),$(ENGINE_SLICE_VIEWS)),$(SLICE_STAMPS)/views_placed.done))
 
 # ============================================================================
 # Stages

@@ -42,6 +42,10 @@ SLICE_PLACE_IN     = $(SLICE_COMMON_TCL) $(addprefix $(SLICE_ROOT)/flow/pct_slic
 SLICE_REPORT_IN    = $(SLICE_ROOT)/flow/common/report_place.tcl $(SLICE_ROOT)/flow/common/picture.tcl
 SLICE_VIEWS_IN     = $(SLICE_ROOT)/flow/common/views.tcl
 SLICE_CHECK_IN     = $(SLICE_ROOT)/scripts/check_floorplan.tcl $(SLICE_CONFIG)
+SLICE_CTS_IN       = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, pre_clock.tcl clock.tcl)
+SLICE_GRT_IN       = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, pre_route.tcl)
+SLICE_ROUTE_IN     = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, post_route.tcl)
+SLICE_FINAL_IN     = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, eco.tcl)
 
 define slice_hash
 	@mkdir -p $(dir $@)
@@ -64,6 +68,14 @@ $(SLICE_STAMPS)/views.hash: slice-hash-force
 	$(call slice_hash,$(SLICE_VIEWS_IN))
 $(SLICE_STAMPS)/check.hash: slice-hash-force
 	$(call slice_hash,$(SLICE_CHECK_IN))
+$(SLICE_STAMPS)/cts.hash: slice-hash-force
+	$(call slice_hash,$(SLICE_CTS_IN))
+$(SLICE_STAMPS)/grt.hash: slice-hash-force
+	$(call slice_hash,$(SLICE_GRT_IN))
+$(SLICE_STAMPS)/route.hash: slice-hash-force
+	$(call slice_hash,$(SLICE_ROUTE_IN))
+$(SLICE_STAMPS)/final.hash: slice-hash-force
+	$(call slice_hash,$(SLICE_FINAL_IN))
 
 # ============================================================================
 # Stages
@@ -100,26 +112,87 @@ $(SLICE_STAMPS)/check.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/check.has
 	grep -E '^(FAIL|pass|check)' $(SLICE_LOGS)/3_check_floorplan.log
 	touch $@
 
+# From the tree on, the flow holds the slow and the fast corner.
+SLICE_LATE_ORFS = $(SLICE_ORFS) SLICE_CORNERS=slow_fast
+
+# Stage summary: name, database, parasitics and their options.
+define slice_report
+	$(SLICE_LATE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/common/report_stage.tcl \
+	    RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1) REPORT_ODB=$(2) \
+	    REPORT_SDC=$(SLICE_ROOT)/constraints/pct_slice.sdc REPORT_PARASITICS=$(3) $(4)
+	cat $(SLICE_REPORTS)/$(1)_summary.rpt
+endef
+
+$(SLICE_STAMPS)/cts.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/cts.hash
+	$(SLICE_LATE_ORFS) clean_cts
+	$(SLICE_LATE_ORFS) do-cts
+	$(call slice_report,4_cts,$(SLICE_RESULTS)/4_cts.odb,placement)
+	touch $@
+
+$(SLICE_STAMPS)/grt.done: $(SLICE_STAMPS)/cts.done $(SLICE_STAMPS)/grt.hash
+	$(SLICE_LATE_ORFS) clean_route
+	$(SLICE_LATE_ORFS) do-grt
+	$(call slice_report,5_1_grt,$(SLICE_RESULTS)/5_1_grt.odb,global_route)
+	touch $@
+
+$(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/grt.done $(SLICE_STAMPS)/route.hash
+	$(SLICE_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/route.done $(SLICE_STAMPS)/final.hash
+	$(SLICE_LATE_ORFS) do-finish
+	$(SLICE_LATE_ORFS) do-gds
+	test -s $(SLICE_RESULTS)/6_final.gds
+	$(call slice_report,6_final,$(SLICE_RESULTS)/6_final.odb,spef,REPORT_SPEF=$(SLICE_RESULTS)/6_final.spef)
+	touch $@
+
 # Each corner's view is written in a session of its own: with several
 # corners loaded, every view gets the slow corner's clock-to-output. The
-# views are of the functional mode, without port drivers.
-$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/views.hash
-	mkdir -p $(SLICE_VIEWS)
+# views are of the functional mode, without port drivers. The placed views
+# serve only the early checks; the engine is built on the routed ones.
+SLICE_PLACED_VIEWS := $(SLICE_WORK)/views_placed
+
+define slice_views
+	mkdir -p $(2)
 	$(SLICE_ORFS) run CORNER=WC RUN_SCRIPT=$(SLICE_ROOT)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=views_ss SLICE_MODE=func SLICE_IDEAL_DRIVERS=1 VIEW_ODB=$(SLICE_RESULTS)/3_place.odb \
-	    VIEW_LIB=$(SLICE_VIEWS)/pct_slice_ss.lib VIEW_LEF=$(SLICE_VIEWS)/pct_slice.lef
+	    RUN_LOG_NAME_STEM=views_$(3)_ss SLICE_MODE=func SLICE_IDEAL_DRIVERS=1 $(1) \
+	    VIEW_LIB=$(2)/pct_slice_ss.lib VIEW_LEF=$(2)/pct_slice.lef
 	$(SLICE_ORFS) run CORNER=BC RUN_SCRIPT=$(SLICE_ROOT)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=views_ff SLICE_MODE=func SLICE_IDEAL_DRIVERS=1 VIEW_ODB=$(SLICE_RESULTS)/3_place.odb \
-	    VIEW_LIB=$(SLICE_VIEWS)/pct_slice_ff.lib
+	    RUN_LOG_NAME_STEM=views_$(3)_ff SLICE_MODE=func SLICE_IDEAL_DRIVERS=1 $(1) \
+	    VIEW_LIB=$(2)/pct_slice_ff.lib
 	$(SLICE_ORFS) run CORNER=TC RUN_SCRIPT=$(SLICE_ROOT)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=views_tt SLICE_MODE=func SLICE_IDEAL_DRIVERS=1 VIEW_ODB=$(SLICE_RESULTS)/3_place.odb \
-	    VIEW_LIB=$(SLICE_VIEWS)/pct_slice_tt.lib
+	    RUN_LOG_NAME_STEM=views_$(3)_tt SLICE_MODE=func SLICE_IDEAL_DRIVERS=1 $(1) \
+	    VIEW_LIB=$(2)/pct_slice_tt.lib
+endef
+
+$(SLICE_STAMPS)/views_placed.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/views.hash
+	$(call slice_views,VIEW_ODB=$(SLICE_RESULTS)/3_place.odb,$(SLICE_PLACED_VIEWS),placed)
+	touch $@
+
+$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/final.done $(SLICE_STAMPS)/views.hash
+	$(call slice_views,VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef,$(SLICE_VIEWS),final)
+	touch $@
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+SLICE_HANDOFF := $(SLICE_WORK)/handoff
+
+$(SLICE_STAMPS)/handoff.done: $(SLICE_STAMPS)/views.done
+	rm -rf $(SLICE_HANDOFF)
+	mkdir -p $(SLICE_HANDOFF)
+	cp $(SLICE_VIEWS)/pct_slice.lef $(SLICE_VIEWS)/pct_slice_*.lib $(SLICE_HANDOFF)/
+	cp $(SLICE_RESULTS)/6_final.gds  $(SLICE_HANDOFF)/pct_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v    $(SLICE_HANDOFF)/pct_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_HANDOFF)/pct_slice.spef
+	cp $(SLICE_ROOT)/constraints/pct_slice.sdc $(SLICE_HANDOFF)/pct_slice.sdc
 	touch $@
 
 # ============================================================================
 # Targets
 # ============================================================================
 .PHONY: slice-synth slice-floorplan slice-place slice-check slice-abstract slice-clean
+.PHONY: slice-cts slice-grt slice-route slice-final slice-abstract-placed slice-handoff
 
 slice-synth: $(SLICE_STAMPS)/synth.done
 	@grep -E "Chip area|cells$$" $(SLICE_REPORTS)/synth_stat.txt | tail -3
@@ -131,8 +204,22 @@ slice-place: $(SLICE_STAMPS)/report.done $(SLICE_STAMPS)/check.done
 
 slice-check: $(SLICE_STAMPS)/check.done
 
+slice-cts: $(SLICE_STAMPS)/cts.done
+
+slice-grt: $(SLICE_STAMPS)/grt.done
+
+slice-route: $(SLICE_STAMPS)/route.done
+
+slice-final: $(SLICE_STAMPS)/final.done
+
+slice-abstract-placed: $(SLICE_STAMPS)/views_placed.done
+	@ls -l $(SLICE_PLACED_VIEWS)
+
 slice-abstract: $(SLICE_STAMPS)/views.done
 	@ls -l $(SLICE_VIEWS)
+
+slice-handoff: $(SLICE_STAMPS)/handoff.done
+	@ls -l $(SLICE_HANDOFF)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)/results/asap7/pct_slice/$(SLICE_VARIANT) \

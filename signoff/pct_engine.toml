@@ -4,6 +4,9 @@
 include = "signoff/pct_engine.limits.toml"
 design  = "designs/pct_engine.json"
 
+[vars]
+views = "build/pct_slice/views"
+
 [files]
 synth = "build/pct_engine/results/asap7/pct_engine/base/1_2_yosys.v"
 odb   = "build/pct_engine/results/asap7/pct_engine/base/6_final.odb"
@@ -31,8 +34,8 @@ reason = "scan flops are swapped in and stitched after synthesis"
 
 [[macro]]
 name = "pct_slice"
-lef  = "build/pct_slice/views/pct_slice.lef"
-lib  = { slow = "build/pct_slice/views/pct_slice_ss.lib", typical = "build/pct_slice/views/pct_slice_tt.lib", fast = "build/pct_slice/views/pct_slice_ff.lib" }
+lef  = "$views/pct_slice.lef"
+lib  = { slow = "$views/pct_slice_ss.lib", typical = "$views/pct_slice_tt.lib", fast = "$views/pct_slice_ff.lib" }
 gds  = "build/pct_slice/results/asap7/pct_slice/base/6_final.gds"
 
 # Other engine ports: reset and scan, with a quarter of the cycle outside.

@@ -8,9 +8,19 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
-read_sdc $::env(SLICE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed block is timed with its extracted parasitics and its built
+# tree, so that the model's arcs hold the internal clock latency. A placed
+# block, which serves only the early checks, keeps an ideal clock.
+if {[info exists ::env(VIEW_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SLICE_SDC)
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_sdc $::env(SLICE_SDC)
+    estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) \

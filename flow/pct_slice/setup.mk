@@ -75,7 +75,33 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_detail_place.tcl
 
 # ============================================================================
+# Corners from the clock tree on
+# ============================================================================
+# Placement repairs the slow corner alone. From the tree on, the flow holds
+# both corners, so that hold is repaired at the fast one. The register file
+# has a typical view only, which serves both.
+ifeq ($(SLICE_CORNERS),slow_fast)
+  export CORNERS        = slow fast
+  export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+  export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
+
+# Sign-off times hold 4 to 6 ps worse on the flat engine than in the slice
+# alone, so the slice keeps a margin beyond that.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 5
+
+# ============================================================================
 # Clock tree
 # ============================================================================
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)/pre_clock.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/clock.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+export SKIP_REPORT_METRICS   = 1
+export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW_DIR)/pre_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW_DIR)/post_route.tcl
