@@ -11,7 +11,7 @@ PYTHON      ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test sim bench-signoff mutants early check-floorplan signoff clean
+.PHONY: all ci model-test sim bench-signoff mutants coverage early check-floorplan signoff clean
 
 all: ci
 
@@ -50,6 +50,11 @@ bench-signoff:
 
 mutants:
 	signoff run signoff/pct_engine.toml -j $(CORES) --only mutants --out $(BUILD)/signoff/ci_engine_mutants
+
+# The slice is measured as u_slice0 under the engine testbench.
+coverage:
+	signoff run signoff/pct_engine.toml -j $(CORES) --only coverage --out $(BUILD)/signoff/cov_engine
+	signoff run signoff/pct_slice.toml -j $(CORES) --only coverage --out $(BUILD)/signoff/cov_slice
 
 # ----------------------------------------------------------------------------
 # Physical flow

@@ -8,7 +8,7 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 
 ## Targets and results
 
-The table gives each target against the latest measured figure, with the run that made it. Run P1 (both levels; the slice RTL is unchanged since) and run P2 (the engine, on commit 9af1c14) are recorded in runs/. Bench and mutant figures come from the sign-off command on the RTL of this landing.
+The table gives each target against the latest measured figure, with the run that made it. Run P1 (both levels; the slice RTL is unchanged since) and run P2 (the engine, on commit 9af1c14) are recorded in runs/. Bench, coverage and mutant figures come from the sign-off command on the RTL of this landing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,10 +21,11 @@ The table gives each target against the latest measured figure, with the run tha
 | Channels between slices | at most 10 um | see doc/spec.rst section 10.3 | P1 floorplan |
 | SLVT share | at most 28% at each level | 0% at both levels | P1, P2 (placement reports) |
 | Static IR drop | 2.0% slice, 1.0% engine | not measured | none |
-| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.028 (2,682 cycles, N = 2,048) | bench workload run |
+| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.028 (2,681 cycles, N = 2,048) | bench workload run |
 | Slice cells | estimate 26,000 | 27,982 at first synthesis | P1 |
 | Engine top cells | estimate 17,000, ceiling 34,000 | 31,742 at first synthesis | P1 |
 | Bench on RTL | every run passes | 8 of 8 runs pass | `signoff --only bench` |
+| Line and branch coverage, all bench runs | 90% of lines and of branches at each level | engine 100% of 780 lines and 99.3% of 275 branches, slice (`u_slice0`) 100% of 327 lines and of 105 branches | `signoff --only coverage` at both levels (`make coverage`) |
 | Mutants | 26 of 30, 14 of 20 in control | passes; of the 6 survivors of the first draw, 3 now have tests | `signoff --only mutants` |
 
 ## Building and testing
@@ -38,6 +39,7 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | Target | What it does |
 |---|---|
 | `make sim` | builds the testbench in Verilator and runs every run |
+| `make coverage` | line and branch coverage of the bench runs at both levels, not yet part of `make ci` |
 | `make slice-place`, `make slice-abstract` | slice synthesis, floorplan, placement, and its LEF and Liberty views |
 | `make engine-place` | engine synthesis, floorplan and placement on the slice views |
 
@@ -52,5 +54,6 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 - The top level is 87% over its cell estimate.
 - The flow's own SDC gives `dft_se` and `dft_tm` a ten-cycle multicycle path so that placement does not buffer scan enable as a clock. The sign-off modes hold both inputs constant and never see it; it has no proof or testbench assertion yet.
 - Mutant survivors of the first draw: the decoder's stop term, the error-record hold and a multiplier partial-product bit now have directed tests. A removed reset of a bank pipeline's forward valid flag and a clock-gate enable held open change no output (the reset is at least four cycles long and the gate only saves power). Bit 24 of the multiplier's issue counter needs 2^24 rows in one group, which no short run reaches.
+- Two branches of the top level are never taken, and neither has a coverage exclusion. The last `else` of `STATE_DRAIN` (rtl/pct_sequencer.sv, line 167) cannot be reached after reset, because `DRAIN_CYCLES` is 0 at the present latencies and the timer stays 0 in that state. An exclusion would match its source text in `STATE_SCAN` as well, where both arms are taken. The saturation of the dropped-row count (rtl/pct_distributor.sv, line 248) needs 2^32 out-of-range rows in pass 1, more than a pass may carry and far beyond a bench run.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
 - Not yet written: flat timing, the scan shift simulation, the four-state reset simulation, the SLVT count script, and the engine's IR-drop run with each slice's power at its pins.
