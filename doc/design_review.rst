@@ -51,10 +51,11 @@ S3 come from the review of the revised architecture.
      - The pass-1 scan compares word 0 about nine cycles after the release,
        but the single multiplier has bank 7's rank only after twelve, so
        bank 7 uses the previous batch's rank.
-     - Pass 1 has its own fixed count, 12 cycles longer, for eight
-       multiplier starts and the multiplier latency.
-     - ``mapping`` (bank 7 rank changed between batches), RTL assertion that
-       every rank is loaded before the first compare
+     - Pass 1 has its own fixed count, ``BANKS`` + 4 cycles longer (12 at
+       eight banks), for one multiplier start per bank and the multiplier
+       latency.
+     - ``mapping`` (last bank's ranks changed between batches), RTL
+       assertion that every rank is loaded before the first compare
    * - R5
      - medium
      - The batch figure also counts the packet, the rank step and the

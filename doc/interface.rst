@@ -70,9 +70,9 @@ the beats it discards are given in the specification, section 6.
 
 ``res_valid`` is 1 while the output buffer holds a record. A record stays on
 ``res_data`` unchanged until it is transferred. Records of a batch come in
-group order 0 to 63, then BATCH_END. An ERROR record comes alone, after the
-beat that caused it. ``res_valid`` is 0 from edge R + 3 of a reset until a new
-record exists.
+group order 0 to ``GROUPS`` - 1, then BATCH_END. An ERROR record comes alone,
+after the beat that caused it. ``res_valid`` is 0 from edge R + 3 of a reset
+until a new record exists.
 
 2.3 Configuration state
 -----------------------
@@ -280,7 +280,7 @@ The other common resources are listed below.
 ===================================  ==========================================
 Resource                             Outcome
 ===================================  ==========================================
-rank multiplier, eight banks         banks served in turn after
+rank multiplier, every bank          banks served in turn after
                                      ``ctl_rank_start``, order fixed
 output buffer, ERROR and results     never both, errors occur only while
                                      ``in_ready`` can be 1

@@ -13,14 +13,15 @@ for 1.0 GHz at the SS corner (0.63 V, 100 C), with hold also closed at FF.
 
 The engine ``pct_engine`` contains eight placed copies of the hardened slice
 ``pct_slice`` (``u_slice0`` to ``u_slice7``) and a top level with four units.
-Rows and configuration arrive on one 256-bit valid/ready stream, four rows to
-a beat, and results leave on a 64-bit valid/ready stream. Each slice owns
-eight groups and holds one histogram bank for each of them, a 128 x 64
-two-port SRAM that stores 256 counts of 32 bits. The key of a group is found
-by radix selection on 8-bit digits, most significant digit first, in four
-passes over the same rows.
+Rows and configuration arrive on one 256-bit valid/ready stream, four rows to a
+beat, and results leave on a 64-bit valid/ready stream. Each slice owns
+``BANKS`` groups (eight by default) and holds one histogram bank for each of
+them, a 128 x 64 two-port SRAM that stores 256 counts of 32 bits. The key of a
+group is found by radix selection on 8-bit digits, most significant digit
+first, in four passes over the same rows.
 
-The sizes below are set in the package ``pct_pkg``.
+The sizes below are set in the package ``pct_pkg``. The values given are
+those of the default, ``BANKS`` = 8.
 
 =============  =====  ==================================================
 Name           Value  Meaning
@@ -37,8 +38,9 @@ Name           Value  Meaning
 =============  =====  ==================================================
 
 Group g belongs to slice g mod 8 (``g[2:0]``) and to bank g div 8 of that
-slice (``g[6:3]``). Group indices 64 to 127 are out of range. The interleave
-spreads dense group indices over the slices and needs no divider.
+slice (``g[6:3]``). Group indices from ``GROUPS`` to 127 are out of range.
+The interleave spreads dense group indices over the slices and needs no
+divider.
 
 
 2. Function
@@ -143,10 +145,11 @@ Bits         Field   Meaning
 3.4 Configuration packets
 -------------------------
 
-A configuration packet is exactly 16 CFG_ENTRY beats followed by one CFG_END
-beat. Entry beat j (j = 0 to 15, its position in the packet) configures groups
-4j to 4j + 3, one in each lane, with the fields below. Bits 63 to 41 of each
-lane are ignored but are covered by the CRC.
+A configuration packet is exactly E = ``GROUPS`` / 4 = 2 x ``BANKS``
+CFG_ENTRY beats followed by one CFG_END beat, so E is 16 at the default and
+14 at ``BANKS`` = 7. Entry beat j (j = 0 to E - 1, its position in the packet)
+configures groups 4j to 4j + 3, one in each lane, with the fields below. Bits
+63 to 41 of each lane are ignored but are covered by the CRC.
 
 ==========  ========  ============================================
 Bits        Field     Meaning
@@ -177,7 +180,7 @@ Final XOR                ``32'hFFFFFFFF``
 Check value              ``32'hE3069283`` for ASCII "123456789"
 =======================  ===========================================
 
-The message is the packet's 16 entry beats in order, each taken as 32 bytes.
+The message is the packet's E entry beats in order, each taken as 32 bytes.
 Byte b of a beat is ``in_data[8*b+7 : 8*b]``, byte 0 goes first, and each byte
 goes least significant bit first. The serial bit stream of a beat is therefore
 ``in_data[0]``, ``in_data[1]`` and so on to ``in_data[255]``.
@@ -202,7 +205,8 @@ table 1), so the H stage fits in one cycle.
 
 The testbench checks the CRC with the vectors below. A one-beat message is the
 CRC of 32 bytes. In the packet vectors every lane of every entry beat carries
-the same fields, and all other bits except the type are zero.
+the same fields, and all other bits except the type are zero. The packet
+vectors hold for E = 16 only.
 
 =================================================  ================
 Message                                            CRC-32C
@@ -231,7 +235,7 @@ Kind       Name       Fields
 ``4'h1``   RESULT     ``[31:0]`` key, ``[38:32]`` group, ``[40]`` function
 ``4'h2``   EMPTY      ``[38:32]`` group, ``[40]`` function, key field 0
 ``4'h3``   BATCH_END  ``[31:0]`` rows dropped as out of range in pass 1,
-                      saturating, ``[38:32]`` 63 (``GROUPS`` - 1)
+                      saturating, ``[38:32]`` ``GROUPS`` - 1
 ``4'hE``   ERROR      ``[7:0]`` error code, ``[15:8]`` phase code
 =========  =========  =====================================================
 
@@ -246,10 +250,10 @@ Error  Name       Phase  Name
 4      TYPE
 =====  =========  =====  ==========
 
-A good batch produces one record for each group, in group order 0 to 63,
-followed by one BATCH_END. Records of a batch are never interleaved with an
-ERROR record, because errors are only detected while ``in_ready`` can be 1 and
-results are only sent while it is 0.
+A good batch produces one record for each group, in group order 0 to ``GROUPS``
+- 1, followed by one BATCH_END. Records of a batch are never interleaved with
+an ERROR record, because errors are only detected while ``in_ready`` can be 1
+and results are only sent while it is 0.
 
 
 5. Batch Operation
@@ -259,8 +263,8 @@ results are only sent while it is 0.
 -----------------
 
 A batch is one configuration packet, then the same N rows four times, each
-pass closed by a PASS_END beat. The engine then sends the 64 group records and
-BATCH_END.
+pass closed by a PASS_END beat. The engine then sends the ``GROUPS`` group
+records and BATCH_END.
 
 In pass k a row counts for its group only if the upper 8(k - 1) bits of its
 key equal the group's prefix. It then increments the count of bucket digit k
@@ -352,9 +356,9 @@ Beat         IDLE              CONFIG                   ROWS(k)
 ===========  ================  =======================  =======================
 ROWS         discarded         SEQUENCE                 rows distributed
 PASS_END     discarded         SEQUENCE                 ends the pass
-CFG_ENTRY    opens a packet    entries 1 to 16 stored,  SEQUENCE, batch aborted
-                               entry 17 is LENGTH
-CFG_END      LENGTH            fewer than 16 entries    SEQUENCE, batch aborted
+CFG_ENTRY    opens a packet    entries 1 to E stored,   SEQUENCE, batch aborted
+                               entry E + 1 is LENGTH
+CFG_END      LENGTH            fewer than E entries     SEQUENCE, batch aborted
                                is LENGTH, bad CRC is
                                CRC, else batch start
 other type   TYPE              TYPE                     TYPE, batch aborted
@@ -372,7 +376,7 @@ testbench must not rely on their number. It stays 0 while an ERROR record
 waits for room in the output buffer, so that no record is lost while the
 result stream is stalled.
 
-A packet with more than 16 entries gives a LENGTH error at entry 17. The
+A packet with more than E entries gives a LENGTH error at entry E + 1. The
 entries after it open a new packet in IDLE, which ends in a second LENGTH
 error at its CFG_END unless it is complete. The other cases below need no
 record.
@@ -381,7 +385,7 @@ record.
 Case                                      Outcome
 ========================================  ====================================
 lane with ``[39]`` = 0                    ignored
-lane with group 64 to 127                 dropped, counted in pass 1 into
+lane with group ``GROUPS`` to 127         dropped, counted in pass 1 into
                                           BATCH_END ``[31:0]``
 ROWS beat without valid lanes             accepted, no effect
 pass without rows                         every group EMPTY
@@ -486,7 +490,7 @@ Item                                                   Planned  RTL
 T\ :sub:`start`, CFG_END accepted to first row beat    5        to be measured
 L\ :sub:`f`, flag lag before the marker release        3        to be measured
 Release to first scan read                             4        to be measured
-T\ :sub:`rank`, rank computation in pass 1             12       to be measured
+T\ :sub:`rank`, rank computation in pass 1             12       ``BANKS`` + 4
 Scan length, 128 reads and tail                        131      to be measured
 Clear sweep length                                     131      to be measured
 T\ :sub:`res`, end of SCAN(4) to first record          12       to be measured
@@ -535,6 +539,9 @@ records, 64 groups and BATCH_END                         65
 K                                                        111
 =======================================================  ==========
 
+The table is for ``BANKS`` = 8. Each bank adds two entry beats, one rank
+cycle and eight records, so in general K = 23 + 11 x ``BANKS``.
+
 With P held to 140, a batch of N rows takes
 
     ``batch_cycles = N + 4 * P + K = N + 560 + 111``
@@ -573,8 +580,8 @@ s div 4.
 The distributor's repeater register sits halfway along the band, because the
 beat crosses about 500 um of band and one cycle would close only with LVT
 cells. Each slice queue sits under or over its slice's row port and takes up
-to four rows a cycle and gives one. Lanes with a group of 64 or more are
-dropped here and counted in pass 1. The ``in_ready`` register is cleared by
+to four rows a cycle and gives one. Lanes with a group of ``GROUPS`` or more
+are dropped here and counted in pass 1. The ``in_ready`` register is cleared by
 the pin decode of CFG_END and PASS_END and by reset stage 1.
 
 The sequencer starts the clear sweep only when every slice reports
@@ -652,10 +659,12 @@ empty       1     rank step, when n = 0       ``ctl_batch_start``
 ==========  ====  ==========================  ======================
 
 After ``ctl_rank_start`` one pipelined 40 x 32 multiplier per slice serves
-banks 0 to 7 in turn. It forms the 72-bit product of n and the code, with
-2\ :sup:`38` for MEDIAN and codes above 2\ :sup:`39` limited to 2\ :sup:`39`.
-The rank is bits 71 to 39 of the product, plus 1 when bits 38 to 0 are not
-all zero, limited to the range 1 to n.
+banks 0 to ``BANKS`` - 1 in turn, one a cycle. The last rank is written
+``BANKS`` + 4 edges after the slice pin register captures the pulse, and the
+sequencer's rank wait follows from ``BANKS``. It forms the 72-bit product of n
+and the code, with 2\ :sup:`38` for MEDIAN and codes above 2\ :sup:`39` limited
+to 2\ :sup:`39`. The rank is bits 71 to 39 of the product, plus 1 when bits 38
+to 0 are not all zero, limited to the range 1 to n.
 
 9.6 Result port
 ---------------
@@ -707,10 +716,11 @@ Slice core (um)                 122 x 81     141.156 x 94.230
 ==============================  ===========  ========================
 
 The slice was also synthesized with ``BANKS`` = 7, which gives 25,594 cells,
-nearer the estimate of 26,000 than the 27,982 cells at ``BANKS`` = 8. At 7
-banks every testbench run fails (wrong keys from the first record on). The
-cause, in the RTL or in the testbench, is not yet found, so ``BANKS`` stays
-at 8.
+nearer the estimate of 26,000 than the 27,982 cells at ``BANKS`` = 8. The RTL
+and the testbench pass every run at each ``BANKS`` from 6 to 12, but
+``BANKS`` stays at 8 for now. An odd count also needs another slice
+floorplan, because the macros are placed in mirrored pairs and the floorplan
+script stops on an odd number.
 The design is therefore about 8% over the slice estimate and the top level
 about 87% over its own, mainly in the slice queues and the band stations.
 This stands as an open item.
@@ -906,9 +916,10 @@ review        adjacent buckets of one word at distances 1, 2 and 3, beat in
               section 2.2
 reset         minimum length, mid-traffic on both streams, random start
               state, access in the first cycle after reset
-mapping       every group's slice and bank, configuration lanes, bank 7
-              rank changed between batches
+mapping       every group's slice and bank, configuration lanes, last
+              bank's ranks changed between batches
 ============  ================================================================
 
 The eight-edge bound of section 7.1 is checked by assertions in the RTL during
-every run.
+every run. The testbench takes its sizes from ``pct_pkg``, and every run must
+pass at each ``BANKS`` from 6 to 12.

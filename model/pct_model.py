@@ -3,14 +3,29 @@
 # pct_model.py : Ashwell-PCT engine reference model
 # ============================================================================
 
+import os
+import re
 from fractions import Fraction
 
 # ----------------------------------------------------------------------------
 # Sizes and encodings
 # ----------------------------------------------------------------------------
 
-BANKS = 8
-SLICES = 8
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "rtl", "pct_pkg.sv")
+
+
+# The slice sizes are read from the RTL package, so that the model follows
+# a change of BANKS without a second edit.
+def package_size(name):
+    with open(PACKAGE) as handle:
+        match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, handle.read())
+    if match is None:
+        raise RuntimeError("%s not found in %s" % (name, PACKAGE))
+    return int(match.group(1))
+
+
+BANKS = package_size("BANKS")
+SLICES = package_size("SLICES")
 GROUPS = SLICES * BANKS
 GROUP_LIMIT = 128
 KEY_BITS = 32

@@ -109,7 +109,7 @@ def crc_bit_order_of_a_beat():
 def record_layout():
     assert m.result_record(5, 0xDEADBEEF, 1) == 0x100001_05_DEADBEEF
     assert m.empty_record(63, 0) == 0x2000003F_00000000
-    assert m.batch_end_record(12) == 0x3000003F_0000000C
+    assert m.batch_end_record(12) == 0x30000000_0000000C | (m.GROUPS - 1) << 32
     assert m.error_record(m.ERR_CRC, m.PHASE_CONFIG) == 0xE000000000000101
 
 
@@ -274,7 +274,7 @@ def empty_groups():
 @test
 def out_of_range_groups_counted_once():
     settings = [(Fraction(1, 2), 0)] * m.GROUPS
-    rows = [(5, 64), (6, 127), (7, 0), (8, 64 + 3)]
+    rows = [(5, m.GROUPS), (6, 127), (7, 0), (8, m.GROUPS + 3)]
     records = run_batch(settings, rows)
     assert records[-1] == m.batch_end_record(3)
     assert records[3] == m.empty_record(3, 0)
@@ -352,7 +352,7 @@ def short_packet():
     rng = random.Random(63)
     settings, _ = stale_batch(rng)
     packet = m.config_packet(settings)
-    entries = packet[:15]
+    entries = packet[:m.ENTRY_BEATS - 1]
     short = entries + [m.cfg_end_beat(m.packet_crc(entries))]
     error_then_good(short, [m.error_record(m.ERR_LENGTH, m.PHASE_CONFIG)], 63)
     error_then_good([packet[-1]], [m.error_record(m.ERR_LENGTH, m.PHASE_IDLE)], 63)
@@ -363,7 +363,7 @@ def long_packet():
     rng = random.Random(64)
     settings, _ = stale_batch(rng)
     packet = m.config_packet(settings)
-    entries = packet[:16] + [packet[0]]
+    entries = packet[:m.ENTRY_BEATS] + [packet[0]]
     long_packet = entries + [m.cfg_end_beat(m.packet_crc(entries))]
     expected = [m.error_record(m.ERR_LENGTH, m.PHASE_CONFIG), m.error_record(m.ERR_LENGTH, m.PHASE_IDLE)]
     error_then_good(long_packet, expected, 64)
@@ -377,7 +377,7 @@ def rows_during_config():
     beats = packet[:5] + row_beats[:1] + packet[5:]
     expected = [m.error_record(m.ERR_SEQUENCE, m.PHASE_CONFIG), m.error_record(m.ERR_LENGTH, m.PHASE_CONFIG)]
     error_then_good(beats, expected, 65)
-    beats = packet[:16] + [m.pass_end_beat()]
+    beats = packet[:m.ENTRY_BEATS] + [m.pass_end_beat()]
     error_then_good(beats, [m.error_record(m.ERR_SEQUENCE, m.PHASE_CONFIG)], 65)
 
 

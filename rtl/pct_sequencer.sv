@@ -31,12 +31,13 @@ module pct_sequencer
   // Slice, in edges after its pin register captures the row or the pulse:
   // row to its count write, scan start to the first read, to the first row
   // taken and to prefix and rank written, rank start to the last rank, clear
-  // start to the last zero write
+  // start to the last zero write. The multiplier issues one bank an edge and
+  // has four stages behind the issue.
   localparam int SLICE_ROW_WRITE  = 4;
   localparam int SLICE_SCAN_READ  = 2;
   localparam int SLICE_SCAN_ROWS  = 133;
   localparam int SLICE_SCAN_DONE  = 133;
-  localparam int SLICE_RANK_DONE  = 12;
+  localparam int SLICE_RANK_DONE  = BANKS + 4;
   localparam int SLICE_CLEAR_DONE = 131;
 
   // Top: control flop to slice pin, results start to the earliest request

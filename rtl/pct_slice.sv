@@ -1,5 +1,5 @@
 // ============================================================================
-// pct_slice.sv : Ashwell-PCT slice, eight groups with their banks
+// pct_slice.sv : Ashwell-PCT slice, one group per bank
 // ============================================================================
 
 module pct_slice

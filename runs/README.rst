@@ -26,3 +26,4 @@ No run has reached clock-tree synthesis or routing, so there is no DRC count.
 
 * P1.rst: first synthesis and placement of both levels.
 * P2.rst: engine placement after the ``in_ready`` change.
+* B1.rst: testbench and RTL at every ``BANKS`` from 6 to 12.

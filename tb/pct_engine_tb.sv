@@ -90,7 +90,11 @@ module pct_engine_tb;
     logic [31:0]  model_dropped       = 0;
     logic [39:0]  model_code          [GROUPS];
     logic         model_median        [GROUPS];
-    logic [31:0]  model_keys          [GROUPS][$];
+    // Sized by the whole group field, not by GROUPS. Verilator 5.046 applies
+    // push_back on an element of a queue array whose size is not a power of two
+    // to a temporary and then overwrites the element, so at 56 groups the lists
+    // lost their keys.
+    logic [31:0]  model_keys          [GROUP_LIMIT][$];
     logic [63:0]  expected            [$];
     longint       model_started       = 0;
     longint       batch_starts        [$];
@@ -271,6 +275,14 @@ module pct_engine_tb;
             report_error($sformatf("bench rank arithmetic at p = %0d/100, n = %0d", hundredths, sizes[index]));
       if (expected_rank(10, code_from_hundredths(10) + 1, 1'b0) != 2 || expected_rank(20, code_from_hundredths(5) + 1, 1'b0) != 2)
         report_error("bench rank arithmetic: a rounded-up code must select rank 2");
+
+      // Key lists, one push per group
+      for (int group = 0; group < GROUPS; group++) model_keys[group].push_back(32'(group));
+      for (int group = 0; group < GROUPS; group++) begin
+        if (model_keys[group].size() != 1 || model_keys[group][0] != 32'(group))
+          report_error($sformatf("bench key list of group %0d holds %0d keys after one push", group, model_keys[group].size()));
+        model_keys[group].delete();
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1129,11 +1141,11 @@ module pct_engine_tb;
     bench.plan_clear_rows();
     for (int slice = 0; slice < SLICES; slice++) begin
       boundary = 40'(1 + 131 * slice) << 29;
-      bench.plan_median[9 * slice] = 1'b0;
-      bench.plan_code[9 * slice] = slice % 2 == 1 ? boundary - 40'd1 : boundary + 40'd1;
+      bench.plan_median[SLICES * (slice % BANKS) + slice] = 1'b0;
+      bench.plan_code[SLICES * (slice % BANKS) + slice] = slice % 2 == 1 ? boundary - 40'd1 : boundary + 40'd1;
     end
     for (int row = 0; row < 1024; row++)
-      for (int slice = 0; slice < SLICES; slice++) bench.plan_row(bench.random32(), 9 * slice);
+      for (int slice = 0; slice < SLICES; slice++) bench.plan_row(bench.random32(), SLICES * (slice % BANKS) + slice);
     bench.send_batch();
     wait_drained();
 
@@ -1258,11 +1270,11 @@ module pct_engine_tb;
     bench.send_batch();
     wait_drained();
 
-    // R4: bank 7 groups get another rank in each batch
+    // R4: last bank groups get another rank in each batch
     bench.plan_random_config();
     bench.plan_clear_rows();
-    for (int group = 56; group < 64; group++)
-      for (int row = 0; row < 12 + group - 56; row++) bench.plan_row(bench.random32(), group);
+    for (int group = GROUPS - SLICES; group < GROUPS; group++)
+      for (int row = 0; row < 12 + group - (GROUPS - SLICES); row++) bench.plan_row(bench.random32(), group);
     bench.plan_random_rows(100, 0, 0);
     for (int batch = 0; batch < 3; batch++) begin
       for (int group = 0; group < GROUPS; group++)
@@ -1288,12 +1300,12 @@ module pct_engine_tb;
     end
     wait_drained();
 
-    // Out-of-range groups must not alias onto the group 64 below
+    // Out-of-range groups must not alias onto the groups below them
     bench.plan_random_config();
     bench.plan_clear_rows();
     for (int group = 0; group < GROUPS; group++) begin
       bench.plan_percent(group, 0);
-      bench.plan_row(32'h0000_0100 + group, GROUPS + group);
+      bench.plan_row(32'h0000_0100 + group, GROUPS + group % (GROUP_LIMIT - GROUPS));
       if (group % 2 == 1) bench.plan_row(32'hF000_0000 + group, group);
     end
     bench.send_batch();

@@ -21,7 +21,7 @@ The table gives each target against the latest measured figure, with the run tha
 | Channels between slices | at most 10 um | see doc/spec.rst section 10.3 | P1 floorplan |
 | SLVT share | at most 28% at each level | 0% at both levels | P1, P2 (placement reports) |
 | Static IR drop | 2.0% slice, 1.0% engine | not measured | none |
-| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.028 (2,682 cycles, N = 2,048) | bench workload run |
+| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.028 (2,681 cycles, N = 2,048) | bench workload run |
 | Slice cells | estimate 26,000 | 27,982 at first synthesis | P1 |
 | Engine top cells | estimate 17,000, ceiling 34,000 | 31,742 at first synthesis | P1 |
 | Bench on RTL | every run passes | 8 of 8 runs pass | `signoff --only bench` |
@@ -48,7 +48,8 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 ## Known weaknesses
 
 - The top units are not held in place: the placer rejects regions beside the fixed slices (GPL-0302, then GPL-0304), so the flow places them without regions. The band stations of `u_slice3` and `u_slice7` land about 96 um west of their row ports, those of `u_slice0` and `u_slice4` about 57 um east, and the repeater at x = 167 um instead of about 295 um (runs/P2.rst).
-- `BANKS` = 7 would come nearer the slice cell estimate, but the bench fails at 7 banks, so the RTL or the bench is not yet generic in `BANKS`.
+- `BANKS` stays at 8, although 7 comes nearer the slice cell estimate. The RTL, the testbench and the model pass at every value from 6 to 12 (runs/B1.rst), but the slice floorplan script and scripts/check_floorplan.tcl accept only an even macro count, and the slice-level bench, the mutants and the flows ran at 8 only.
+- The testbench sizes its key lists by the 7-bit group field instead of by `GROUPS`, because Verilator 5.046 loses `push_back` on an element of a queue array whose size is not a power of two. Its self-test fails if a push goes astray.
 - The top level is 87% over its cell estimate.
 - The flow's own SDC gives `dft_se` and `dft_tm` a ten-cycle multicycle path so that placement does not buffer scan enable as a clock. The sign-off modes hold both inputs constant and never see it; it has no proof or testbench assertion yet.
 - Mutant survivors of the first draw: the decoder's stop term, the error-record hold and a multiplier partial-product bit now have directed tests. A removed reset of a bank pipeline's forward valid flag and a clock-gate enable held open change no output (the reset is at least four cycles long and the gate only saves power). Bit 24 of the multiplier's issue counter needs 2^24 rows in one group, which no short run reaches.
