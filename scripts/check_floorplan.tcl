@@ -89,7 +89,8 @@ if {$utilization > $target} {
 # Macros
 # ----------------------------------------------------------------------------
 # Upright along the north edge of the core, mirrored in pairs whose pin
-# edges face one channel of the set width.
+# edges face one channel of the set width. With an odd count, one R0 macro
+# stands alone at the east edge with a free channel on its pin side.
 set channel_width [setting SLICE_CHANNEL]
 set west_of {}
 foreach inst $macros {
@@ -103,34 +104,39 @@ foreach inst $macros {
         fault [format "macro %s ends %.3f um below the core's north edge" $name \
             [um [expr {[$core yMax] - [$box yMax]}]]]
     }
-    if {$orient eq "MY"} {
-        lappend west_of [list [$box xMax] [$box yMin] $name]
-    }
+    lappend west_of [list [$box xMax] [$box yMin] $name $orient]
 }
 set pairs 0
+set singles 0
 foreach inst $macros {
     if {[$inst getOrient] ne "R0"} {
         continue
     }
     set box [$inst getBBox]
     set partner ""
+    set nearest ""
     foreach entry $west_of {
-        lassign $entry x_max y_min name
+        lassign $entry x_max y_min name orient
         set gap [um [expr {[$box xMin] - $x_max}]]
-        if {$y_min == [$box yMin] && abs($gap - $channel_width) < 0.001} {
+        if {$orient eq "MY" && $y_min == [$box yMin] && abs($gap - $channel_width) < 0.001} {
             set partner $name
         }
+        if {$name ne [$inst getName] && $gap > -0.001 && ($nearest eq "" || $gap < $nearest)} {
+            set nearest $gap
+        }
     }
-    if {$partner eq ""} {
-        fault "macro [$inst getName] has no mirrored partner across a $channel_width um channel"
-    } else {
+    if {$partner ne ""} {
         incr pairs
+    } elseif {[$box xMax] == [$core xMax] && ($nearest eq "" || $nearest >= $channel_width - 0.001)} {
+        incr singles
+    } else {
+        fault "macro [$inst getName] has no mirrored partner across a $channel_width um channel"
     }
 }
-if {2 * $pairs != [llength $macros]} {
-    fault "[llength $macros] macros form only $pairs pin-facing pairs"
+if {2 * $pairs + $singles != [llength $macros] || $singles != [llength $macros] % 2} {
+    fault "[llength $macros] macros form only $pairs pin-facing pairs and $singles single banks"
 } else {
-    pass "[llength $macros] macros upright at the north edge in $pairs mirrored pairs"
+    pass "[llength $macros] macros upright at the north edge in $pairs mirrored pairs and $singles single bank"
 }
 
 # ----------------------------------------------------------------------------

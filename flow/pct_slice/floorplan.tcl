@@ -17,8 +17,10 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 # Banks are ordered by the index in their instance name. Each pair stands
 # upright against the north edge with its pin edges facing one shared
 # channel: the even bank mirrored (MY) on the west, the odd bank (R0) on the
-# east. Half of the pairs sit flush with the west edge and half with the east
-# edge, back to back, which leaves one strip of rows in the middle.
+# east. With an odd bank count the last bank stands alone (R0) at the east
+# edge, with a channel of its own on its pin side. Half of the units sit
+# flush with the west edge and half with the east edge, back to back, which
+# leaves one strip of rows in the middle.
 proc floorplan_bank_index {name} {
     if {[regexp {\[(\d+)\]} $name -> index] || [regexp {(\d+)} $name -> index]} {
         return $index
@@ -34,38 +36,63 @@ foreach inst [$block getInsts] {
 }
 set macros [lsort -integer -index 0 $macros]
 set macro_count [llength $macros]
-if {$macro_count == 0 || $macro_count % 2} {
-    error "floorplan: $macro_count register file macros, expected an even number"
+if {$macro_count < 2} {
+    error "floorplan: $macro_count register file macros, expected at least two"
 }
 
 set master       [[lindex $macros 0 1] getMaster]
 set macro_width  [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 set channel      $::env(SLICE_CHANNEL)
-set pair_width   [expr {2 * $macro_width + $channel}]
-set pair_count   [expr {$macro_count / 2}]
-set west_pairs   [expr {($pair_count + 1) / 2}]
 set macro_y      [expr {$core_y1 - $macro_height}]
 
-set channels {}
-for {set pair 0} {$pair < $pair_count} {incr pair} {
-    if {$pair < $west_pairs} {
-        set pair_x [expr {$core_x0 + $pair * $pair_width}]
-    } else {
-        set pair_x [expr {$core_x1 - ($pair_count - $pair) * $pair_width}]
-    }
-    set east_x [expr {$pair_x + $macro_width + $channel}]
+# Units west to east: pairs, then the single bank if there is one.
+set units {}
+for {set index 0} {$index + 1 < $macro_count} {incr index 2} {
+    lappend units [list [lindex $macros $index 1] [lindex $macros [expr {$index + 1}] 1]]
+}
+if {$macro_count % 2} {
+    lappend units [list "" [lindex $macros end 1]]
+}
+set unit_count [llength $units]
+set west_units [expr {($unit_count + 1) / 2}]
 
-    set west_inst [lindex $macros [expr {2 * $pair}] 1]
-    set east_inst [lindex $macros [expr {2 * $pair + 1}] 1]
-    place_macro -macro_name [$west_inst getName] -location [list $pair_x $macro_y] \
-        -orientation MY -exact
+proc floorplan_unit_width {unit} {
+    upvar 1 macro_width macro_width channel channel
+    if {[lindex $unit 0] eq ""} {
+        return [expr {$macro_width + $channel}]
+    }
+    return [expr {2 * $macro_width + $channel}]
+}
+
+set unit_x {}
+set x $core_x0
+foreach unit [lrange $units 0 [expr {$west_units - 1}]] {
+    lappend unit_x $x
+    set x [expr {$x + [floorplan_unit_width $unit]}]
+}
+set east_x_list {}
+set x $core_x1
+foreach unit [lreverse [lrange $units $west_units end]] {
+    set x [expr {$x - [floorplan_unit_width $unit]}]
+    set east_x_list [linsert $east_x_list 0 $x]
+}
+set unit_x [concat $unit_x $east_x_list]
+
+set channels {}
+foreach unit $units x $unit_x {
+    lassign $unit west_inst east_inst
+    if {$west_inst ne ""} {
+        place_macro -macro_name [$west_inst getName] -location [list $x $macro_y] \
+            -orientation MY -exact
+        $west_inst setPlacementStatus FIRM
+        set x [expr {$x + $macro_width}]
+    }
+    set east_x [expr {$x + $channel}]
     place_macro -macro_name [$east_inst getName] -location [list $east_x $macro_y] \
         -orientation R0 -exact
-    $west_inst setPlacementStatus FIRM
     $east_inst setPlacementStatus FIRM
-
-    lappend channels [list [expr {$pair_x + $macro_width}] $east_x]
+    lappend channels [list $x $east_x]
 }
 
 # ============================================================================
@@ -122,4 +149,4 @@ foreach bterm [$block getBTerms] {
     }
     incr placed
 }
-utl::info FLW 912 "Placed $macro_count macros in $pair_count pairs and $placed ports."
+utl::info FLW 912 "Placed $macro_count macros in $unit_count units and $placed ports."

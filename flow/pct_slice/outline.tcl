@@ -50,9 +50,10 @@ set row_height  0.270
 set core_area [expr {($macro_area + $cell_area * (1.0 + $growth)) / $utilization}]
 set core_width  [expr {sqrt($core_area * $aspect)}]
 
-# The macro row leaves one strip of rows between its halves, and a strip
-# narrower than 14 um gets no well tap.
-set macro_row [expr {$macro_count * $macro_width + ($macro_count / 2) * $channel}]
+# Each pair, and a single bank, has one channel. The macro row leaves one
+# strip of rows between its halves, and a strip narrower than 14 um gets no
+# well tap.
+set macro_row [expr {$macro_count * $macro_width + (($macro_count + 1) / 2) * $channel}]
 set core_width [expr {max($core_width, $macro_row + 14.04)}]
 
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
