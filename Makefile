@@ -11,7 +11,8 @@ PYTHON      ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test sim bench-signoff mutants early check-floorplan signoff clean
+.PHONY: all ci model-test sim bench-signoff mutants early check-floorplan signoff clean \
+        check-layout check-layout-selftest clock-report
 
 all: ci
 
@@ -65,6 +66,49 @@ early: slice-place engine-synth
 	signoff run signoff/pct_engine.toml -j $(CORES) --early $(ENGINE_SYNTH) --out $(BUILD)/signoff/ci_engine_early
 
 check-floorplan: slice-check
+
+# ----------------------------------------------------------------------------
+# Layout checks and clock report (final databases, not in CI)
+# ----------------------------------------------------------------------------
+SLICE_FINAL_DB    ?= $(SLICE_RESULTS)/6_final.odb
+ENGINE_FINAL_DB   ?= $(ENGINE_RESULTS)/6_final.odb
+SLICE_CLOCK_DB    ?= $(SLICE_FINAL_DB)
+ENGINE_CLOCK_DB   ?= $(ENGINE_FINAL_DB)
+SLICE_CLOCK_LIBS  ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+ENGINE_CLOCK_LIBS ?= $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
+CHECK_DIR         := $(BUILD)/checks
+
+# Both levels always run. The log is shown whole when it holds no verdict.
+define layout_check
+	CHECK_DB=$(2) CHECK_LEVEL=$(1) openroad -exit -no_init scripts/check_layout.tcl \
+	    > $(CHECK_DIR)/layout_$(1).log 2>&1 || status=1; \
+	grep -E '^(pass|FAIL|check_layout)' $(CHECK_DIR)/layout_$(1).log \
+	    || { tail -20 $(CHECK_DIR)/layout_$(1).log; status=1; };
+endef
+
+check-layout:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call layout_check,slice,$(SLICE_FINAL_DB)) \
+	$(call layout_check,engine,$(ENGINE_FINAL_DB)) \
+	exit $$status
+
+check-layout-selftest:
+	scripts/selftest_layout.sh $(SLICE_FINAL_DB) $(ENGINE_FINAL_DB) $(CHECK_DIR)/selftest
+
+define clock_report
+	CLOCK_DB=$(2) CLOCK_SDC=$(3) CLOCK_LIBS="$(4)" openroad -exit -no_init scripts/report_clock.tcl \
+	    > $(CHECK_DIR)/clock_$(1).log 2>&1 || status=1; \
+	sed -n '/^Clock clk/,$$p; /^FAIL/p' $(CHECK_DIR)/clock_$(1).log; \
+	grep -q '^report_clock: done' $(CHECK_DIR)/clock_$(1).log || { tail -5 $(CHECK_DIR)/clock_$(1).log; status=1; };
+endef
+
+clock-report:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call clock_report,slice,$(SLICE_CLOCK_DB),constraints/pct_slice.sdc,$(SLICE_CLOCK_LIBS)) \
+	$(call clock_report,engine,$(ENGINE_CLOCK_DB),constraints/pct_engine.sdc,$(ENGINE_CLOCK_LIBS)) \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
