@@ -99,8 +99,9 @@ check-layout-selftest:
 define clock_report
 	CLOCK_DB=$(2) CLOCK_SDC=$(3) CLOCK_LIBS="$(4)" openroad -exit -no_init scripts/report_clock.tcl \
 	    > $(CHECK_DIR)/clock_$(1).log 2>&1 || status=1; \
-	sed -n '/^Clock clk/,$$p; /^FAIL/p' $(CHECK_DIR)/clock_$(1).log; \
-	grep -q '^report_clock: done' $(CHECK_DIR)/clock_$(1).log || { tail -5 $(CHECK_DIR)/clock_$(1).log; status=1; };
+	sed -nE '/^Clock clk/,/^(report_clock|FAIL)/{/^FAIL/!p}' $(CHECK_DIR)/clock_$(1).log; \
+	grep -q '^report_clock: done' $(CHECK_DIR)/clock_$(1).log \
+	    || { grep '^FAIL' $(CHECK_DIR)/clock_$(1).log || tail -5 $(CHECK_DIR)/clock_$(1).log; status=1; };
 endef
 
 clock-report:

@@ -17,9 +17,9 @@ The table gives each target against the latest measured figure, with the run tha
 | Hold at FF | 0 ps | not measured | none (no clock tree) |
 | Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, early check passes | `signoff --early` on the placed slice |
 | Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, early check passes | `signoff --early` on the engine netlist |
-| Slice utilization | 54% | 49.5% placed, before clock tree and hold repair | P1 |
-| Channels between slices | at most 10 um | see doc/spec.rst section 10.3 | P1 floorplan |
-| SLVT share | at most 28% at each level | 0% at both levels | P1, P2 (placement reports) |
+| Slice utilization | 54%, 53% to 58% allowed | 49.5% placed, 51.5% after the clock tree | C1, `make check-layout` on those databases |
+| Channels between slices | at most 10 um, no cells | 5.4 um, no cells in them | C1, placed engine |
+| SLVT share | at most 28% at each level | 0.0% at both levels | C1, placed and clock-tree databases |
 | Static IR drop | 2.0% slice, 1.0% engine | not measured | none |
 | Throughput, batch cycles / (N + 560) | at most 1.05 | 1.028 (2,682 cycles, N = 2,048) | bench workload run |
 | Slice cells | estimate 26,000 | 27,982 at first synthesis | P1 |
@@ -40,10 +40,35 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | `make sim` | builds the testbench in Verilator and runs every run |
 | `make slice-place`, `make slice-abstract` | slice synthesis, floorplan, placement, and its LEF and Liberty views |
 | `make engine-place` | engine synthesis, floorplan and placement on the slice views |
+| `make check-layout` | layout checks of both levels on their final databases |
+| `make check-layout-selftest` | runs every layout check on a spoiled copy and expects it to fail |
+| `make clock-report` | clock insertion delay and skew of both levels at SS |
+
+The layout and clock targets are not part of `make ci`. They read `SLICE_FINAL_DB` and `ENGINE_FINAL_DB` (the flow's `6_final.odb` unless given), and the clock report reads `SLICE_CLOCK_DB` and `ENGINE_CLOCK_DB`, which default to the same files.
 
 Results go under build/, which is kept out of the repository. A stage reruns when the content of its inputs changes, not their dates.
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3. It installs no other package.
+
+## Layout checks
+
+The sign-off command does not measure the floorplan targets below, so scripts/check_layout.tcl reads each level's database in OpenROAD and prints one `pass` or `FAIL` line per check with the figure and its limit. It exits non-zero on any failure, on a missing or wrong database, and on a check that stops with an error. The checks and their limits are listed in the table.
+
+| Check | Level | Rule |
+|---|---|---|
+| `slvt_share` | both | cells with masters ending in `_SL` are at most 28% of the standard cells |
+| `slice_utilization` | slice | cells, taps and macros over the core lie between 53% and 58% |
+| `channel_widths` | engine | each gap between neighbouring slices of a row is at most 10 um and holds no cell |
+| `pin_sides` | both | every signal pin touches the south edge (slice) or the west edge (engine) |
+| `macro_orientation` | both | banks in pairs, MY west and R0 east; `u_slice0` to `u_slice3` R0 above `u_slice4` to `u_slice7` MX, each row in index order |
+| `signal_layers` | both | every signal net is routed, at or below M6 (slice) or M7 (engine) |
+| `supply_layers` | both | supply wires and pins at or below M6 (slice) or M9 (engine) |
+
+Taps, fill and decap cells are not counted in the SLVT share, because they carry no logic and their number follows the free area. Fill grows after routing and would dilute the share. Taps count towards utilization, as in the placement report, but fill and decap do not, because they fill whatever is left. The 54% utilization target assumes 10% cell growth from the scan netlist, and doc/spec.rst section 10.1 puts 8% growth at 53% and 24% at 58%. That range is taken as the tolerance. The band between the engine's rows is not a channel. A database without routing fails `signal_layers`, because the layers of its nets are unknown.
+
+`make check-layout-selftest` writes a spoiled copy of each database under build/checks/selftest with scripts/spoil_layout.tcl (cells swapped to SLVT, 2,000 um2 of buffers added, a pin moved to the north edge, a bank or a slice turned, `u_slice3` moved 5 um east, a cell moved into a channel, a wire on M7 or M8, a VDD strap on M7). Each case must turn its check into a `FAIL` line that differs from the line on the unspoiled database.
+
+scripts/report_clock.tcl reads the SS Liberty of every threshold voltage, the macro's Liberty (the slice's own view at the engine) and the level's SDC, and propagates the clock. It prints the late rising arrival at the register clock pins, the macro clock pins and the registers on port paths, as minimum, mean, maximum and skew. It fails on a database whose `clk` port still drives more than 50 pins, because then no tree has been built.
 
 ## Known weaknesses
 
@@ -53,4 +78,6 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 - The flow's own SDC gives `dft_se` and `dft_tm` a ten-cycle multicycle path so that placement does not buffer scan enable as a clock. The sign-off modes hold both inputs constant and never see it; it has no proof or testbench assertion yet.
 - Mutant survivors of the first draw: the decoder's stop term, the error-record hold and a multiplier partial-product bit now have directed tests. A removed reset of a bank pipeline's forward valid flag and a clock-gate enable held open change no output (the reset is at least four cycles long and the gate only saves power). Bit 24 of the multiplier's issue counter needs 2^24 rows in one group, which no short run reaches.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
-- Not yet written: flat timing, the scan shift simulation, the four-state reset simulation, the SLVT count script, and the engine's IR-drop run with each slice's power at its pins.
+- The slice's Liberty views are written from the placed slice, before its clock tree, and carry a `max_clock_tree_path` of 3,269 ps at SS. The engine's clock tree balances its own registers against that figure with 2,243 delay buffers, so its registers are clocked 5.7 to 7.6 ns after the port, and the timing repair after the tree then meets a hold WNS of -4,116 ps (runs/C1.rst). The views must be written from the slice after its clock tree.
+- No level has been routed by the project flow, so `signal_layers` and the routed utilization are measured only on a slice routed for run C1 outside the make rules.
+- Not yet written: flat timing, the scan shift simulation, the four-state reset simulation and the engine's IR-drop run with each slice's power at its pins.
