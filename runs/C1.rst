@@ -42,8 +42,9 @@ threads, in build/ of this worktree.
   -4,092 ps and began hold repair at -4,116 ps on 12,202 endpoints. It was
   stopped there. The second attempt set ``POST_CTS_TCL`` empty, so its tree
   is not repaired.
-* Slice routing: ``do-route`` and ``do-finish`` with the slice settings, from
-  the slice clock tree above.
+* Slice routing: ``do-route`` with the slice settings, from the slice clock
+  tree above. Global routing finished, and detailed routing stopped in its
+  first iteration with DRT-0255 on eight bank pins (below).
 * ``make check-layout``, ``make clock-report`` and ``make
   check-layout-selftest`` with the databases given as make variables.
 
@@ -108,15 +109,18 @@ slice    slvt          slvt_share 30.0% (8261 of 27532 cells)
 slice    utilization   slice_utilization 64.6% (8591 of 13301 um2)
 slice    pin           pin_sides 1 of 142 signal pins off the south edge
 slice    slice_macro   macro_orientation, two R0 banks in one pair
-slice    signal_wire   signal_layers signal shapes above M6: 1 on M7
+slice    signal_wire   signal_layers signal nets above M6: 1 on M7
 slice    supply_wire   supply_layers supply shapes above M6: 1 on M7
 engine   slvt          slvt_share 30.0% (9476 of 31584 cells)
 engine   pin           pin_sides 1 of 400 signal pins off the west edge
 engine   engine_macro  macro_orientation u_slice5 R0, not MX
 engine   channel       channel_widths u_slice2 to u_slice3 10.400 um
 engine   channel_cell  channel_widths, one cell in a channel
-engine   signal_wire   signal_layers signal shapes above M7: 1 on M8
+engine   signal_wire   signal_layers signal nets above M7: 1 on M8
 =======  ============  =================================================
+
+The selftest was itself seen to fail. With the SLVT limit of a copy of the
+check raised to 40%, it reported both SLVT cases as missed and exited 1.
 
 The clock report was run on the placed slice, where it stops with ``clk
 drives 1326 pins directly, so no clock tree is built``, and on a missing
@@ -125,6 +129,23 @@ database.
 5. Not Checked
 ==============
 
-The engine was not routed, so its ``signal_layers`` check has not run on
-real wires. The engine's spoiled supply case is missing, because no layer
-lies above M9. The clock figures use placement parasitics, not extraction.
+Neither level has a routed database, so ``signal_layers`` fails at every
+level and the routed utilization is not known. Detailed routing of the slice
+found no path to these pins::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net g_bank\[2\].u_pipe.ram_data\[16\] ...
+    Failed to find a path between pin g_bank\[0\].u_pipe.u_ram.u_macro/raddr_in[6] ...
+
+The others are ``rdata_out[28]``, ``wdata_in[4]`` and ``wmask_in[30]`` of
+bank 0 and ``rdata_out[16]``, ``wdata_in[4]``, ``wdata_in[63]`` and
+``wmask_in[30]`` of bank 2. This is listed as ``slice_route``.
+
+The wire decoding of ``signal_layers`` was therefore tried on the platform's
+own gcd example, routed by the flow under build/gcd, with a copy of the
+script whose slice entry names gcd as the top. At an M6 limit it passes
+(431 nets routed). At an M3 limit it reports 30 nets on M5, the same count
+as the nets with M5 or VIA45 shapes in the routed DEF.
+
+The engine's spoiled supply case is missing, because no layer lies above M9.
+The clock figures use placement parasitics, not extraction, and the engine
+figures come from a tree without repair.

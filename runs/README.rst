@@ -19,10 +19,13 @@ P1     pct_engine  placement  -290.0    -449.8     -1.3       0          n/a    
 P2     pct_engine  placement  41.0      0.0        -0.7       0          n/a    4,946
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
-No run has reached clock-tree synthesis or routing, so there is no DRC count.
+No run of the make rules has reached clock-tree synthesis or routing, so
+there is no DRC count. Run C1 built both clock trees and routed the slice
+outside the make rules, only to try the layout checks and the clock report.
 
 2. Records
 ==========
 
 * P1.rst: first synthesis and placement of both levels.
 * P2.rst: engine placement after the ``in_ready`` change.
+* C1.rst: layout checks and clock report before routing.

@@ -382,7 +382,7 @@ proc wire_layers {wire} {
     return $found
 }
 
-# Counts of shapes above the limit, by layer name.
+# Shapes above the limit, counted by layer name.
 proc above {layers limit} {
     set counts {}
     foreach layer $layers {
@@ -426,12 +426,12 @@ check signal_layers {
                 }
             }
         }
-        dict for {layer count} [above $layers $signal_level] {
-            dict incr high $layer $count
+        foreach layer [dict keys [above $layers $signal_level]] {
+            dict incr high $layer
         }
     }
     if {[dict size $high]} {
-        fail signal_layers "signal shapes above $signal_top: [describe $high]"
+        fail signal_layers "signal nets above $signal_top: [describe $high]"
     } elseif {!$routed} {
         fail signal_layers "no routed signal wires in $needed nets, so their layers are unknown"
     } elseif {$routed < $needed} {

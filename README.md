@@ -79,5 +79,5 @@ scripts/report_clock.tcl reads the SS Liberty of every threshold voltage, the ma
 - Mutant survivors of the first draw: the decoder's stop term, the error-record hold and a multiplier partial-product bit now have directed tests. A removed reset of a bank pipeline's forward valid flag and a clock-gate enable held open change no output (the reset is at least four cycles long and the gate only saves power). Bit 24 of the multiplier's issue counter needs 2^24 rows in one group, which no short run reaches.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
 - The slice's Liberty views are written from the placed slice, before its clock tree, and carry a `max_clock_tree_path` of 3,269 ps at SS. The engine's clock tree balances its own registers against that figure with 2,243 delay buffers, so its registers are clocked 5.7 to 7.6 ns after the port, and the timing repair after the tree then meets a hold WNS of -4,116 ps (runs/C1.rst). The views must be written from the slice after its clock tree.
-- No level has been routed by the project flow, so `signal_layers` and the routed utilization are measured only on a slice routed for run C1 outside the make rules.
+- Neither level has been routed. Detailed routing of the slice, tried in run C1, stops with DRT-0255 because it finds no path to eight pins of banks 0 and 2. `signal_layers` and the routed utilization have therefore not been measured on the project's own wires.
 - Not yet written: flat timing, the scan shift simulation, the four-state reset simulation and the engine's IR-drop run with each slice's power at its pins.
