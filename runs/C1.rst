@@ -84,7 +84,8 @@ all sinks              4,791  344.2  379.5  419.1  74.9
 =====================  =====  =====  =====  =====  =====
 
 The engine's unrepaired tree is given below (ps). The macro clock pins are
-the eight slice clock pins.
+the eight slice clock pins, and they also appear among the port registers,
+because the slices take their scan ports straight from the engine ports.
 
 =====================  =====  ======  ======  ======  ======
 Sinks                  Pins   Min     Mean    Max     Skew
