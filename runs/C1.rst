@@ -102,6 +102,7 @@ all sinks              6,588  3173.7  7264.6  7608.8  4435.1
 
 ``make check-layout-selftest`` on the placed databases turned every check
 into a ``FAIL`` line that differs from the line on the unspoiled database.
+The same holds on the clock-tree databases of both levels.
 
 =======  ============  =================================================
 Level    Spoil         Line

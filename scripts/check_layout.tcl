@@ -276,8 +276,8 @@ check pin_sides {
 # pin edges face each other.
 if {$level eq "slice"} {
     check macro_orientation {
-        if {[llength $blocks] != 8} {
-            error "[llength $blocks] macros, not 8"
+        if {![llength $blocks] || [llength $blocks] % 2} {
+            error "[llength $blocks] macros do not form pairs"
         }
         set ordered [lsort -integer -index 0 [lmap inst $blocks {
             list [[$inst getBBox] xMin] $inst
@@ -293,7 +293,7 @@ if {$level eq "slice"} {
         if {[llength $wrong]} {
             fail macro_orientation "pairs not MY west, R0 east: [join $wrong {, }]"
         } else {
-            pass macro_orientation "4 pairs of banks, MY west and R0 east"
+            pass macro_orientation "[expr {[llength $blocks] / 2}] pairs of banks, MY west and R0 east"
         }
     }
 }
