@@ -56,6 +56,7 @@ mutants:
 # ----------------------------------------------------------------------------
 include flow/pct_slice.mk
 include flow/pct_engine.mk
+include flow/flat.mk
 
 SLICE_PLACED := $(BUILD)/pct_slice/results/asap7/pct_slice/base/3_place.odb
 ENGINE_SYNTH := $(BUILD)/pct_engine/results/asap7/pct_engine/base/1_2_yosys.v

@@ -1,0 +1,150 @@
+# ============================================================================
+# flat.mk : flat timing of the engine with its slices
+# ============================================================================
+
+FLAT_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLAT_WORK   := $(FLAT_ROOT)/build/flat
+FLAT_SCRIPT := $(FLAT_ROOT)/scripts/flat_timing.tcl
+
+# ============================================================================
+# Inputs
+# ============================================================================
+# Each level's sign-off run gives its netlist and one SPEF for each corner.
+FLAT_SLICE_RUN      ?= $(FLAT_ROOT)/build/signoff/pct_slice
+FLAT_ENGINE_RUN     ?= $(FLAT_ROOT)/build/signoff/pct_engine
+FLAT_SLICE_NETLIST  ?= $(FLAT_SLICE_RUN)/layout/final.v
+FLAT_ENGINE_NETLIST ?= $(FLAT_ENGINE_RUN)/layout/final.v
+FLAT_SPEF_ss        ?= slow
+FLAT_SPEF_ff        ?= fast
+FLAT_OUT            ?= $(FLAT_WORK)/timing
+FLAT_IDEAL_CLOCK    ?= 0
+
+# The slice's own flow lists the Liberty files of a corner, the register
+# file's typical view among them. SS is the platform's WC, FF its BC.
+FLAT_LIBERTY_ss = $(shell $(SLICE_ORFS) -s CORNER=WC print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+FLAT_LIBERTY_ff = $(shell $(SLICE_ORFS) -s CORNER=BC print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+
+# $(1) mode, $(2) corner, $(3) slice SPEF, $(4) engine SPEF, $(5) reports
+flat_session = ENGINE_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_LIBS="$(FLAT_LIBERTY_$(strip $(2)))" \
+    FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+    FLAT_SLICE_SPEF=$(strip $(3)) FLAT_ENGINE_SPEF=$(strip $(4)) FLAT_REPORTS=$(strip $(5)) \
+    FLAT_ENGINE_SDC=$(FLAT_ROOT)/constraints/pct_engine.sdc FLAT_IDEAL_CLOCK=$(FLAT_IDEAL_CLOCK) \
+    sta -no_init -no_splash -threads $(CORES) -exit $(FLAT_SCRIPT)
+
+# ============================================================================
+# Sessions
+# ============================================================================
+# One session for each mode and corner: setup and hold at SS, hold at FF.
+FLAT_SESSIONS := func_ss shift_ss func_ff shift_ff
+flat_mode      = $(word 1,$(subst _, ,$*))
+flat_corner    = $(word 2,$(subst _, ,$*))
+
+.PHONY: flat-force
+flat-force:
+
+$(FLAT_OUT)/%/slack.txt: flat-force
+	rm -rf $(FLAT_OUT)/$*
+	mkdir -p $(FLAT_OUT)/$*
+	$(call flat_session,$(flat_mode),$(flat_corner), \
+	    $(FLAT_SLICE_RUN)/parasitics/$(FLAT_SPEF_$(flat_corner)).spef, \
+	    $(FLAT_ENGINE_RUN)/parasitics/$(FLAT_SPEF_$(flat_corner)).spef, \
+	    $(FLAT_OUT)/$*) > $(FLAT_OUT)/$*.log 2>&1 \
+	    || { grep -h -E "^(FLAT FAIL|Error)" $(FLAT_OUT)/$*.log || tail -5 $(FLAT_OUT)/$*.log; exit 1; }
+	grep -h "^flat timing:" $(FLAT_OUT)/$*.log
+
+# ============================================================================
+# Summary
+# ============================================================================
+comma      := ,
+flat_table  = echo; echo "$(1)"; cat $(FLAT_OUT)/$(2)
+
+.PHONY: flat-timing
+flat-timing: $(addprefix $(FLAT_OUT)/,$(addsuffix /slack.txt,$(FLAT_SESSIONS)))
+	{ echo "Flat timing of pct_engine (ps)"; \
+	  echo "Slice netlist  $(FLAT_SLICE_NETLIST)"; \
+	  echo "Engine netlist $(FLAT_ENGINE_NETLIST)"; \
+	  echo; \
+	  printf "%-6s %-3s %-10s %12s %12s %12s\n" mode cor clock "setup WNS" "setup TNS" "hold WNS"; \
+	  cat $^; \
+	  $(call flat_table,Setup-side margin against the slice budgets$(comma) func at SS,func_ss/margin_max.txt); \
+	  $(call flat_table,Setup-side margin against the slice budgets$(comma) shift at SS,shift_ss/margin_max.txt); \
+	  $(call flat_table,Hold-side margin against the slice budgets$(comma) func at FF,func_ff/margin_min.txt); \
+	  $(call flat_table,Hold-side margin against the slice budgets$(comma) shift at FF,shift_ff/margin_min.txt); \
+	} > $(FLAT_OUT)/summary.txt
+	cat $(FLAT_OUT)/summary.txt
+
+# ============================================================================
+# Placed inputs
+# ============================================================================
+# Until the sign-off runs exist, netlists and estimated SPEF come from the
+# placed databases. ASAP7 has one RC set, so the FF SPEF is a copy. There
+# is no clock tree yet, so these inputs are timed with an ideal clock.
+FLAT_PLACED := $(FLAT_WORK)/placed
+FLAT_SLICE_ODB  ?= $(SLICE_RESULTS)/3_place.odb
+FLAT_ENGINE_ODB ?= $(ENGINE_RESULTS)/3_place.odb
+
+$(FLAT_PLACED)/pct_slice/layout/final.v: $(FLAT_SLICE_ODB) $(FLAT_ROOT)/scripts/flat_inputs.tcl
+	mkdir -p $(FLAT_PLACED)/pct_slice/layout $(FLAT_PLACED)/pct_slice/parasitics
+	$(SLICE_ORFS) run RUN_SCRIPT=$(FLAT_ROOT)/scripts/flat_inputs.tcl RUN_LOG_NAME_STEM=flat_inputs \
+	    FLAT_ODB=$(FLAT_SLICE_ODB) FLAT_NETLIST=$@ \
+	    FLAT_SPEF=$(FLAT_PLACED)/pct_slice/parasitics/slow.spef > /dev/null
+	cp $(FLAT_PLACED)/pct_slice/parasitics/slow.spef $(FLAT_PLACED)/pct_slice/parasitics/fast.spef
+
+$(FLAT_PLACED)/pct_engine/layout/final.v: $(FLAT_ENGINE_ODB) $(FLAT_ROOT)/scripts/flat_inputs.tcl
+	mkdir -p $(FLAT_PLACED)/pct_engine/layout $(FLAT_PLACED)/pct_engine/parasitics
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(FLAT_ROOT)/scripts/flat_inputs.tcl RUN_LOG_NAME_STEM=flat_inputs \
+	    FLAT_ODB=$(FLAT_ENGINE_ODB) FLAT_NETLIST=$@ \
+	    FLAT_SPEF=$(FLAT_PLACED)/pct_engine/parasitics/slow.spef > /dev/null
+	cp $(FLAT_PLACED)/pct_engine/parasitics/slow.spef $(FLAT_PLACED)/pct_engine/parasitics/fast.spef
+
+FLAT_PLACED_INPUTS := $(FLAT_PLACED)/pct_slice/layout/final.v $(FLAT_PLACED)/pct_engine/layout/final.v
+
+.PHONY: flat-placed
+flat-placed: $(FLAT_PLACED_INPUTS)
+	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_RUN=$(FLAT_PLACED)/pct_slice \
+	    FLAT_ENGINE_RUN=$(FLAT_PLACED)/pct_engine FLAT_OUT=$(FLAT_WORK)/placed_timing FLAT_IDEAL_CLOCK=1
+
+# ============================================================================
+# Expected failures
+# ============================================================================
+# Each case breaks one input of the placed set and must stop the session
+# with its own message: a missing SPEF, a slice left unlinked, and a slice
+# SPEF cut after 2,000 nets.
+FLAT_FAIL := $(FLAT_WORK)/fail
+FLAT_GOOD_SLICE_SPEF  := $(FLAT_PLACED)/pct_slice/parasitics/fast.spef
+FLAT_GOOD_ENGINE_SPEF := $(FLAT_PLACED)/pct_engine/parasitics/fast.spef
+
+# $(1) case, $(2) expected message, $(3) variables of the broken input
+define flat_expect_failure
+	@if $(MAKE) --no-print-directory -s flat-fail-session FLAT_FAIL_CASE=$(1) $(3) \
+	    > $(FLAT_FAIL)/$(1).log 2>&1; then \
+	    echo "flat-timing-fail: $(1) passed, but must fail" >&2; exit 1; fi
+	@grep -q "FLAT FAIL: .*$(2)" $(FLAT_FAIL)/$(1).log \
+	    || { echo "flat-timing-fail: $(1) failed for another reason" >&2; tail -5 $(FLAT_FAIL)/$(1).log; exit 1; }
+	@echo "$(1): $$(grep -h 'FLAT FAIL' $(FLAT_FAIL)/$(1).log)"
+endef
+
+FLAT_FAIL_SLICE_SPEF  ?= $(FLAT_GOOD_SLICE_SPEF)
+FLAT_FAIL_ENGINE_SPEF ?= $(FLAT_GOOD_ENGINE_SPEF)
+
+.PHONY: flat-fail-session flat-timing-fail
+flat-fail-session:
+	$(call flat_session,func,ff,$(FLAT_FAIL_SLICE_SPEF),$(FLAT_FAIL_ENGINE_SPEF),$(FLAT_FAIL)/$(FLAT_FAIL_CASE))
+
+flat-timing-fail: $(FLAT_PLACED_INPUTS)
+	rm -rf $(FLAT_FAIL)
+	mkdir -p $(FLAT_FAIL)
+	: > $(FLAT_FAIL)/empty.v
+	awk '/^\*D_NET/ { count++ } count > 2000 { exit } { print }' $(FLAT_GOOD_SLICE_SPEF) > $(FLAT_FAIL)/short.spef
+	$(call flat_expect_failure,missing_spef,missing input .*absent.spef, \
+	    FLAT_SLICE_NETLIST=$(FLAT_PLACED)/pct_slice/layout/final.v \
+	    FLAT_ENGINE_NETLIST=$(FLAT_PLACED)/pct_engine/layout/final.v \
+	    FLAT_FAIL_ENGINE_SPEF=$(FLAT_FAIL)/absent.spef)
+	$(call flat_expect_failure,unlinked_slice,module pct_slice not found, \
+	    FLAT_SLICE_NETLIST=$(FLAT_FAIL)/empty.v \
+	    FLAT_ENGINE_NETLIST=$(FLAT_PLACED)/pct_engine/layout/final.v)
+	$(call flat_expect_failure,short_spef,partly annotated, \
+	    FLAT_SLICE_NETLIST=$(FLAT_PLACED)/pct_slice/layout/final.v \
+	    FLAT_ENGINE_NETLIST=$(FLAT_PLACED)/pct_engine/layout/final.v \
+	    FLAT_FAIL_SLICE_SPEF=$(FLAT_FAIL)/short.spef)
+	@echo "flat-timing-fail: every broken input stopped the session"

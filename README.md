@@ -40,6 +40,9 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | `make sim` | builds the testbench in Verilator and runs every run |
 | `make slice-place`, `make slice-abstract` | slice synthesis, floorplan, placement, and its LEF and Liberty views |
 | `make engine-place` | engine synthesis, floorplan and placement on the slice views |
+| `make flat-timing` | flat timing of the engine with its eight slices from the sign-off runs' netlists and SPEF (doc/flat_timing.rst) |
+| `make flat-placed` | the same on netlists and estimated SPEF written from the placed databases, with an ideal clock |
+| `make flat-timing-fail` | breaks one flat timing input at a time and expects each session to stop |
 
 Results go under build/, which is kept out of the repository. A stage reruns when the content of its inputs changes, not their dates.
 
@@ -53,4 +56,6 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 - The flow's own SDC gives `dft_se` and `dft_tm` a ten-cycle multicycle path so that placement does not buffer scan enable as a clock. The sign-off modes hold both inputs constant and never see it; it has no proof or testbench assertion yet.
 - Mutant survivors of the first draw: the decoder's stop term, the error-record hold and a multiplier partial-product bit now have directed tests. A removed reset of a bank pipeline's forward valid flag and a clock-gate enable held open change no output (the reset is at least four cycles long and the gate only saves power). Bit 24 of the multiplier's issue counter needs 2^24 rows in one group, which no short run reaches.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
-- Not yet written: flat timing, the scan shift simulation, the four-state reset simulation, the SLVT count script, and the engine's IR-drop run with each slice's power at its pins.
+- Flat timing has run only on the placed netlists with estimated parasitics and an ideal clock (`make flat-placed`). The sign-off runs' SPEF files are assumed to be named slow.spef and fast.spef (`FLAT_SPEF_ss`, `FLAT_SPEF_ff`), and their netlists must leave out cells without a Liberty view.
+- In a flat session the engine SDC takes its mean clock arrival over every register it finds, those of the slices and the register files' clock pins included, because OpenSTA has no database that names the macros. The engine port budgets are then counted from another mean than at the engine level.
+- Not yet written: the scan shift simulation, the four-state reset simulation, the SLVT count script, and the engine's IR-drop run with each slice's power at its pins.
