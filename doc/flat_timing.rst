@@ -1,6 +1,6 @@
-====================================
+==============================
 Ashwell-PCT Engine Flat Timing
-====================================
+==============================
 
 
 1. Design
@@ -135,8 +135,8 @@ Condition                                      Detected by
 variable unset, mode other than func or shift  check of the environment
 input file missing or unreadable               check before any read
 warning or error while reading or linking      messages of every read captured
-instance ``u_sliceN`` missing or not linked    reference and hierarchy of each
-register file Liberty not read                 ``get_lib_cells``
+instance ``u_sliceN`` missing or not linked    instance check after linking
+register file Liberty not read                 library check after reading
 any driver unannotated or partly annotated     ``report_parasitic_annotation``
 no register of a level on ``clk``              mean clock arrival
 port group without pins on an instance         boundary figures
