@@ -62,6 +62,7 @@ coverage:
 # ----------------------------------------------------------------------------
 include flow/pct_slice.mk
 include flow/pct_engine.mk
+include flow/flat.mk
 
 # The early engine check runs on a synthesis of its own (variant early) on
 # the placed slice views, so that it needs no routed slice.

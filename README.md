@@ -45,6 +45,9 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | `make check-layout` | layout checks of both levels on their final databases |
 | `make check-layout-selftest` | runs every layout check on a spoiled copy and expects it to fail |
 | `make clock-report` | clock insertion delay and skew of both levels at SS |
+| `make flat-timing` | flat timing of the engine with its eight slices from the sign-off runs' netlists and SPEF (doc/flat_timing.rst) |
+| `make flat-placed` | the same on netlists and estimated SPEF written from the placed databases, with an ideal clock |
+| `make flat-timing-fail` | breaks one flat timing input at a time and expects each session to stop |
 
 The layout and clock targets are not part of `make ci`. They read `SLICE_FINAL_DB` and `ENGINE_FINAL_DB` (the flow's `6_final.odb` unless given), and the clock report reads `SLICE_CLOCK_DB` and `ENGINE_CLOCK_DB`, which default to the same files.
 
@@ -84,4 +87,6 @@ scripts/report_clock.tcl reads the SS Liberty of every threshold voltage, the ma
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
 - The slice's Liberty views are written from the placed slice, before its clock tree, and carry a `max_clock_tree_path` of 3,269 ps at SS. The engine's clock tree balances its own registers against that figure with 2,243 delay buffers, so its registers are clocked 5.7 to 7.6 ns after the port, and the timing repair after the tree then meets a hold WNS of -4,116 ps (runs/C1.rst). The views must be written from the slice after its clock tree.
 - Neither level has been routed. Detailed routing of the slice, tried in run C1, stops with DRT-0255 because it finds no path to eight pins of banks 0 and 2. `signal_layers` and the routed utilization have therefore not been measured on the project's own wires.
-- Not yet written: flat timing, the scan shift simulation, the four-state reset simulation and the engine's IR-drop run with each slice's power at its pins.
+- Flat timing has run only on the placed netlists with estimated parasitics and an ideal clock (`make flat-placed`). The sign-off runs' SPEF files are assumed to be named slow.spef and fast.spef (`FLAT_SPEF_ss`, `FLAT_SPEF_ff`), and their netlists must leave out cells without a Liberty view.
+- In a flat session the engine SDC takes its mean clock arrival over every register it finds, those of the slices and the register files' clock pins included, because OpenSTA has no database that names the macros. The engine port budgets are then counted from another mean than at the engine level.
+- Not yet written: the scan shift simulation, the four-state reset simulation, and the engine's IR-drop run with each slice's power at its pins.
