@@ -51,8 +51,9 @@ S3 come from the review of the revised architecture.
      - The pass-1 scan compares word 0 about nine cycles after the release,
        but the single multiplier has bank 7's rank only after twelve, so
        bank 7 uses the previous batch's rank.
-     - Pass 1 has its own fixed count, 12 cycles longer, for eight
-       multiplier starts and the multiplier latency.
+     - Pass 1 has its own fixed count, T\ :sub:`rank` cycles longer
+       (specification, section 7.3), for eight multiplier starts and the
+       multiplier latency.
      - ``mapping`` (bank 7 rank changed between batches), RTL assertion that
        every rank is loaded before the first compare
    * - R5

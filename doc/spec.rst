@@ -486,7 +486,7 @@ Item                                                   Planned  RTL
 T\ :sub:`start`, CFG_END accepted to first row beat    5        to be measured
 L\ :sub:`f`, flag lag before the marker release        3        to be measured
 Release to first scan read                             4        to be measured
-T\ :sub:`rank`, rank computation in pass 1             12       to be measured
+T\ :sub:`rank`, rank computation in pass 1             13       13
 Scan length, 128 reads and tail                        131      to be measured
 Clear sweep length                                     131      to be measured
 T\ :sub:`res`, end of SCAN(4) to first record          12       to be measured
@@ -529,18 +529,18 @@ Item                                                     Cycles
 =======================================================  ==========
 configuration packet, 16 entries and CFG_END             17
 T\ :sub:`start`                                          5
-T\ :sub:`rank`                                           12
+T\ :sub:`rank`                                           13
 T\ :sub:`res`                                            12
 records, 64 groups and BATCH_END                         65
-K                                                        111
+K                                                        112
 =======================================================  ==========
 
 With P held to 140, a batch of N rows takes
 
-    ``batch_cycles = N + 4 * P + K = N + 560 + 111``
+    ``batch_cycles = N + 4 * P + K = N + 560 + 112``
 
-At N = 2048 this is 2719 cycles, and the ratio to N + 560 = 2608 is 1.043. The
-specification's limit of 1.05 allows 2738 cycles, which leaves 19 cycles for
+At N = 2048 this is 2720 cycles, and the ratio to N + 560 = 2608 is 1.043. The
+specification's limit of 1.05 allows 2738 cycles, which leaves 18 cycles for
 the RTL's fixed counts to exceed the planned values. The ratio falls as N grows.
 
 
@@ -656,6 +656,22 @@ banks 0 to 7 in turn. It forms the 72-bit product of n and the code, with
 2\ :sup:`38` for MEDIAN and codes above 2\ :sup:`39` limited to 2\ :sup:`39`.
 The rank is bits 71 to 39 of the product, plus 1 when bits 38 to 0 are not
 all zero, limited to the range 1 to n.
+
+The multiplier stages are listed below, with edge 0 as the edge at which the
+slice pin register captures ``ctl_rank_start``. Bank b is one edge behind
+bank 0 at every stage, so bank 7 writes its rank at edge 13, which sets
+T\ :sub:`rank`.
+
+=====  =============================================================
+Edge   Register reached by bank 0
+=====  =============================================================
+1      operand register (count, factor)
+2      stage 1, partial products reduced from 33 rows to 7
+3      stage 2, 7 rows reduced to sum and carry
+4      stage 3, carry out of the 39 fraction bits
+5      stage 4, final add of sum, carry and carry in
+6      rank register in the group state
+=====  =============================================================
 
 9.6 Result port
 ---------------

@@ -72,11 +72,15 @@ module pct_rank_mul
   logic [HIGH_W-1:0]      stage3_carry;
   logic                   stage3_carry_in;
 
+  logic                   stage4_valid;
+  logic [BANK_W-1:0]      stage4_bank;
+  logic [COUNT_W-1:0]     stage4_rank;
+
   // ==========================================================================
   // Clock gate
   // ==========================================================================
 
-  assign mul_enable = issue | operand_valid | stage1_valid | stage2_valid;
+  assign mul_enable = issue | operand_valid | stage1_valid | stage2_valid | stage3_valid;
 
   pct_clock_gate u_mul_gate (
     .clk         (clk),
@@ -276,13 +280,28 @@ module pct_rank_mul
   end
 
   // ==========================================================================
-  // Final add, loaded into the bank's rank register
+  // Stage 4: final add
   // ==========================================================================
 
-  assign rank_valid = stage3_valid;
-  assign rank_bank  = stage3_bank;
-  assign rank_value = stage3_sum + stage3_carry + COUNT_W'(stage3_carry_in);
+  // The three-operand add fills the cycle on its own, so the rank is
+  // registered here and not behind the bank select of the group state.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
 
-  assign busy = issue | operand_valid | stage1_valid | stage2_valid | stage3_valid;
+  always_ff @(posedge mul_clk) begin
+    stage4_bank <= stage3_bank;
+    stage4_rank <= stage3_sum + stage3_carry + COUNT_W'(stage3_carry_in);
+  end
+
+  assign rank_valid = stage4_valid;
+  assign rank_bank  = stage4_bank;
+  assign rank_value = stage4_rank;
+
+  assign busy = issue | operand_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid;
 
 endmodule

@@ -36,7 +36,7 @@ module pct_sequencer
   localparam int SLICE_SCAN_READ  = 2;
   localparam int SLICE_SCAN_ROWS  = 133;
   localparam int SLICE_SCAN_DONE  = 133;
-  localparam int SLICE_RANK_DONE  = 12;
+  localparam int SLICE_RANK_DONE  = 13;
   localparam int SLICE_CLEAR_DONE = 131;
 
   // Top: control flop to slice pin, results start to the earliest request
