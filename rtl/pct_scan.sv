@@ -42,8 +42,9 @@ module pct_scan
   logic [BANKS-1:0][COUNT_W-1:0]      pair_count;
   logic [BANKS-1:0][COUNT_W-1:0]      remaining;
   logic [BANKS-1:0]                   found;
-  logic [BANKS-1:0][DIGIT_W-1:0]      found_bucket;
-  logic [BANKS-1:0][COUNT_W-1:0]      found_index;
+  logic [BANKS-1:0][WORD_ADDR_W-1:0]  found_word;
+  logic [BANKS-1:0]                   found_low_borrow;
+  logic [BANKS-1:0][COUNT_W-1:0]      found_difference;
 
   logic [BANKS-1:0]                   pair_borrow;
   logic [BANKS-1:0][COUNT_W-1:0]      pair_difference;
@@ -139,7 +140,10 @@ module pct_scan
   // when the index is below the counts up to and including b. One subtract
   // per bank then gives both the compare (its borrow) and the next index.
   // The index within the found bucket goes to its own register, so the loop
-  // keeps a two-way select.
+  // keeps a two-way select. The low borrow is registered beside the
+  // difference and picks between it and the held remaining index in the next
+  // cycle, because the borrow is late and would otherwise fan out to every
+  // index bit.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
     assign {pair_borrow[bank], pair_difference[bank]} = {1'b0, remaining[bank]} - {1'b0, pair_count[bank]};
@@ -160,14 +164,19 @@ module pct_scan
         found[bank]     <= 1'b0;
       end else if (pair_valid && !found[bank]) begin
         if (pair_borrow[bank]) begin
-          found[bank]        <= 1'b1;
-          found_bucket[bank] <= {pair_word, ~low_borrow[bank]};
-          found_index[bank]  <= low_borrow[bank] ? remaining[bank] : low_difference[bank];
+          found[bank]            <= 1'b1;
+          found_word[bank]       <= pair_word;
+          found_low_borrow[bank] <= low_borrow[bank];
+          found_difference[bank] <= low_difference[bank];
         end else begin
           remaining[bank] <= pair_difference[bank];
         end
       end
     end
+
+    // Remaining is held once the bucket is found
+    assign update_bucket[bank] = {found_word[bank], ~found_low_borrow[bank]};
+    assign update_index[bank]  = found_low_borrow[bank] ? remaining[bank] : found_difference[bank];
 
   end
 
@@ -177,8 +186,6 @@ module pct_scan
 
   assign update_pass   = scan_pass;
   assign update_found  = found;
-  assign update_bucket = found_bucket;
-  assign update_index  = found_index;
 
   // Rows may enter again once the last read data has been taken, because the
   // new prefix is loaded before a row accepted then reaches the compare.
