@@ -20,7 +20,6 @@ module pct_intake
   logic [KEY_W-1:0]   prefix_mask;
   logic [DIGIT_W-1:0] digit;
   logic [BANKS-1:0]   row_hit;
-  logic               row_first_pass;
 
   // Prefix mask and digit by pass
   always_comb begin
@@ -54,20 +53,20 @@ module pct_intake
   end
 
   // Intake register
+  // The pass-1 count enable has a register per bank, because one shared
+  // pass flag fanned out to every count incrementer.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      row_valid <= '0;
+      row_valid    <= '0;
+      count_enable <= '0;
     end else begin
-      row_valid <= row_hit;
+      row_valid    <= row_hit;
+      count_enable <= row_hit & {BANKS{pass == 2'd0}};
     end
   end
 
   always_ff @(posedge clk) begin
-    row_digit      <= digit;
-    row_first_pass <= pass == 2'd0;
+    row_digit <= digit;
   end
-
-  // Row count in pass 1
-  assign count_enable = row_valid & {BANKS{row_first_pass}};
 
 endmodule
