@@ -17,6 +17,7 @@ Run    Level       Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow   DRC    
 P1     pct_slice   placement  -25.0     -291.2     -2.5       0          n/a    4,275
 P1     pct_engine  placement  -290.0    -449.8     -1.3       0          n/a    4,937
 P2     pct_engine  placement  41.0      0.0        -0.7       0          n/a    4,946
+P3     pct_slice   placement  11.3      0.0        -6.6       0          n/a    4,251
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 No run has reached clock-tree synthesis or routing, so there is no DRC count.
@@ -26,3 +27,4 @@ No run has reached clock-tree synthesis or routing, so there is no DRC count.
 
 * P1.rst: first synthesis and placement of both levels.
 * P2.rst: engine placement after the ``in_ready`` change.
+* P3.rst: slice placement after the rank, scan and intake fixes.

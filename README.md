@@ -8,16 +8,16 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 
 ## Targets and results
 
-The table gives each target against the latest measured figure, with the run that made it. Run P1 (both levels; the slice RTL is unchanged since) and run P2 (the engine, on commit 9af1c14) are recorded in runs/. Bench and mutant figures come from the sign-off command on the RTL of this landing.
+The table gives each target against the latest measured figure, with the run that made it. Run P1 (both levels), run P2 (the engine, on commit 9af1c14) and run P3 (the slice, on commit c90ad07) are recorded in runs/. Bench and mutant figures come from the sign-off command on the RTL of this landing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice placed setup WNS | 0 ps (-50 ps allowed at placement) | -25.0 ps | P1, placement parasitics, ideal clock |
+| Core clock at SS, slice placed setup WNS | 0 ps (-50 ps allowed at placement) | +11.3 ps | P3, placement parasitics, ideal clock |
 | Core clock at SS, engine placed setup WNS | 0 ps (-50 ps allowed at placement) | +41.0 ps | P2, placement parasitics, ideal clock |
 | Hold at FF | 0 ps | not measured | none (no clock tree) |
 | Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, early check passes | `signoff --early` on the placed slice |
 | Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, early check passes | `signoff --early` on the engine netlist |
-| Slice utilization | 54% | 49.5% placed, before clock tree and hold repair | P1 |
+| Slice utilization | 54% | 49.4% placed, before clock tree and hold repair | P3 |
 | Channels between slices | at most 10 um | see doc/spec.rst section 10.3 | P1 floorplan |
 | SLVT share | at most 28% at each level | 0% at both levels | P1, P2 (placement reports) |
 | Static IR drop | 2.0% slice, 1.0% engine | not measured | none |
@@ -53,4 +53,5 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 - The flow's own SDC gives `dft_se` and `dft_tm` a ten-cycle multicycle path so that placement does not buffer scan enable as a clock. The sign-off modes hold both inputs constant and never see it; it has no proof or testbench assertion yet.
 - Mutant survivors of the first draw: the decoder's stop term, the error-record hold and a multiplier partial-product bit now have directed tests. A removed reset of a bank pipeline's forward valid flag and a clock-gate enable held open change no output (the reset is at least four cycles long and the gate only saves power). Bit 24 of the multiplier's issue counter needs 2^24 rows in one group, which no short run reaches.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
+- The outline script sizes the slice core from each new netlist, although the specification fixes the outline after the first synthesis. Run P3 came out 0.108 um narrower than P1, and the slice views and the engine placement (P2) have not been rebuilt on it.
 - Not yet written: flat timing, the scan shift simulation, the four-state reset simulation, the SLVT count script, and the engine's IR-drop run with each slice's power at its pins.
