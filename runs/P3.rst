@@ -24,8 +24,7 @@ majority cells and then fanned out to the rank registers of all eight banks.
 It now ends in its own register, so the last rank is written at edge 13
 instead of 12 and the pass-1 rank count in the sequencer is 13. With the
 count left at 12, the rank-before-scan assertion in ``pct_slice`` fails in
-the ``workload`` run at 701 ns. The scan and intake changes keep every
-latency.
+the ``workload`` run. The scan and intake changes keep every latency.
 
 2. What Was Run
 ===============

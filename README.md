@@ -25,7 +25,7 @@ The table gives each target against the latest measured figure, with the run tha
 | Slice cells | estimate 26,000 | 27,982 at first synthesis | P1 |
 | Engine top cells | estimate 17,000, ceiling 34,000 | 31,742 at first synthesis | P1 |
 | Bench on RTL | every run passes | 8 of 8 runs pass | `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 in control | passes; of the 6 survivors of the first draw, 3 now have tests | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 in control on commit c90ad07 | `signoff --only mutants` |
 
 ## Building and testing
 
@@ -52,6 +52,7 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 - The top level is 87% over its cell estimate.
 - The flow's own SDC gives `dft_se` and `dft_tm` a ten-cycle multicycle path so that placement does not buffer scan enable as a clock. The sign-off modes hold both inputs constant and never see it; it has no proof or testbench assertion yet.
 - Mutant survivors of the first draw: the decoder's stop term, the error-record hold and a multiplier partial-product bit now have directed tests. A removed reset of a bank pipeline's forward valid flag and a clock-gate enable held open change no output (the reset is at least four cycles long and the gate only saves power). Bit 24 of the multiplier's issue counter needs 2^24 rows in one group, which no short run reaches.
+- Mutant survivor of the draw on commit c90ad07: `scan_start` held at 0 in the enable of the scan's `found_difference` register changes no output, because no pair is valid in a scan-start cycle and the scan asserts this.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
 - The outline script sizes the slice core from each new netlist, although the specification fixes the outline after the first synthesis. Run P3 came out 0.108 um narrower than P1, and the slice views and the engine placement (P2) have not been rebuilt on it.
 - Not yet written: flat timing, the scan shift simulation, the four-state reset simulation, the SLVT count script, and the engine's IR-drop run with each slice's power at its pins.
