@@ -37,7 +37,7 @@ module pct_sequencer
   localparam int SLICE_SCAN_READ  = 2;
   localparam int SLICE_SCAN_ROWS  = 133;
   localparam int SLICE_SCAN_DONE  = 133;
-  localparam int SLICE_RANK_DONE  = BANKS + 4;
+  localparam int SLICE_RANK_DONE  = BANKS + 5;
   localparam int SLICE_CLEAR_DONE = 131;
 
   // Top: control flop to slice pin, results start to the earliest request

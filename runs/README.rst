@@ -17,6 +17,7 @@ Run    Level       Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow   DRC    
 P1     pct_slice   placement  -25.0     -291.2     -2.5       0          n/a    4,275
 P1     pct_engine  placement  -290.0    -449.8     -1.3       0          n/a    4,937
 P2     pct_engine  placement  41.0      0.0        -0.7       0          n/a    4,946
+P3     pct_slice   placement  11.3      0.0        -6.6       0          n/a    4,251
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 No run of the make rules has reached clock-tree synthesis or routing, so
@@ -30,3 +31,4 @@ outside the make rules, only to try the layout checks and the clock report.
 * P2.rst: engine placement after the ``in_ready`` change.
 * B1.rst: testbench and RTL at every ``BANKS`` from 6 to 12.
 * C1.rst: layout checks and clock report before routing.
+* P3.rst: slice placement after the rank, scan and intake fixes.

@@ -8,11 +8,11 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 
 ## Targets and results
 
-The table gives each target against the latest measured figure, with the run that made it. Run P1 (both levels; the slice RTL is unchanged since) and run P2 (the engine, on commit 9af1c14) are recorded in runs/. Bench, coverage and mutant figures come from the sign-off command on the RTL of this landing.
+The table gives each target against the latest measured figure, with the run that made it. Run P1 (both levels), run P2 (the engine, on commit 9af1c14) and run P3 (the slice, on commit c90ad07) are recorded in runs/. Bench and mutant figures come from the sign-off command on the RTL of this landing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, slice placed setup WNS | 0 ps (-50 ps allowed at placement) | -25.0 ps | P1, placement parasitics, ideal clock |
+| Core clock at SS, slice placed setup WNS | 0 ps (-50 ps allowed at placement) | +11.3 ps | P3, placement parasitics, ideal clock |
 | Core clock at SS, engine placed setup WNS | 0 ps (-50 ps allowed at placement) | +41.0 ps | P2, placement parasitics, ideal clock |
 | Hold at FF | 0 ps | not measured | none (no clock tree) |
 | Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, early check passes | `signoff --early` on the placed slice |
@@ -26,7 +26,7 @@ The table gives each target against the latest measured figure, with the run tha
 | Engine top cells | estimate 17,000, ceiling 34,000 | 31,742 at first synthesis | P1 |
 | Bench on RTL | every run passes | 8 of 8 runs pass | `signoff --only bench` |
 | Line and branch coverage, all bench runs | 90% of lines and of branches at each level | engine 100% of 780 lines and 99.3% of 275 branches, slice (`u_slice0`) 100% of 327 lines and of 105 branches | `signoff --only coverage` at both levels (`make coverage`) |
-| Mutants | 26 of 30, 14 of 20 in control | passes; of the 6 survivors of the first draw, 3 now have tests | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 in control on commit c90ad07 | `signoff --only mutants` |
 
 ## Building and testing
 
@@ -89,4 +89,6 @@ scripts/report_clock.tcl reads the SS Liberty of every threshold voltage, the ma
 - Neither level has been routed. Detailed routing of the slice, tried in run C1, stops with DRT-0255 because it finds no path to eight pins of banks 0 and 2. `signal_layers` and the routed utilization have therefore not been measured on the project's own wires.
 - Flat timing has run only on the placed netlists with estimated parasitics and an ideal clock (`make flat-placed`). The sign-off runs' SPEF files are assumed to be named slow.spef and fast.spef (`FLAT_SPEF_ss`, `FLAT_SPEF_ff`), and their netlists must leave out cells without a Liberty view.
 - In a flat session the engine SDC takes its mean clock arrival over every register it finds, those of the slices and the register files' clock pins included, because OpenSTA has no database that names the macros. The engine port budgets are then counted from another mean than at the engine level.
+- Mutant survivor of the draw on commit c90ad07: `scan_start` held at 0 in the enable of the scan's `found_difference` register changes no output, because no pair is valid in a scan-start cycle and the scan asserts this.
+- The outline script sizes the slice core from each new netlist, although the specification fixes the outline after the first synthesis. Run P3 came out 0.108 um narrower than P1, and the slice views and the engine placement (P2) have not been rebuilt on it.
 - Not yet written: the scan shift simulation, the four-state reset simulation, and the engine's IR-drop run with each slice's power at its pins.
