@@ -26,11 +26,13 @@ ENGINE_DEFAULT_VIEWS := $(ENGINE_ROOT)/build/pct_slice/views
 ENGINE_SLICE_VIEWS   ?= $(ENGINE_DEFAULT_VIEWS)
 ENGINE_SLICE_LEF     := $(ENGINE_SLICE_VIEWS)/pct_slice.lef
 ENGINE_SLICE_LIBS    := $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib $(ENGINE_SLICE_VIEWS)/pct_slice_ff.lib
+ENGINE_SLICE_GDS     ?= $(ENGINE_ROOT)/build/pct_slice/results/asap7/pct_slice/base/6_final.gds
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
     FLOW_VARIANT=$(ENGINE_VARIANT) NUM_CORES=4 \
     ENGINE_RTL="$(ENGINE_RTL)" ENGINE_SLICE_VIEWS=$(ENGINE_SLICE_VIEWS) \
+    ENGINE_SLICE_GDS=$(ENGINE_SLICE_GDS) \
     DONT_USE_CELLS="$(ENGINE_DONT_USE)"
 
 # ============================================================================
@@ -47,6 +49,9 @@ ENGINE_FLOORPLAN_IN = $(ENGINE_SLICE_LEF) $(addprefix $(ENGINE_TCL)/, band.tcl o
 ENGINE_PLACE_IN     = $(ENGINE_TCL)/post_place.tcl \
     $(ENGINE_ROOT)/flow/common/scan.tcl $(ENGINE_ROOT)/flow/common/checks.tcl
 ENGINE_REPORT_IN    = $(addprefix $(ENGINE_TCL)/, band.tcl report.tcl picture.tcl)
+ENGINE_CTS_IN       = $(addprefix $(ENGINE_TCL)/, pre_clock.tcl clock.tcl)
+ENGINE_GRT_IN       = $(ENGINE_TCL)/pre_route.tcl
+ENGINE_FINAL_IN     = $(addprefix $(ENGINE_TCL)/, final.tcl eco.tcl) $(ENGINE_SLICE_GDS)
 
 define engine_hash
 	@mkdir -p $(dir $@)
@@ -68,6 +73,12 @@ $(ENGINE_STAMPS)/place.hash: engine-hash-force
 	$(call engine_hash,$(ENGINE_PLACE_IN))
 $(ENGINE_STAMPS)/report.hash: engine-hash-force
 	$(call engine_hash,$(ENGINE_REPORT_IN))
+$(ENGINE_STAMPS)/cts.hash: engine-hash-force
+	$(call engine_hash,$(ENGINE_CTS_IN))
+$(ENGINE_STAMPS)/grt.hash: engine-hash-force
+	$(call engine_hash,$(ENGINE_GRT_IN))
+$(ENGINE_STAMPS)/final.hash: engine-hash-force
+	$(call engine_hash,$(ENGINE_FINAL_IN))
 
 # The slice's own rules build its views first, where they are included and
 # the engine reads the routed or the placed views.
@@ -101,10 +112,52 @@ $(ENGINE_STAMPS)/report.done: $(ENGINE_STAMPS)/place.done $(ENGINE_STAMPS)/repor
 	cp $(ENGINE_RESULTS)/3_place.odb $(ENGINE_WORK)/placed.odb
 	touch $@
 
+# From the tree on, the flow holds the slow and the fast corner.
+ENGINE_LATE_ORFS = $(ENGINE_ORFS) ENGINE_CORNERS=slow_fast
+
+define engine_report
+	$(ENGINE_LATE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/common/report_stage.tcl \
+	    RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1) REPORT_ODB=$(2) \
+	    REPORT_SDC=$(ENGINE_ROOT)/constraints/pct_engine.sdc REPORT_PARASITICS=$(3) $(4)
+	cat $(ENGINE_REPORTS)/$(1)_summary.rpt
+endef
+
+$(ENGINE_STAMPS)/cts.done: $(ENGINE_STAMPS)/place.done $(ENGINE_STAMPS)/cts.hash
+	$(ENGINE_LATE_ORFS) clean_cts
+	$(ENGINE_LATE_ORFS) do-cts
+	$(call engine_report,4_cts,$(ENGINE_RESULTS)/4_cts.odb,placement)
+	touch $@
+
+$(ENGINE_STAMPS)/grt.done: $(ENGINE_STAMPS)/cts.done $(ENGINE_STAMPS)/grt.hash
+	$(ENGINE_LATE_ORFS) clean_route
+	$(ENGINE_LATE_ORFS) do-grt
+	$(call engine_report,5_1_grt,$(ENGINE_RESULTS)/5_1_grt.odb,global_route)
+	touch $@
+
+$(ENGINE_STAMPS)/route.done: $(ENGINE_STAMPS)/grt.done
+	$(ENGINE_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(ENGINE_STAMPS)/final.done: $(ENGINE_STAMPS)/route.done $(ENGINE_STAMPS)/final.hash
+	$(ENGINE_LATE_ORFS) do-finish
+	$(ENGINE_LATE_ORFS) do-gds
+	test -s $(ENGINE_RESULTS)/6_final.gds
+	$(call engine_report,6_final,$(ENGINE_RESULTS)/6_final.odb,spef,REPORT_SPEF=$(ENGINE_RESULTS)/6_final.spef)
+	touch $@
+
 # ============================================================================
 # Targets
 # ============================================================================
 .PHONY: engine-synth engine-floorplan engine-place engine-clean
+.PHONY: engine-cts engine-grt engine-route engine-final
+
+engine-cts: $(ENGINE_STAMPS)/cts.done
+
+engine-grt: $(ENGINE_STAMPS)/grt.done
+
+engine-route: $(ENGINE_STAMPS)/route.done
+
+engine-final: $(ENGINE_STAMPS)/final.done
 
 engine-synth: $(ENGINE_STAMPS)/synth.done
 	@grep -E "Chip area|cells$$" $(ENGINE_REPORTS)/synth_stat.txt | tail -3

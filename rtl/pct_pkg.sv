@@ -5,7 +5,7 @@
 package pct_pkg;
 
   // Sizing
-  localparam int BANKS       = 8;
+  localparam int BANKS       = 7;
   localparam int SLICES      = 8;
   localparam int GROUPS      = SLICES * BANKS;
   localparam int GROUP_W     = 7;

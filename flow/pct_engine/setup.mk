@@ -31,6 +31,8 @@ export SDC_FILE           = $(ENGINE_SDC)
 
 export ADDITIONAL_LEFS = $(ENGINE_SLICE_VIEWS)/pct_slice.lef
 export ADDITIONAL_LIBS = $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
+export ADDITIONAL_GDS  = $(ENGINE_SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # ============================================================================
 # Synthesis
@@ -89,10 +91,34 @@ export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/post_place.tcl
 
 # ============================================================================
+# Corners from the clock tree on
+# ============================================================================
+# Placement repairs the slow corner alone. From the tree on, the flow holds
+# both corners, each with the slice view of its own corner.
+ifeq ($(ENGINE_CORNERS),slow_fast)
+  export CORNERS        = slow fast
+  export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
+  export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_SLICE_VIEWS)/pct_slice_ff.lib
+endif
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 5
+
+# ============================================================================
 # Clock tree
 # ============================================================================
+# The tree builder balances the band's registers against the slices'
+# internal clock latency, which their Liberty views give at the clk pin.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(ENGINE_FLOW_DIR)/pre_clock.tcl
 export POST_CTS_TCL           = $(ENGINE_FLOW_DIR)/clock.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+export SKIP_REPORT_METRICS  = 1
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW_DIR)/pre_route.tcl
 
 # ============================================================================
 # Final report
