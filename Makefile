@@ -128,3 +128,25 @@ clock-report:
 ci:
 	$(MAKE) --no-print-directory -j 3 model-test bench-signoff mutants slice-place
 	$(MAKE) --no-print-directory early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from its sources to GDS, the slice's hand-off views, the
+# sign-off command at both levels and the project's own checks. It takes
+# hours and runs outside CI. Each step runs even when an earlier check
+# fails, and the target fails if any of them did.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff:
+	$(MAKE) --no-print-directory slice-handoff
+	$(MAKE) --no-print-directory engine-final
+	@status=0; \
+	signoff run signoff/pct_slice.toml -j 8 --record --out $(SIGNOFF_OUT)/pct_slice || status=1; \
+	signoff run signoff/pct_engine.toml -j 8 --record --out $(SIGNOFF_OUT)/pct_engine || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status

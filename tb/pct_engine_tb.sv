@@ -64,6 +64,35 @@ module pct_engine_tb;
     .dft_so    (dft_so)
   );
 
+  // Test control hold
+  // The flow constraints give every change of dft_se and dft_tm ten cycles
+  // (a multicycle path), so each value must be held at least that long.
+  localparam int TEST_CONTROL_HOLD = 10;
+
+  int         test_control_age  = TEST_CONTROL_HOLD;
+  logic [1:0] test_control_last = 2'b00;
+
+  always @(posedge clk) begin
+    if ({dft_se, dft_tm} !== test_control_last) begin
+      if (test_control_age < TEST_CONTROL_HOLD)
+        $fatal(1, "dft_se or dft_tm changed %0d cycles after its last change", test_control_age);
+      test_control_age = 0;
+    end else if (test_control_age < TEST_CONTROL_HOLD) begin
+      test_control_age++;
+    end
+    test_control_last = {dft_se, dft_tm};
+  end
+
+  // A pulse on dft_se shorter than the hold, for the check's own test
+  initial begin
+    if ($test$plusargs("test_control_pulse")) begin
+      repeat (20) @(negedge clk);
+      dft_se = 1'b1;
+      repeat (3) @(negedge clk);
+      dft_se = 1'b0;
+    end
+  end
+
   // ==========================================================================
   // Bench state: reference model, stimulus and stream checks
   // ==========================================================================
