@@ -169,6 +169,10 @@ $(SLICE_STAMPS)/views_placed.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/vi
 	$(call slice_views,VIEW_ODB=$(SLICE_RESULTS)/3_place.odb,$(SLICE_PLACED_VIEWS),placed)
 	touch $@
 
+$(SLICE_STAMPS)/views_cts.done: $(SLICE_STAMPS)/cts.done $(SLICE_STAMPS)/views.hash
+	$(call slice_views,VIEW_ODB=$(SLICE_RESULTS)/4_cts.odb VIEW_TREE=1,$(SLICE_WORK)/views_cts,cts)
+	touch $@
+
 $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/final.done $(SLICE_STAMPS)/views.hash
 	$(call slice_views,VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef,$(SLICE_VIEWS),final)
 	touch $@
@@ -192,7 +196,7 @@ $(SLICE_STAMPS)/handoff.done: $(SLICE_STAMPS)/views.done
 # Targets
 # ============================================================================
 .PHONY: slice-synth slice-floorplan slice-place slice-check slice-abstract slice-clean
-.PHONY: slice-cts slice-grt slice-route slice-final slice-abstract-placed slice-handoff
+.PHONY: slice-cts slice-grt slice-route slice-final slice-abstract-placed slice-abstract-cts slice-handoff
 
 slice-synth: $(SLICE_STAMPS)/synth.done
 	@grep -E "Chip area|cells$$" $(SLICE_REPORTS)/synth_stat.txt | tail -3
@@ -214,6 +218,8 @@ slice-final: $(SLICE_STAMPS)/final.done
 
 slice-abstract-placed: $(SLICE_STAMPS)/views_placed.done
 	@ls -l $(SLICE_PLACED_VIEWS)
+
+slice-abstract-cts: $(SLICE_STAMPS)/views_cts.done
 
 slice-abstract: $(SLICE_STAMPS)/views.done
 	@ls -l $(SLICE_VIEWS)

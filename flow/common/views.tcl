@@ -11,12 +11,17 @@ read_db $::env(VIEW_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # A routed block is timed with its extracted parasitics and its built
-# tree, so that the model's arcs hold the internal clock latency. A placed
-# block, which serves only the early checks, keeps an ideal clock.
+# tree, so that the model's arcs hold the internal clock latency. A block
+# with its tree but not yet routed gives trial views for the engine flow.
+# A placed block, which serves only the early checks, keeps an ideal clock.
 if {[info exists ::env(VIEW_SPEF)]} {
     set ::clock_tree_built 1
     read_sdc $::env(SLICE_SDC)
     read_spef $::env(VIEW_SPEF)
+} elseif {[info exists ::env(VIEW_TREE)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SLICE_SDC)
+    estimate_parasitics -placement
 } else {
     read_sdc $::env(SLICE_SDC)
     estimate_parasitics -placement
