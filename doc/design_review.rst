@@ -9,7 +9,8 @@ Ashwell-PCT Design Review
 The architecture was checked by working concrete cases through it and
 recomputing its budgets. The faults found are listed below with the fix and
 the testbench run (``+test=NAME``) or flow run that covers each. Rows S1 to
-S3 come from the review of the revised architecture.
+S3 come from the review of the revised architecture, and row A1 from the
+change to seven banks per slice.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +53,7 @@ S3 come from the review of the revised architecture.
        but the single multiplier has bank 7's rank only after twelve, so
        bank 7 uses the previous batch's rank.
      - Pass 1 has its own fixed count, T\ :sub:`rank` = ``BANKS`` + 5 cycles
-       longer (13 at eight banks, specification section 7.3), for one
+       longer (12 at seven banks, specification section 7.3), for one
        multiplier start per bank and the multiplier latency.
      - ``mapping`` (last bank's ranks changed between batches), RTL
        assertion that every rank is loaded before the first compare
@@ -60,7 +61,7 @@ S3 come from the review of the revised architecture.
      - medium
      - The batch figure also counts the packet, the rank step and the
        records on top of 4 x (N/4 + 140), and the goal ignored them.
-     - Figure defined exactly. The derived ratio to N + 560 is 1.043 at
+     - Figure defined exactly. The derived ratio to N + 560 is 1.039 at
        N = 2048 against the limit of 1.05 (specification, section 7.4).
      - ``workload``
    * - R6
@@ -110,7 +111,8 @@ S3 come from the review of the revised architecture.
      - 26,000 cells in 2,300 um2 leave 0.048 um2 per gate, below the
        smallest cell, and 113 x 76 um reaches 59 to 67% after growth.
      - Outline from a flop-weighted estimate, about 122 x 81 um, fixed after
-       the first synthesis. Die about 530 x 200 um.
+       the first synthesis from the measured cell area. Die derived in the
+       specification, section 10.4.
      - slice placement run (utilization against 54%)
    * - R12
      - medium
@@ -143,6 +145,22 @@ S3 come from the review of the revised architecture.
      - An engine IR-drop run with only the top logic leaves out the slices'
        current, which flows through the M7 stacks to their M6 pins.
      - Open until the engine's power run exists. The run must draw each
-       slice's full power at its M6 supply pins, 8 x 3 mW for the SRAMs
+       slice's full power at its M6 supply pins, 7 x 3 mW for the SRAMs
        plus the slice logic power from the workload.
      - engine IR-drop run, not yet run
+   * - A1
+     - medium
+     - With ``BANKS`` = 7 the slice floorplan script stops, because it
+       accepts only an even macro count. Allowing an odd count is not
+       enough. A bank without a partner still needs its pin edge on a
+       channel for its read data registers, write drivers and hold buffers,
+       and the outline's macro row must count four channels, not three, or
+       the minimum core width comes out 8 um short of the row and its tap
+       strip.
+     - Banks 0 to 5 stay in mirrored pairs and bank 6 is placed alone, R0,
+       flush with the east edge, with its own 8 um channel on its pin side
+       (west). The outline counts (``BANKS`` + 1) div 2 channels, a row of
+       90.52 um at seven banks (specification, section 10.2).
+     - floorplan check in CI, which accepts exactly one single bank, at the
+       east edge with a free channel on its pin side, and only for an odd
+       count. It passed on the trial placement at seven banks.

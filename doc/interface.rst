@@ -69,10 +69,10 @@ the beats it discards are given in the specification, section 6.
 ----------------
 
 ``res_valid`` is 1 while the output buffer holds a record. A record stays on
-``res_data`` unchanged until it is transferred. Records of a batch come in
-group order 0 to ``GROUPS`` - 1, then BATCH_END. An ERROR record comes alone,
-after the beat that caused it. ``res_valid`` is 0 from edge R + 3 of a reset
-until a new record exists.
+``res_data`` unchanged until it is transferred. A batch sends 56 group
+records in group order 0 to ``GROUPS`` - 1 (55), then BATCH_END. An ERROR
+record comes alone, after the beat that caused it. ``res_valid`` is 0 from
+edge R + 3 of a reset until a new record exists.
 
 2.3 Configuration state
 -----------------------
@@ -107,10 +107,10 @@ Port                 Dir  Width  Meaning
 ``clk``              in   1      clock
 ``rst_n``            in   1      reset from a top stage-2 flop, stage 3 at pin
 ``row_valid``        in   1      row offered by the slice queue
-``row_data``         in   36     ``[35:32]`` bank, ``[31:0]`` key
+``row_data``         in   36     ``[35:32]`` bank 0 to 6, ``[31:0]`` key
 ``row_ready``        out  1      1 out of reset and outside scan and clear
 ``cfg_valid``        in   1      configuration write
-``cfg_bank``         in   4      bank written
+``cfg_bank``         in   4      bank written, 0 to 6
 ``cfg_data``         in   41     ``[40]`` function, ``[39:0]`` code
 ``ctl_pass``         in   2      pass number minus 1, stable through a pass
 ``ctl_batch_start``  in   1      pulse, clears n, prefix, rank and empty
@@ -118,7 +118,7 @@ Port                 Dir  Width  Meaning
 ``ctl_scan_start``   in   1      pulse, scans and clears every bank
 ``ctl_clear_start``  in   1      pulse, clears every bank
 ``res_req``          in   1      result request
-``res_bank``         in   4      bank requested
+``res_bank``         in   4      bank requested, 0 to 6
 ``res_valid``        out  1      answer valid, one cycle per request
 ``res_data``         out  33     ``[32]`` empty, ``[31:0]`` key
 ``sta_idle``         out  1      out of reset, pipelines empty, no scan, clear

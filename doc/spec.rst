@@ -15,20 +15,20 @@ The engine ``pct_engine`` contains eight placed copies of the hardened slice
 ``pct_slice`` (``u_slice0`` to ``u_slice7``) and a top level with four units.
 Rows and configuration arrive on one 256-bit valid/ready stream, four rows to a
 beat, and results leave on a 64-bit valid/ready stream. Each slice owns
-``BANKS`` groups (eight by default) and holds one histogram bank for each of
-them, a 128 x 64 two-port SRAM that stores 256 counts of 32 bits. The key of a
-group is found by radix selection on 8-bit digits, most significant digit
+``BANKS`` groups (seven in this design) and holds one histogram bank for each
+of them, a 128 x 64 two-port SRAM that stores 256 counts of 32 bits. The key
+of a group is found by radix selection on 8-bit digits, most significant digit
 first, in four passes over the same rows.
 
 The sizes below are set in the package ``pct_pkg``. The values given are
-those of the default, ``BANKS`` = 8.
+those of the design as built, ``BANKS`` = 7, chosen in section 10.1.
 
 =============  =====  ==================================================
 Name           Value  Meaning
 =============  =====  ==================================================
-``BANKS``      8      banks, and groups, per slice (6 to 12 allowed)
+``BANKS``      7      banks, and groups, per slice (6 to 12 allowed)
 ``SLICES``     8      slices
-``GROUPS``     64     groups per batch, ``SLICES`` x ``BANKS``
+``GROUPS``     56     groups per batch, ``SLICES`` x ``BANKS``
 ``GROUP_W``    7      group index width
 ``KEY_W``      32     key width, compared unsigned
 ``DIGIT_W``    8      digit width, one digit per pass
@@ -38,7 +38,8 @@ Name           Value  Meaning
 =============  =====  ==================================================
 
 Group g belongs to slice g mod 8 (``g[2:0]``) and to bank g div 8 of that
-slice (``g[6:3]``). Group indices from ``GROUPS`` to 127 are out of range.
+slice (``g[6:3]``). Group indices from ``GROUPS`` to 127 (56 to 127) are out
+of range.
 The interleave spreads dense group indices over the slices and needs no
 divider.
 
@@ -146,8 +147,8 @@ Bits         Field   Meaning
 -------------------------
 
 A configuration packet is exactly E = ``GROUPS`` / 4 = 2 x ``BANKS``
-CFG_ENTRY beats followed by one CFG_END beat, so E is 16 at the default and
-14 at ``BANKS`` = 7. Entry beat j (j = 0 to E - 1, its position in the packet)
+CFG_ENTRY beats followed by one CFG_END beat, so E is 14 (16 at
+``BANKS`` = 8). Entry beat j (j = 0 to E - 1, its position in the packet)
 configures groups 4j to 4j + 3, one in each lane, with the fields below. Bits
 63 to 41 of each lane are ignored but are covered by the CRC.
 
@@ -203,10 +204,13 @@ State-Space Transformation Techniques", section 3.3.2. The paper on parallel
 CRC modules cited above reports six levels of logic for a 256-bit word (section 3,
 table 1), so the H stage fits in one cycle.
 
-The testbench checks the CRC with the vectors below. A one-beat message is the
-CRC of 32 bytes. In the packet vectors every lane of every entry beat carries
-the same fields, and all other bits except the type are zero. The packet
-vectors hold for E = 16 only.
+The vectors below were computed with ``packet_crc`` of the reference model
+(model/pct_model.py). The testbench checks its own serial CRC against the
+check value in its self-test and uses it for every packet it sends, but it
+does not check these vectors. A one-beat message is the CRC of 32 bytes. In
+the packet vectors every lane of every entry beat carries the same fields,
+and all other bits except the type are zero. A packet vector holds only for
+its E, which is 14 in this design.
 
 =================================================  ================
 Message                                            CRC-32C
@@ -214,6 +218,8 @@ Message                                            CRC-32C
 one beat, ``in_data`` all zero                     ``32'h8A9136AA``
 one beat, ``in_data`` all one                      ``32'h62A8AB43``
 one beat, byte b equal to b                        ``32'h46DD794E``
+14 entry beats, code 2\ :sup:`38`, function 0      ``32'h20C59893``
+14 entry beats, code 0, function 1                 ``32'hF6734A65``
 16 entry beats, code 2\ :sup:`38`, function 0      ``32'hECBABEBD``
 16 entry beats, code 0, function 1                 ``32'h718B3E0B``
 =================================================  ================
@@ -235,7 +241,7 @@ Kind       Name       Fields
 ``4'h1``   RESULT     ``[31:0]`` key, ``[38:32]`` group, ``[40]`` function
 ``4'h2``   EMPTY      ``[38:32]`` group, ``[40]`` function, key field 0
 ``4'h3``   BATCH_END  ``[31:0]`` rows dropped as out of range in pass 1,
-                      saturating, ``[38:32]`` ``GROUPS`` - 1
+                      saturating, ``[38:32]`` ``GROUPS`` - 1 (55)
 ``4'hE``   ERROR      ``[7:0]`` error code, ``[15:8]`` phase code
 =========  =========  =====================================================
 
@@ -250,10 +256,10 @@ Error  Name       Phase  Name
 4      TYPE
 =====  =========  =====  ==========
 
-A good batch produces one record for each group, in group order 0 to ``GROUPS``
-- 1, followed by one BATCH_END. Records of a batch are never interleaved with
-an ERROR record, because errors are only detected while ``in_ready`` can be 1
-and results are only sent while it is 0.
+A good batch produces ``GROUPS`` records (56), one for each group in group
+order 0 to ``GROUPS`` - 1, followed by one BATCH_END. Records of a batch are
+never interleaved with an ERROR record, because errors are only detected while
+``in_ready`` can be 1 and results are only sent while it is 0.
 
 
 5. Batch Operation
@@ -490,7 +496,7 @@ Item                                                   Planned  RTL
 T\ :sub:`start`, CFG_END accepted to first row beat    5        to be measured
 L\ :sub:`f`, flag lag before the marker release        3        to be measured
 Release to first scan read                             4        to be measured
-T\ :sub:`rank`, rank computation in pass 1             13       ``BANKS`` + 5
+T\ :sub:`rank`, rank computation in pass 1             12       ``BANKS`` + 5
 Scan length, 128 reads and tail                        131      to be measured
 Clear sweep length                                     131      to be measured
 T\ :sub:`res`, end of SCAN(4) to first record          12       to be measured
@@ -531,24 +537,28 @@ The parts that occur once per batch are listed below.
 =======================================================  ==========
 Item                                                     Cycles
 =======================================================  ==========
-configuration packet, 16 entries and CFG_END             17
+configuration packet, 14 entries and CFG_END             15
 T\ :sub:`start`                                          5
-T\ :sub:`rank`                                           13
+T\ :sub:`rank`                                           12
 T\ :sub:`res`                                            12
-records, 64 groups and BATCH_END                         65
-K                                                        112
+records, 56 groups and BATCH_END                         57
+K                                                        101
 =======================================================  ==========
 
-The table is for ``BANKS`` = 8. Each bank adds two entry beats, one rank
-cycle and eight records, so in general K = 24 + 11 x ``BANKS``.
+Each bank adds two entry beats, one rank cycle and eight records, so in
+general K = 24 + 11 x ``BANKS``, which is 101 at seven banks.
 
 With P held to 140, a batch of N rows takes
 
-    ``batch_cycles = N + 4 * P + K = N + 560 + 112``
+    ``batch_cycles = N + 4 * P + K = N + 560 + 101``
 
-At N = 2048 this is 2720 cycles, and the ratio to N + 560 = 2608 is 1.043. The
-specification's limit of 1.05 allows 2738 cycles, which leaves 18 cycles for
+At N = 2048 this is 2709 cycles, and the ratio to N + 560 = 2608 is 1.039. The
+specification's limit of 1.05 allows 2738 cycles, which leaves 29 cycles for
 the RTL's fixed counts to exceed the planned values. The ratio falls as N grows.
+
+The ``workload`` run on commit 682ad52 measured 2,673 cycles at N = 2048
+(ratio 1.025) with ``signoff run signoff/pct_engine.toml -j 4 --only
+lock,design,bench``, which reported ``bench_batch_cycles=2673``.
 
 
 8. Top Units
@@ -660,7 +670,7 @@ empty       1     rank step, when n = 0       ``ctl_batch_start``
 
 After ``ctl_rank_start`` one pipelined 40 x 32 multiplier per slice serves
 banks 0 to ``BANKS`` - 1 in turn, one a cycle. The last rank is written
-``BANKS`` + 4 edges after the slice pin register captures the pulse, and the
+``BANKS`` + 5 edges after the slice pin register captures the pulse, and the
 sequencer's rank wait follows from ``BANKS``. It forms the 72-bit product of n
 and the code, with 2\ :sup:`38` for MEDIAN and codes above 2\ :sup:`39` limited
 to 2\ :sup:`39`. The rank is bits 71 to 39 of the product, plus 1 when bits 38
@@ -668,8 +678,8 @@ to 0 are not all zero, limited to the range 1 to n.
 
 The multiplier stages are listed below, with edge 0 as the edge at which the
 slice pin register captures ``ctl_rank_start``. Bank b is one edge behind
-bank 0 at every stage, so bank 7 writes its rank at edge 13, which sets
-T\ :sub:`rank`.
+bank 0 at every stage, so the last bank (bank 6) writes its rank at edge 12,
+which sets T\ :sub:`rank`.
 
 =====  =============================================================
 Edge   Register reached by bank 0
@@ -696,9 +706,67 @@ collector requests only with room for the answer.
 10.1 Slice outline
 ------------------
 
-The slice outline is derived from the cell count below. Utilization counts
-cells and macros over the core, and the planned growth from the scan netlist
-to the routed slice (hold buffers and repair) is 10%.
+The slice core is sized from the cell area of the scan netlist. Utilization
+counts cells and macros over the core. The core area is the macro area plus
+the cell area after growth, divided by 0.54, and the core is cut at 1.5:1 and
+rounded up to the placement grid (0.054 um sites, 0.27 um rows). Growth from
+the scan netlist to the routed slice (hold buffers and repair) is expected to
+lie between 8% and 24%, and the outline script allows 16%
+(``SLICE_GROWTH``). The core must also be 14.04 um wider than the macro row
+of section 10.2, because a narrower strip of rows between the macro halves
+gets no well tap. The outline is fixed after the first synthesis from the
+measured cell area and is not changed afterwards.
+
+``BANKS`` is set to the count whose slice, at first synthesis, comes nearest
+the estimate of 26,000 cells. The counts at seven and eight banks are listed
+below. Synthesis was at the SS corner, before scan insertion and placement.
+The eight-bank figures are from run P1. The seven-bank cell count comes from
+the synthesis recorded with commit 682ad52, and its flop count and core from
+the trial placement described below.
+
+==============================  ========  ================  ================
+Item                            Estimate  BANKS = 8 (P1)    BANKS = 7
+==============================  ========  ================  ================
+``pct_slice`` cells and macros  26,000    27,982            25,594
+``pct_slice`` macros            8         8                 7
+``pct_slice`` flops             3,300     4,775             4,278
+``pct_engine`` top cells        17,000    31,742            not measured
+``pct_engine`` top flops                  6,579             not measured
+Slice core (um)                 122 x 81  141.156 x 94.230  133.758 x 89.370
+==============================  ========  ================  ================
+
+At seven banks the slice is 1.6% under the estimate and at eight it is 7.6%
+over, so ``BANKS`` is 7. The RTL and the testbench pass every run at each
+``BANKS`` from 6 to 12 (runs/B1.rst). The top level was 87% over its own
+estimate at eight banks, mainly in the slice queues and the band stations,
+and it has not been synthesized on its own at seven. This stands as an open
+item.
+
+The derivation for seven banks is given below. Its areas are those that the
+outline script measured in a trial placement at ``BANKS`` = 7, made before
+the slice timing fixes of run P3.
+
+=================================================  ==========
+Item                                               um2
+=================================================  ==========
+macros, 7 x 8.36 x 33.6 um                         1,966.3
+cells of the scan netlist, 4,278 flops as SDFH     3,856.4
+cells after 16% growth                             4,473.4
+core at 54% utilization                            11,925.4
+core on the placement grid, 133.758 x 89.370 um    11,954.0
+=================================================  ==========
+
+At 1.5:1 the width is 133.746 um, rounded up to 2,477 sites (133.758 um),
+and the height is 89.157 um, rounded up to 331 rows (89.370 um). The macro
+row and its strip need 90.52 + 14.04 = 104.56 um, so the aspect ratio sets
+the width. On this core a growth of 8% gives a utilization of 51.3% and a
+growth of 24% gives 56.5%. The trial placement came out at this core
+and placed 25,145 standard cells of 3,878.5 um2, at 49.4% utilization and
+with no global-route overflow. Run P4 sizes the outline from the netlist with
+the timing fixes, and its core can differ slightly from this one.
+
+Before synthesis the outline was estimated at eight banks and 10% growth from
+the cell count below.
 
 =====================================================  ==========  ==========
 Item                                                   Count       um2
@@ -711,46 +779,36 @@ cells after 10% growth                                             3,080
 core at 54% utilization                                            9,860
 =====================================================  ==========  ==========
 
-At 1.5:1 this gives an outline of about 122 x 81 um (9,880 um2), snapped to
-the placement grid (0.054 um sites, 0.27 um rows). A growth of 8% lowers the
-utilization to 53% and a growth of 24% raises it to 58%. The outline is fixed
-after the first synthesis from the measured cell area and is not changed
-afterwards.
-
-The cell counts below come from the first synthesis of each level at the SS
-corner (run P1 in runs/), before scan insertion and placement.
-
-==============================  ===========  ========================
-Item                            Estimate     First synthesis (P1)
-==============================  ===========  ========================
-``pct_slice`` cells             26,000       27,982 (8 of them macros)
-``pct_slice`` flops             3,300        4,775
-``pct_engine`` top cells        17,000       31,742 (slices excluded)
-``pct_engine`` top flops                     6,579
-``BANKS``                       8            8 (see below)
-Slice core (um)                 122 x 81     141.156 x 94.230
-==============================  ===========  ========================
-
-The slice was also synthesized with ``BANKS`` = 7, which gives 25,594 cells,
-nearer the estimate of 26,000 than the 27,982 cells at ``BANKS`` = 8. The RTL
-and the testbench pass every run at each ``BANKS`` from 6 to 12, but
-``BANKS`` stays at 8 for now. An odd count also needs another slice
-floorplan, because the macros are placed in mirrored pairs and the floorplan
-script stops on an odd number.
-The design is therefore about 8% over the slice estimate and the top level
-about 87% over its own, mainly in the slice queues and the band stations.
-This stands as an open item.
+At 1.5:1 this gave an outline of about 122 x 81 um (9,880 um2), where a growth
+of 8% lowers the utilization to 53% and a growth of 24% raises it to 58%.
 
 10.2 Slice placement
 --------------------
 
-The eight macros stand upright along the north edge, flush with the core. They
-are placed in four mirrored pairs whose pin edges face one common channel of
-8 um, so a pair is 2 x 8.36 + 8 = 24.7 um wide and the row is about 99 um of
-the 122 um edge. The channel holds only the read data registers, the write
-drivers and the macros' hold buffers. Each bank's pipeline, scan and group
-state are placed in the 47 um below its pair, with intake, multiplier, reset
-and result logic near the pins.
+The seven macros stand upright along the north edge, flush with the core.
+Banks 0 to 5 form three mirrored pairs, the even bank MY on the west and the
+odd bank R0 on the east, with their pin edges facing one common channel of
+8 um. Bank 6 has no partner. It is placed R0 with a channel of its own, also
+8 um wide, on its pin side (west). The units are listed below from west to
+east.
+
+======  ======  ===========  ============  ==========
+Unit    Banks   Orientation  Flush with    Width (um)
+======  ======  ===========  ============  ==========
+pair    0, 1    MY, R0       west edge     24.72
+pair    2, 3    MY, R0       west edge     24.72
+pair    4, 5    MY, R0       east edge     24.72
+single  6       R0           east edge     16.36
+======  ======  ===========  ============  ==========
+
+The row holds 7 x 8.36 um of macros and four channels, 90.52 um of the
+133.758 um edge, and leaves a strip of rows 43.2 um wide between pair 2/3
+and pair 4/5. The floorplan check accepts a single bank only when the bank
+count is odd, and then exactly one, R0 at the east edge of the core with at
+least one channel width free on its pin side. Each channel holds only the
+read data registers, the write drivers and the macros' hold buffers. Each
+bank's pipeline, scan and group state are placed in the 55.8 um below its
+unit, with intake, multiplier, reset and result logic near the pins.
 
 All 142 signal pins are on the south edge, with the row port at its centre.
 At two M3 or M5 tracks apiece they take less than 15 um of the edge.
@@ -768,7 +826,8 @@ west end of the band, and each slice queue sits next to its slice's row port.
 M7 is vertical and M8 and M9 carry power, so every east-west net in the band
 runs on M2, M4 or M6. M2 is left to cell pins, and the band height is set from
 the M4 and M6 tracks. The nets that cross the band at its west end are counted
-below.
+below. None of them depends on ``BANKS``, because a bank number is four bits
+wide (``BANK_W``) at every allowed count.
 
 =========================================================  ======
 Net group                                                  Nets
@@ -796,15 +855,23 @@ M4 and M6 at two tracks apiece, which offers 637 places.
 10.4 Die
 --------
 
-The die size follows from the slices, the band and the channels, as listed
-below.
+The engine outline script places the slices flush with the core edges, with
+5.4 um channels (``ENGINE_CHANNEL``) and 1.08 um core margins, and sizes the
+band from the crossing nets of the top netlist, which gave 42.93 um in run P2
+instead of the planned 35 um. Run P2 placed eight-bank slices by this rule on
+a die of 591.678 x 237.870 um.
 
-=========  =====================================================  =====
-Direction  Items                                                  um
-=========  =====================================================  =====
-width      4 x 122 slices, 3 x 10 channels, 2 x 6 edge margins    530
-height     2 x 81 slices, 35 band, 2 x 1.5 edge margins           200
-=========  =====================================================  =====
+The die for seven-bank slices is derived below from the slice core of section
+10.1 with its 1.08 um margins (135.918 x 91.530 um) and the band of run P2.
+These figures are derived, not measured, because no engine has yet been
+placed on seven-bank slices.
+
+=========  ======================================================  =====
+Direction  Items                                                   um
+=========  ======================================================  =====
+width      4 x 135.918 slices, 3 x 5.4 channels, 2 x 1.08 margins  562
+height     2 x 91.530 slices, 42.93 band, 2 x 1.08 margins         228
+=========  ======================================================  =====
 
 10.5 Layers and power
 ---------------------
@@ -816,9 +883,10 @@ slices' M6 pins, and its own supply pins are on M9.
 
 The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add. The slice is allowed 2.0% and the engine 1.0%, and each macro
-counts 3 mW. A slice therefore draws 24 mW for its macros plus its logic power
-from the workload activity. The engine's IR-drop run must draw each slice's
-full power at the slice's M6 supply pins, not only the top logic's.
+counts 3 mW. A slice therefore draws 21 mW for its seven macros plus its
+logic power from the workload activity. The engine's IR-drop run must draw
+each slice's full power at the slice's M6 supply pins, not only the top
+logic's.
 
 
 11. Clocking and Constraints

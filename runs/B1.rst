@@ -96,3 +96,9 @@ accept only an even number of macros, so an odd ``BANKS`` cannot be placed
 without a floorplan change. The outline script derives the core from the
 netlist and needs no change. The floorplan sections of the specification
 (estimates, macro pairs, band nets) are written for 8 banks.
+
+Both points were settled after this run. Commit fe0b754 places an odd last
+bank alone at the east edge with its own channel, which the outline script
+now counts as well, and commit 682ad52 sets
+``BANKS`` to 7 with a pass-1 rank wait of ``BANKS`` + 5 (run P3), for which
+the specification now gives the figures.
