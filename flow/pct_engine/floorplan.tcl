@@ -34,7 +34,7 @@ set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 set site_width 0.054
 set channel [expr {round($::env(ENGINE_CHANNEL) / $site_width) * $site_width}]
-if {4 * $slice_width + 3 * $channel > $core_x1 - $core_x0 || $channel > 10.0} {
+if {4 * $slice_width + 3 * $channel > $core_x1 - $core_x0 + 0.001 || $channel > 10.0} {
     error "floorplan: channels of [format %.3f $channel] um do not fit or exceed 10 um"
 }
 
