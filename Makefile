@@ -11,7 +11,8 @@ PYTHON      ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test sim bench-signoff mutants early check-floorplan signoff clean
+.PHONY: all ci model-test sim bench-signoff mutants early check-floorplan signoff clean \
+        scan-sim scan-sim-slice scan-sim-engine scan-sim-broken reset-sim reset-sim-broken
 
 all: ci
 
@@ -65,6 +66,66 @@ early: slice-place engine-synth
 	signoff run signoff/pct_engine.toml -j $(CORES) --early $(ENGINE_SYNTH) --out $(BUILD)/signoff/ci_engine_early
 
 check-floorplan: slice-check
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation on gate netlists
+# ----------------------------------------------------------------------------
+# The final databases can be given instead, for example
+# make scan-sim SCAN_SLICE_ODB=build/.../6_final.odb SCAN_ENGINE_ODB=...
+SCAN_SLICE_ODB  ?= $(SLICE_PLACED)
+SCAN_ENGINE_ODB ?= $(BUILD)/pct_engine/results/asap7/pct_engine/base/3_place.odb
+SCAN_DIR        := $(BUILD)/scan
+
+scan-sim: scan-sim-slice scan-sim-engine
+
+scan-sim-slice:
+	mkdir -p $(SCAN_DIR)
+	NETLIST_ODB=$(SCAN_SLICE_ODB) NETLIST_OUT=$(SCAN_DIR)/pct_slice.v \
+	  openroad -exit -no_init scripts/write_netlist.tcl > $(SCAN_DIR)/pct_slice_netlist.log 2>&1
+	$(PYTHON) scripts/scan_sim.py --top pct_slice --netlist $(SCAN_DIR)/pct_slice.v --work $(SCAN_DIR)/pct_slice
+
+scan-sim-engine:
+	mkdir -p $(SCAN_DIR)/pct_engine
+	NETLIST_ODB=$(SCAN_SLICE_ODB) NETLIST_OUT=$(SCAN_DIR)/pct_engine/pct_slice.v \
+	  openroad -exit -no_init scripts/write_netlist.tcl > $(SCAN_DIR)/pct_engine/pct_slice_netlist.log 2>&1
+	NETLIST_ODB=$(SCAN_ENGINE_ODB) NETLIST_OUT=$(SCAN_DIR)/pct_engine/pct_engine.v \
+	  openroad -exit -no_init scripts/write_netlist.tcl > $(SCAN_DIR)/pct_engine/pct_engine_netlist.log 2>&1
+	$(PYTHON) scripts/scan_sim.py --top pct_engine --work $(SCAN_DIR)/pct_engine \
+	  --netlist $(SCAN_DIR)/pct_engine/pct_engine.v $(SCAN_DIR)/pct_engine/pct_slice.v
+
+# Two broken copies of the slice netlist must both fail: one with the scan
+# inputs of two neighbouring flops swapped, one with a flop's scan enable tied low.
+scan-sim-broken:
+	mkdir -p $(SCAN_DIR)/broken
+	NETLIST_ODB=$(SCAN_SLICE_ODB) NETLIST_OUT=$(SCAN_DIR)/broken/pct_slice.v \
+	  openroad -exit -no_init scripts/write_netlist.tcl > $(SCAN_DIR)/broken/pct_slice_netlist.log 2>&1
+	for breakage in swap enable; do \
+	  if $(PYTHON) scripts/scan_sim.py --top pct_slice --netlist $(SCAN_DIR)/broken/pct_slice.v \
+	      --work $(SCAN_DIR)/broken/$$breakage --break $$breakage; then \
+	    echo "scan-sim-broken: $$breakage not detected"; exit 1; \
+	  fi; \
+	  echo "scan-sim-broken: $$breakage detected as expected"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation of the RTL
+# ----------------------------------------------------------------------------
+RESET_DIR := $(BUILD)/reset
+
+reset-sim:
+	scripts/reset_sim.sh $(RESET_DIR)/rtl
+
+# A copy of the RTL without the reset of the two in_ready registers must fail.
+reset-sim-broken:
+	rm -rf $(RESET_DIR)/broken
+	mkdir -p $(RESET_DIR)/broken
+	cp -r rtl tb $(RESET_DIR)/broken/
+	perl -pi -e 's/if \(!pin_rst_n\) begin/if (0) begin/' $(RESET_DIR)/broken/rtl/pct_distributor.sv
+	test "$$(grep -c 'if (0) begin' $(RESET_DIR)/broken/rtl/pct_distributor.sv)" -eq 1
+	if scripts/reset_sim.sh $(RESET_DIR)/broken/work $(RESET_DIR)/broken; then \
+	  echo "reset-sim-broken: missing in_ready reset not detected"; exit 1; \
+	fi
+	echo "reset-sim-broken: missing in_ready reset detected as expected"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
