@@ -91,17 +91,17 @@ module pct_reset_tb;
     end
   endtask
 
-  task automatic expect_known(input string name, input logic [SLICES-1:0] value, input int at_edge);
+  task automatic expect_known(input string name, input logic [63:0] value, input int at_edge);
     checks++;
     if ($isunknown(value)) begin
-      fault($sformatf("%s unknown (%b)", name, value), at_edge);
+      fault($sformatf("%s unknown (%h)", name, value), at_edge);
     end
   endtask
 
-  task automatic expect_low(input string name, input logic [SLICES-1:0] value, input int at_edge);
+  task automatic expect_low(input string name, input logic [63:0] value, input int at_edge);
     checks++;
     if (value !== '0) begin
-      fault($sformatf("%s not 0 in reset (%b)", name, value), at_edge);
+      fault($sformatf("%s not 0 in reset (%h)", name, value), at_edge);
     end
   endtask
 
@@ -114,10 +114,10 @@ module pct_reset_tb;
 
     // No transfer in reset
     if (next_edge >= RESET_EDGE + 2 && next_edge <= RELEASE_EDGE + 3) begin
-      expect_low("in_ready", SLICES'(in_ready), next_edge);
+      expect_low("in_ready", 64'(in_ready), next_edge);
     end
     if (next_edge >= RESET_EDGE + 4 && next_edge <= RELEASE_EDGE + 3) begin
-      expect_low("res_valid", SLICES'(res_valid), next_edge);
+      expect_low("res_valid", 64'(res_valid), next_edge);
       expect_low("slice row_ready", dut.row_ready, next_edge);
       expect_low("slice res_valid", dut.slice_res_valid, next_edge);
       expect_low("slice sta_idle", dut.sta_idle, next_edge);
@@ -125,11 +125,12 @@ module pct_reset_tb;
 
     // Known after release
     if (next_edge >= RELEASE_EDGE) begin
-      expect_known("in_ready", SLICES'(in_ready), next_edge);
-      expect_known("res_valid", SLICES'(res_valid), next_edge);
+      expect_known("in_ready", 64'(in_ready), next_edge);
+      expect_known("res_valid", 64'(res_valid), next_edge);
       expect_known("slice row_ready", dut.row_ready, next_edge);
       expect_known("slice res_valid", dut.slice_res_valid, next_edge);
       expect_known("slice sta_idle", dut.sta_idle, next_edge);
+      expect_known("dft_so", 64'(dft_so), next_edge);
       checks++;
       if (res_valid === 1'b1) begin
         fault("record offered without a batch", next_edge);
