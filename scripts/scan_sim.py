@@ -4,7 +4,6 @@
 # ============================================================================
 import argparse
 import os
-import random
 import re
 import shutil
 import subprocess
@@ -27,6 +26,7 @@ TB_MODELS = [
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\dx\w+)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^INVx\d+_ASAP7_75t_(R|L|SL)$")
+PLAIN_STORAGE = re.compile(r"^(DFF|ASYNC_DFF|SDFL|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 
 
 class ScanError(Exception):
@@ -284,6 +284,8 @@ def trace_chains(module, modules, library, chains_of):
             outputs = library[twin][0]
         if SCAN_FLOP.match(cell):
             scan_flops.add(instance)
+        if PLAIN_STORAGE.match(cell):
+            raise ScanError(f"{module.name}: {cell} {instance} is a flop or latch outside the chains")
         for pin, nets in pins.items():
             if pin in outputs:
                 for index, net in enumerate(reversed(nets)):
@@ -339,6 +341,8 @@ def trace_chains(module, modules, library, chains_of):
             else:
                 raise ScanError(f"{module.name} chain {chain}: net {net} is driven by "
                                 f"{cell} {instance} pin {pin}, not by a scan path cell")
+        if length == 0:
+            raise ScanError(f"{module.name} chain {chain}: no scan flop between {start} and {end}")
         results.append((length, inversions))
 
     missing = sorted(scan_flops - set(on_chain))
@@ -564,6 +568,14 @@ def main():
     if build.returncode != 0 or not os.path.isfile(binary):
         print((build.stdout + build.stderr)[-3000:])
         raise ScanError("iverilog failed")
+
+    # The kit's specify blocks with ifnone edge paths are skipped, which only
+    # drops timing. Any other unsupported construct stops the check.
+    unsupported = [line for line in (build.stdout + build.stderr).splitlines()
+                   if re.search(r": (sorry|error)", line) and "ifnone with an edge-sensitive path" not in line]
+    if unsupported:
+        print("\n".join(unsupported[:20]))
+        raise ScanError("unsupported construct in the netlist or models")
     run = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=3600)
     with open(os.path.join(args.work, "run.log"), "w") as handle:
         handle.write(run.stdout + run.stderr)
