@@ -90,7 +90,7 @@ scan-sim-engine:
 	  openroad -exit -no_init scripts/write_netlist.tcl > $(SCAN_DIR)/pct_engine/pct_slice_netlist.log 2>&1
 	NETLIST_ODB=$(SCAN_ENGINE_ODB) NETLIST_OUT=$(SCAN_DIR)/pct_engine/pct_engine.v \
 	  openroad -exit -no_init scripts/write_netlist.tcl > $(SCAN_DIR)/pct_engine/pct_engine_netlist.log 2>&1
-	$(PYTHON) scripts/scan_sim.py --top pct_engine --work $(SCAN_DIR)/pct_engine \
+	$(PYTHON) scripts/scan_sim.py --top pct_engine --work $(SCAN_DIR)/pct_engine --timeout 7200 \
 	  --netlist $(SCAN_DIR)/pct_engine/pct_engine.v $(SCAN_DIR)/pct_engine/pct_slice.v
 
 # Two broken copies of the slice netlist must both fail: one with the scan

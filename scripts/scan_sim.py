@@ -444,6 +444,7 @@ module scan_tb;
           end
         end
       end
+      if (cycle % 500 == 499) $display("cycle %0d of %0d", cycle + 1, CYCLES);
       @(posedge clk);
       #1;
     end
@@ -510,6 +511,7 @@ def main():
     parser.add_argument("--work", required=True, help="work folder under build/")
     parser.add_argument("--window", type=int, default=256, help="bits compared per chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=3600, help="simulation limit in seconds")
     parser.add_argument("--break", dest="breakage", choices=["swap", "enable"],
                         help="simulate a broken copy of the top netlist instead")
     args = parser.parse_args()
@@ -576,9 +578,13 @@ def main():
     if unsupported:
         print("\n".join(unsupported[:20]))
         raise ScanError("unsupported construct in the netlist or models")
-    run = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=3600)
-    with open(os.path.join(args.work, "run.log"), "w") as handle:
-        handle.write(run.stdout + run.stderr)
+    run_log = os.path.join(args.work, "run.log")
+    with open(run_log, "w") as handle:
+        run = subprocess.run(["vvp", "-n", binary], stdout=handle, stderr=subprocess.STDOUT,
+                             timeout=args.timeout)
+    with open(run_log) as handle:
+        run.stdout = handle.read()
+    run.stderr = ""
 
     # Verdict
     lines = [line for line in run.stdout.splitlines() if line.startswith("CHAIN ")]
