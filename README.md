@@ -26,8 +26,8 @@ The table gives each target against the latest measured figure, with the run tha
 | Engine top cells | estimate 17,000, ceiling 34,000 | 31,742 at first synthesis | P1 |
 | Bench on RTL | every run passes | 8 of 8 runs pass | `signoff --only bench` |
 | Mutants | 26 of 30, 14 of 20 in control | passes; of the 6 survivors of the first draw, 3 now have tests | `signoff --only mutants` |
-| Scan shift, slice netlist | every chain shifts exactly its length | 4 of 4 chains pass (1,193, 1,194, 1,194 and 1,194 flops) | `make scan-sim-slice` on the P1 placed slice |
-| Scan shift, engine netlist | every chain shifts exactly its length | not run | none (no placed engine database in this landing) |
+| Scan shift, slice netlist | every chain shifts exactly its length | 4 of 4 chains pass (1,193, 1,194, 1,194 and 1,194 flops) | `make scan-sim-slice` on the placed slice of the P1 flow |
+| Scan shift, engine netlist | every chain shifts exactly its length | 36 of 36 chains pass (top chains of 1,645 flops, 44,780 flops in all) | `make scan-sim` on the placed engine of the P2 flow, rebuilt (setup WNS +41.0 ps as in P2) |
 | Reset from an all-X state | no unknown control output after release | passes, `in_ready` first 1 at E + 142 | `make reset-sim` on the RTL of this landing |
 
 ## Building and testing
@@ -46,7 +46,7 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | `make scan-sim` | scan shift simulation of the slice and engine netlists (`scan-sim-slice`, `scan-sim-engine`), and `make scan-sim-broken` on two broken slice copies |
 | `make reset-sim` | four-state reset simulation of the engine RTL, and `make reset-sim-broken` on a copy without the `in_ready` reset |
 
-The scan shift simulation writes each level's gate netlist from its database (`SCAN_SLICE_ODB`, `SCAN_ENGINE_ODB`, the placed ones by default), traces every chain from `dft_so` back to `dft_si` through the SDFH flops, buffers and inverters, and requires every scan flop to be on exactly one chain. Icarus Verilog then shifts a pseudo-random sequence into every chain at 100 MHz with `dft_se` and `dft_tm` at 1, and each output must repeat it after exactly the traced length, inverted when the chain holds an odd number of inverting stages. The reset simulation runs the engine RTL in Icarus from an all-X state with `rst_n` low for four edges. `in_ready`, `res_valid` and each slice's `row_ready`, `res_valid` and `sta_idle` must be 0 in reset, and these and `dft_so` must be known at every edge after it until 32 edges after `in_ready` first rises. The two `-broken` targets pass only when the check fails. A slice scan run takes about 100 s and a reset run 2 s.
+The scan shift simulation writes each level's gate netlist from its database (`SCAN_SLICE_ODB`, `SCAN_ENGINE_ODB`, the placed ones by default), traces every chain from `dft_so` back to `dft_si` through the SDFH flops, buffers and inverters, and requires every scan flop to be on exactly one chain. Icarus Verilog then shifts a pseudo-random sequence into every chain at 100 MHz with `dft_se` and `dft_tm` at 1, and each output must repeat it after exactly the traced length, inverted when the chain holds an odd number of inverting stages. The reset simulation runs the engine RTL in Icarus from an all-X state with `rst_n` low for four edges. `in_ready`, `res_valid` and each slice's `row_ready`, `res_valid` and `sta_idle` must be 0 in reset, and these and `dft_so` must be known at every edge after it until 32 edges after `in_ready` first rises. The two `-broken` targets pass only when the check fails. A scan run takes about 100 s for the slice and 28 minutes for the engine, and a reset run takes 2 s.
 
 Results go under build/, which is kept out of the repository. A stage reruns when the content of its inputs changes, not their dates.
 
@@ -61,7 +61,7 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 - Mutant survivors of the first draw: the decoder's stop term, the error-record hold and a multiplier partial-product bit now have directed tests. A removed reset of a bank pipeline's forward valid flag and a clock-gate enable held open change no output (the reset is at least four cycles long and the gate only saves power). Bit 24 of the multiplier's issue counter needs 2^24 rows in one group, which no short run reaches.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
 - Not yet written: flat timing, the SLVT count script, and the engine's IR-drop run with each slice's power at its pins.
-- The scan shift simulation has run only on the placed slice. The engine netlist and both final netlists are not yet simulated, and capture is not checked at all.
+- The scan shift simulation has run only on the placed netlists, without a clock tree or hold buffers. The final netlists are not yet simulated, and capture is not checked at all.
 - The specification gives no `rst_n` value for shift. The scan simulation holds it at 1, which the scan path does not see because the reset is synchronous.
 - In the reset simulation the assertion guards (`assert_reset_run`, `assert_armed`) start at 0 from their declarations, not at X. They drive only assertions.
 - Icarus widens the sensitivity of `always_comb` blocks with constant part selects (pct_collector.sv lines 202 and 205, pct_intake.sv lines 30 to 42, pct_rank_mul.sv line 145, pct_station.sv lines 94 and 113). The reset script accepts this note and stops on any other unsupported construct.
