@@ -203,7 +203,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/pct_slice.toml -j 8 --record --out $(SIGNOFF_OUT)/pct_slice || status=1; \
 	signoff run signoff/pct_engine.toml -j 8 --record --out $(SIGNOFF_OUT)/pct_engine || status=1; \
-	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SCAN_ENGINE_ODB=$(ENGINE_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
