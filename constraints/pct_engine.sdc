@@ -39,6 +39,16 @@ if {$engine_mode eq "shift"} {
     set_case_analysis 1 [get_ports {dft_se dft_tm}]
 }
 
+if {$engine_mode eq "flow"} {
+    # Scan enable and test mode change only between shift and capture, both at
+    # the 100 MHz shift clock, and never at speed. Their paths therefore get
+    # the ten functional cycles of one shift period while the flow leaves them
+    # free. Sign-off holds both constant instead. The testbench stops on any
+    # change of either that comes sooner than ten cycles after the last one.
+    set_multicycle_path -setup 10 -from [get_ports {dft_se dft_tm}]
+    set_multicycle_path -hold  9  -from [get_ports {dft_se dft_tm}]
+}
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

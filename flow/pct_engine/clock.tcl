@@ -1,13 +1,167 @@
 # ============================================================================
-# clock.tcl : engine timing repair after the clock tree
+# clock.tcl : slice clock trunk, tree delay and repair after CTS
 # ============================================================================
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+
+proc clock_buffer {name master input_net x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Slice clock trunk
+# ----------------------------------------------------------------------------
+# The slices' clock pins face the band, those of u_sliceN and u_sliceN+4 on
+# one column. A balanced trunk runs from the clock port along the band: a
+# root and a middle buffer, one buffer for each half, and one buffer for each
+# column that drives the two slices of that column.
+set root_name [lindex $::slice_clock_pins 0 1]
+set root_net [$block findNet $root_name]
+set port_xy [[lindex [$root_net getBTerms] 0] getFirstPinLocation]
+lassign $port_xy found port_x port_y
+
+set columns {}
+foreach entry $::slice_clock_pins {
+    lassign $entry inst_name net_name
+    regexp {(\d+)$} $inst_name -> index
+    set iterm [[$block findInst $inst_name] findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns [expr {$index % 4}] [list $iterm $x $y]
+}
+
+set column_x {}
+set band_y 0
+foreach column [lsort -integer [dict keys $columns]] {
+    set pins [dict get $columns $column]
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set x [expr {$x + [lindex $pin 1]}]
+        set y [expr {$y + [lindex $pin 2]}]
+    }
+    lappend column_x [expr {$x / [llength $pins]}]
+    set band_y [expr {$y / [llength $pins]}]
+}
+
+set middle_x [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}]
+set root_x   [expr {$port_x + 2 * $dbu}]
+set trunk_root   [clock_buffer clkbuf_slice_root $trunk_master $root_net $root_x $port_y]
+set trunk_repeat [clock_buffer clkbuf_slice_repeat $trunk_master $trunk_root \
+    [expr {($root_x + $middle_x) / 2}] $band_y]
+set trunk_middle [clock_buffer clkbuf_slice_middle $trunk_master $trunk_repeat $middle_x $band_y]
+set halves [list \
+    [clock_buffer clkbuf_slice_west $trunk_master $trunk_middle \
+        [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] $band_y] \
+    [clock_buffer clkbuf_slice_east $trunk_master $trunk_middle \
+        [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}] $band_y]]
+
+foreach column [lsort -integer [dict keys $columns]] x $column_x {
+    set half [lindex $halves [expr {$column / 2}]]
+    set column_net [clock_buffer clkbuf_slice_column$column $trunk_master $half $x $band_y]
+    foreach pin [dict get $columns $column] {
+        [lindex $pin 0] connect $column_net
+    }
+}
+global_connect
+utl::info FLW 951 "Slice clock trunk built for [llength $::slice_clock_pins] slices."
+
+# ----------------------------------------------------------------------------
+# Band tree delay
+# ----------------------------------------------------------------------------
+# A slice register is clocked at the trunk's arrival plus the slice's
+# internal latency, which its Liberty view gives as the mean of its clock
+# tree paths. The band's own tree is delayed at its root by buffers until
+# its registers come no earlier than that, so both levels share one edge.
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_SDC)
+estimate_parasitics -placement
+
+proc clock_means {slice_pins} {
+    set top {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            if {[[[$pin instance] cell] name] ne "pct_slice"} {
+                lappend top [dict get $corners slow]
+            }
+        }
+    }
+    set slices {}
+    foreach pin $slice_pins {
+        set vertex [lindex [[get_pins $pin] vertices] 0]
+        dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+            lappend slices [dict get $corners slow]
+        }
+    }
+    if {![llength $top] || [llength $slices] != [llength $slice_pins]} {
+        error "clock: no clock arrival at the band registers or the slice pins"
+    }
+    return [list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] \
+                 [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]]
+}
+
+# The slice's internal latency at the slow corner is the mean of the clock
+# tree paths in its view.
+set view [open $::env(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib]
+set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $view]]
+close $view
+if {[llength $paths] != 4} {
+    error "clock: no clock tree paths in the slice view"
+}
+set internal [expr {([lindex $paths 1] + [lindex $paths 3]) / 2 * 1e-12}]
+
+set slice_pins {}
+foreach entry $::slice_clock_pins {
+    lappend slice_pins "[lindex $entry 0]/clk"
+}
+
+set tree_loads {}
+foreach iterm [$root_net getITerms] {
+    if {[[$iterm getInst] getName] ne "clkbuf_slice_root"} {
+        lappend tree_loads $iterm
+    }
+}
+set tree_net $root_net
+set added 0
+while {1} {
+    lassign [clock_means $slice_pins] top_mean slice_pin_mean
+    set slice_mean [expr {$slice_pin_mean + $internal}]
+    utl::info FLW 952 [format "Band registers %.1f ps, slice registers %.1f ps, %d delay buffers." \
+        [expr {$top_mean * 1e12}] [expr {$slice_mean * 1e12}] $added]
+    if {$top_mean >= $slice_mean - 10e-12 || $added >= 24} {
+        break
+    }
+    set tree_net [clock_buffer clkbuf_band_delay$added $delay_master $tree_net \
+        [expr {$port_x + (3 + $added) * $dbu}] $port_y]
+    foreach iterm $tree_loads {
+        $iterm connect $tree_net
+    }
+    incr added
+    global_connect
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which only exists once the
 # tree is built. The constraints are therefore read again here, ahead of the
 # repair that the tree step was told to skip.
-set ::clock_tree_built 1
 read_sdc $::env(ENGINE_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
+check_placement -verbose

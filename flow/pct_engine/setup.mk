@@ -29,6 +29,7 @@ export SYNTH_HDL_FRONTEND = slang
 export ENGINE_SDC         = $(PROJECT_ROOT)/constraints/pct_engine.sdc
 export SDC_FILE           = $(ENGINE_SDC)
 
+export ENGINE_SLICE_VIEWS
 export ADDITIONAL_LEFS = $(ENGINE_SLICE_VIEWS)/pct_slice.lef
 export ADDITIONAL_LIBS = $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
 export ADDITIONAL_GDS  = $(ENGINE_SLICE_GDS)
