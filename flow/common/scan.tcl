@@ -117,7 +117,7 @@ proc scan_input_net {port_name} {
 }
 
 # Drive a scan output from the chain's last net. The tie cell that held the
-# port low in the RTL is removed, and a port buffer is kept.
+# port low in the RTL is removed, and a port buffer is kept or added.
 proc scan_drive_output {port_name source_net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port_name]
@@ -139,6 +139,20 @@ proc scan_drive_output {port_name source_net} {
     }
 
     $sink disconnect
+    if {$sink eq $bterm} {
+        # No port buffer was left on a tied output, so one is added at the
+        # pin. The chain's last flop also drives functional logic, and a
+        # port must never meet that logic without a buffer between.
+        set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+        set buffer [odb::dbInst_create $block $master scan_port_buffer_[regsub -all {[^A-Za-z0-9]+} $port_name _]]
+        set port_net [odb::dbNet_create $block scan_port_net_[regsub -all {[^A-Za-z0-9]+} $port_name _]]
+        [$buffer findITerm A] connect $source_net
+        [$buffer findITerm Y] connect $port_net
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        set source_net $port_net
+    }
     $sink connect $source_net
 
     if {$old_net ne "NULL"} {
