@@ -32,6 +32,24 @@ set root_net [$block findNet $root_name]
 set port_xy [[lindex [$root_net getBTerms] 0] getFirstPinLocation]
 lassign $port_xy found port_x port_y
 
+# Each slice pin leaves its leaf of the tree, and buffers left without a
+# load are removed.
+foreach entry $::slice_clock_pins {
+    set iterm [[$block findInst [lindex $entry 0]] findITerm clk]
+    set net [$iterm getNet]
+    $iterm disconnect
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match {BUF*} [[$driver getMaster] getName]]} {
+            break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
 set columns {}
 foreach entry $::slice_clock_pins {
     lassign $entry inst_name net_name

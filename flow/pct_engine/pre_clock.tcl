@@ -9,21 +9,20 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 # Slice clock pins
 # ----------------------------------------------------------------------------
-# The tree builder puts the slices on one tree with the band's clock gates
-# and balances them by the slices' internal latency, which clocks every gated
-# band register about 250 ps early. The slices are therefore taken off the
-# clock net here and get a trunk of their own after the tree (clock.tcl).
+# The tree builder balances the slices as plain sinks (no insertion delay),
+# with the band's clock gates and registers. After the tree the slices move
+# to a trunk of their own and the band's tree is delayed at its root by
+# their internal latency (clock.tcl). With the slices taken off before the
+# tree, the builder ran for over 15 minutes on the band's first H-tree level.
 set ::slice_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set iterm [$inst findITerm clk]
-    set net [$iterm getNet]
+    set net [[$inst findITerm clk] getNet]
     if {$net eq "NULL"} {
         error "pre_clock: [$inst getName]/clk has no net"
     }
     lappend ::slice_clock_pins [list [$inst getName] [$net getName]]
-    $iterm disconnect
 }
-utl::info FLW 950 "Took [llength $::slice_clock_pins] slice clock pins off the clock net."
+utl::info FLW 950 "Found [llength $::slice_clock_pins] slice clock pins."

@@ -110,7 +110,11 @@ export SETUP_SLACK_MARGIN = 5
 # ============================================================================
 # The tree builder balances the band's registers against the slices'
 # internal clock latency, which their Liberty views give at the clk pin.
+# The slices count as plain sinks (no insertion delay): clock.tcl moves
+# them to a trunk of their own after the tree.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+    -buf_list "$(CTS_BUF_LIST)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(ENGINE_FLOW_DIR)/pre_clock.tcl
 export POST_CTS_TCL           = $(ENGINE_FLOW_DIR)/clock.tcl
