@@ -113,8 +113,12 @@ export SETUP_SLACK_MARGIN = 5
 # The slices count as plain sinks (no insertion delay): clock.tcl moves
 # them to a trunk of their own after the tree.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The band's 138 clock gates stand in groups of 16 in each station. The
+# stock macro clustering (4 sinks, up to 273 um apart) gave one leaf to
+# gates of different stations and up to 120 ps of skew between their
+# registers, so the gates are clustered by station.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-    -buf_list "$(CTS_BUF_LIST)"
+    -macro_clustering_size 16 -macro_clustering_max_diameter 30 -buf_list "$(CTS_BUF_LIST)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(ENGINE_FLOW_DIR)/pre_clock.tcl
 export POST_CTS_TCL           = $(ENGINE_FLOW_DIR)/clock.tcl
