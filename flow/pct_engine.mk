@@ -49,7 +49,8 @@ ENGINE_FLOORPLAN_IN = $(ENGINE_SLICE_LEF) $(addprefix $(ENGINE_TCL)/, band.tcl o
 ENGINE_PLACE_IN     = $(ENGINE_TCL)/post_place.tcl \
     $(ENGINE_ROOT)/flow/common/scan.tcl $(ENGINE_ROOT)/flow/common/checks.tcl
 ENGINE_REPORT_IN    = $(addprefix $(ENGINE_TCL)/, band.tcl report.tcl picture.tcl)
-ENGINE_CTS_IN       = $(addprefix $(ENGINE_TCL)/, pre_clock.tcl clock.tcl)
+ENGINE_CTS_IN       = $(addprefix $(ENGINE_TCL)/, pre_clock.tcl clock.tcl) \
+    $(ENGINE_ROOT)/scripts/strip_tree_paths.py
 ENGINE_GRT_IN       = $(ENGINE_TCL)/pre_route.tcl
 ENGINE_FINAL_IN     = $(addprefix $(ENGINE_TCL)/, final.tcl eco.tcl) $(ENGINE_SLICE_GDS)
 
@@ -122,9 +123,16 @@ define engine_report
 	cat $(ENGINE_REPORTS)/$(1)_summary.rpt
 endef
 
+ENGINE_PLAIN_VIEWS = $(ENGINE_WORK)/views_plain/$(ENGINE_VARIANT)
+
 $(ENGINE_STAMPS)/cts.done: $(ENGINE_STAMPS)/place.done $(ENGINE_STAMPS)/cts.hash
+	mkdir -p $(ENGINE_PLAIN_VIEWS)
+	for corner in ss ff; do \
+	    $(PYTHON) $(ENGINE_ROOT)/scripts/strip_tree_paths.py $(ENGINE_SLICE_VIEWS)/pct_slice_$$corner.lib \
+	        $(ENGINE_PLAIN_VIEWS)/pct_slice_$$corner.lib; \
+	done
 	$(ENGINE_LATE_ORFS) clean_cts
-	$(ENGINE_LATE_ORFS) do-cts
+	$(ENGINE_LATE_ORFS) do-cts ENGINE_CORNER_VIEWS=$(ENGINE_PLAIN_VIEWS)
 	$(call engine_report,4_cts,$(ENGINE_RESULTS)/4_cts.odb,placement)
 	touch $@
 

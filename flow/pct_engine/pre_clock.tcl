@@ -9,11 +9,12 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 # Slice clock pins
 # ----------------------------------------------------------------------------
-# The tree builder balances the slices as plain sinks (no insertion delay),
-# with the band's clock gates and registers. After the tree the slices move
-# to a trunk of their own and the band's tree is delayed at its root by
-# their internal latency (clock.tcl). With the slices taken off before the
-# tree, the builder ran for over 15 minutes on the band's first H-tree level.
+# The tree builder balances the slices as plain sinks (their views at this
+# step have no clock tree paths), with the band's clock gates and registers.
+# After the tree the slices move to a trunk of their own and the band's tree
+# is delayed at its root by their internal latency (clock.tcl). With the
+# slices taken off before the tree, the builder ran for over 15 minutes on
+# the band's first H-tree level.
 set ::slice_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {

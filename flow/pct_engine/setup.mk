@@ -96,10 +96,14 @@ export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/post_place.tcl
 # ============================================================================
 # Placement repairs the slow corner alone. From the tree on, the flow holds
 # both corners, each with the slice view of its own corner.
+# The tree step reads copies of the slice views without their clock tree
+# paths (ENGINE_CORNER_VIEWS), so that the builder balances the slices as
+# plain sinks. clock.tcl then gives them a trunk of their own.
+ENGINE_CORNER_VIEWS ?= $(ENGINE_SLICE_VIEWS)
 ifeq ($(ENGINE_CORNERS),slow_fast)
   export CORNERS        = slow fast
-  export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
-  export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_SLICE_VIEWS)/pct_slice_ff.lib
+  export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_CORNER_VIEWS)/pct_slice_ss.lib
+  export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_CORNER_VIEWS)/pct_slice_ff.lib
 endif
 
 export HOLD_SLACK_MARGIN  = 10
@@ -113,11 +117,10 @@ export SETUP_SLACK_MARGIN = 5
 # The slices count as plain sinks (no insertion delay): clock.tcl moves
 # them to a trunk of their own after the tree.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# The band's 138 clock gates stand in groups of 16 in each station. The
-# stock macro clustering (4 sinks, up to 273 um apart) gave one leaf to
-# gates of different stations and up to 120 ps of skew between their
-# registers, so the gates are clustered by station.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# The band's 138 clock gates stand in groups of 16 in each station, and
+# are clustered by station rather than by the stock 4 sinks up to 273 um
+# apart.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
     -macro_clustering_size 16 -macro_clustering_max_diameter 30 -buf_list "$(CTS_BUF_LIST)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(ENGINE_FLOW_DIR)/pre_clock.tcl
