@@ -96,6 +96,179 @@ global_connect
 utl::info FLW 951 "Slice clock trunk built for [llength $::slice_clock_pins] slices."
 
 # ----------------------------------------------------------------------------
+# Ungated register delay
+# ----------------------------------------------------------------------------
+# Without insertion delays the tree builder clocks the gates where it clocks
+# the registers, so every gated register comes one gate and one subtree
+# later. The subtrees that reach ungated registers only get delay buffers at
+# their roots until both kinds are clocked together. (With insertion delays
+# on, the builder did not finish the band's register tree in 15 minutes.)
+proc clock_is_buffer {inst} {
+    return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+proc clock_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# Kinds of sink under a net: gates and ungated registers, with the
+# registers' clock pins of each kind.
+proc clock_kinds {net} {
+    global clock_kind_cache
+    set key [$net getName]
+    if {[info exists clock_kind_cache($key)]} {
+        return $clock_kind_cache($key)
+    }
+    set gated 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[clock_is_buffer $inst]} {
+            set output [clock_output_net $inst]
+            if {$output ne "NULL"} {
+                lassign [clock_kinds $output] sub_gated sub_registers
+                set gated [expr {$gated || $sub_gated}]
+                lappend registers {*}$sub_registers
+            }
+        } elseif {[string match {ICG*} [[$inst getMaster] getName]]} {
+            set gated 1
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set clock_kind_cache($key) [list $gated $registers]
+    return $clock_kind_cache($key)
+}
+
+# On every net of a subtree that reaches gates, the loads that lead to
+# ungated registers only (registers, or buffers of register-only subtrees).
+proc clock_register_groups {net} {
+    set groups {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[clock_is_buffer $inst]} {
+            set output [clock_output_net $inst]
+            if {$output eq "NULL"} {
+                continue
+            }
+            lassign [clock_kinds $output] gated registers
+            if {$gated} {
+                lappend groups {*}[clock_register_groups $output]
+            } elseif {[llength $registers]} {
+                lappend loads $iterm
+            }
+        } elseif {![string match {ICG*} $master] && ![[$inst getMaster] isBlock]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads]} {
+        lappend groups [list $net $loads]
+    }
+    return $groups
+}
+
+proc clock_group_registers {loads} {
+    set registers {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[clock_is_buffer $inst]} {
+            lappend registers {*}[lindex [clock_kinds [clock_output_net $inst]] 1]
+        } else {
+            lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $registers
+}
+
+# Mean slow-corner clock arrival of the ungated and of the gated registers
+proc clock_group_means {ungated_set} {
+    set ungated {}
+    set gated {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $ungated_set $name]} {
+                lappend ungated [dict get $corners slow]
+            } else {
+                lappend gated [dict get $corners slow]
+            }
+        }
+    }
+    if {![llength $ungated] || ![llength $gated]} {
+        error "clock: no clock arrival at the ungated or the gated registers"
+    }
+    return [list [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}] \
+                 [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_SDC)
+estimate_parasitics -placement
+
+array unset ::clock_kind_cache
+set register_groups [clock_register_groups $root_net]
+set ungated_set [dict create]
+set delay_points {}
+set index 0
+foreach group $register_groups {
+    lassign $group net loads
+    foreach pin [clock_group_registers $loads] {
+        dict set ungated_set $pin 1
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    lappend delay_points [list $index $net $loads $x $y]
+    incr index
+}
+if {![dict size $ungated_set]} {
+    error "clock: no ungated registers found"
+}
+utl::info FLW 954 "[dict size $ungated_set] ungated registers in [llength $delay_points] groups."
+
+set added 0
+while {1} {
+    lassign [clock_group_means $ungated_set] ungated_mean gated_mean
+    utl::info FLW 953 [format "Ungated registers %.1f ps, gated registers %.1f ps, %d delay stages." \
+        [expr {$ungated_mean * 1e12}] [expr {$gated_mean * 1e12}] $added]
+    if {$ungated_mean >= $gated_mean - 8e-12 || $added >= 16} {
+        break
+    }
+    set next {}
+    foreach point $delay_points {
+        lassign $point index net loads x y
+        set delayed [clock_buffer clkbuf_register_delay${added}_$index $delay_master $net $x $y]
+        foreach iterm $loads {
+            $iterm connect $delayed
+        }
+        lappend next [list $index $delayed $loads $x $y]
+    }
+    set delay_points $next
+    incr added
+    global_connect
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Band tree delay
 # ----------------------------------------------------------------------------
 # A slice register is clocked at the trunk's arrival plus the slice's
@@ -180,6 +353,6 @@ detailed_placement
 read_sdc $::env(ENGINE_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

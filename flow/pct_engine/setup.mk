@@ -106,7 +106,7 @@ ifeq ($(ENGINE_CORNERS),slow_fast)
   export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_CORNER_VIEWS)/pct_slice_ff.lib
 endif
 
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 5
 
 # ============================================================================
@@ -120,7 +120,7 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # The band's 138 clock gates stand in groups of 16 in each station, and
 # are clustered by station rather than by the stock 4 sinks up to 273 um
 # apart.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
     -macro_clustering_size 16 -macro_clustering_max_diameter 30 -buf_list "$(CTS_BUF_LIST)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(ENGINE_FLOW_DIR)/pre_clock.tcl
