@@ -34,14 +34,37 @@ set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 set site_width 0.054
 set channel [expr {round($::env(ENGINE_CHANNEL) / $site_width) * $site_width}]
-if {4 * $slice_width + 3 * $channel > $core_x1 - $core_x0 + 0.001 || $channel > 10.0} {
+if {4 * $slice_width + 3 * $channel + 0.192 > $core_x1 - $core_x0 + 0.001 || $channel > 10.0} {
     error "floorplan: channels of [format %.3f $channel] um do not fit or exceed 10 um"
+}
+
+# The slice pins lie on the slice's own M5 tracks. Each slice is moved east
+# by less than one track pitch so that they also lie on the engine's tracks:
+# off the tracks, the router found no access point for one pin of every
+# slice (DRT-0073 on cfg_bank[0]).
+set track_layer [$tech findLayer M5]
+lassign [[$block findTrackGrid $track_layer] getGridPatternX 0] track_origin track_count track_step
+set pin_offset ""
+foreach mterm [$slice_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {$pin_offset eq "" && [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"} {
+                set pin_offset [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+}
+if {$pin_offset eq ""} {
+    error "floorplan: the slice has no pin on M5"
 }
 
 foreach entry $slices {
     lassign $entry index inst
     set column [expr {$index % 4}]
     set x [expr {$core_x0 + $column * ($slice_width + $channel)}]
+    set x_dbu [expr {round($x * $dbu)}]
+    set shift [expr {(($track_origin - $x_dbu - $pin_offset) % $track_step + $track_step) % $track_step}]
+    set x [expr {double($x_dbu + $shift) / $dbu}]
     if {$index < 4} {
         set y [expr {$core_y1 - $slice_height}]
         set orientation R0

@@ -60,7 +60,9 @@ set band_height [expr {ceil(max($routing_height, $pin_height) / $row_height) * $
 # ============================================================================
 # Two rows of four slices, flush with the core edges, around the band.
 set channel [expr {round($::env(ENGINE_CHANNEL) / $site_width) * $site_width}]
-set core_width  [expr {4 * $slice_width + 3 * $channel}]
+# Each slice may move east by up to one M5 track pitch to put its pins on
+# the engine's tracks, so four pitches are added.
+set core_width  [expr {4 * $slice_width + 3 * $channel + 0.192}]
 set core_height [expr {2 * $slice_height + $band_height}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
