@@ -273,17 +273,29 @@ check pin_sides {
 # Macro orientation
 # ----------------------------------------------------------------------------
 # Slice banks stand in pairs, west bank MY and east bank R0, so that their
-# pin edges face each other.
+# pin edges face each other. With an odd count the easternmost bank stands
+# alone in R0 at the east edge of the core.
 if {$level eq "slice"} {
     check macro_orientation {
-        if {![llength $blocks] || [llength $blocks] % 2} {
+        if {[llength $blocks] < 2} {
             error "[llength $blocks] macros do not form pairs"
         }
-        set ordered [lsort -integer -index 0 [lmap inst $blocks {
+        set ordered [lmap entry [lsort -integer -index 0 [lmap inst $blocks {
             list [[$inst getBBox] xMin] $inst
-        }]]
+        }]] {lindex $entry 1}]
         set wrong {}
-        foreach {west east} [lmap entry $ordered {lindex $entry 1}] {
+        if {[llength $ordered] % 2} {
+            set single [lindex $ordered end]
+            set ordered [lrange $ordered 0 end-1]
+            set core_box [[ord::get_db_block] getCoreArea]
+            if {[$single getOrient] ne "R0"} {
+                lappend wrong "single bank [$single getName] [$single getOrient], not R0"
+            }
+            if {[$core_box xMax] - [[$single getBBox] xMax] > 200} {
+                lappend wrong "single bank [$single getName] is not at the east edge"
+            }
+        }
+        foreach {west east} $ordered {
             if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
                 lappend wrong "[$west getName] [$west getOrient] and [$east getName] [$east getOrient]"
             } elseif {[[$west getBBox] yMin] != [[$east getBBox] yMin]} {
@@ -293,7 +305,7 @@ if {$level eq "slice"} {
         if {[llength $wrong]} {
             fail macro_orientation "pairs not MY west, R0 east: [join $wrong {, }]"
         } else {
-            pass macro_orientation "[expr {[llength $blocks] / 2}] pairs of banks, MY west and R0 east"
+            pass macro_orientation "[expr {[llength $ordered] / 2}] pairs of banks, MY west and R0 east, [expr {[llength $blocks] % 2}] single bank R0 at the east edge"
         }
     }
 }
