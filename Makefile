@@ -121,6 +121,8 @@ clock-report:
 	$(call clock_report,slice,$(SLICE_CLOCK_DB),constraints/pct_slice.sdc,$(SLICE_CLOCK_LIBS)) \
 	$(call clock_report,engine,$(ENGINE_CLOCK_DB),constraints/pct_engine.sdc,$(ENGINE_CLOCK_LIBS)) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
 # Scan shift simulation on gate netlists
 # ----------------------------------------------------------------------------
 # The final databases can be given instead, for example

@@ -45,7 +45,8 @@ SLICE_CHECK_IN     = $(SLICE_ROOT)/scripts/check_floorplan.tcl $(SLICE_CONFIG)
 SLICE_CTS_IN       = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, pre_clock.tcl clock.tcl)
 SLICE_GRT_IN       = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, pre_route.tcl)
 SLICE_ROUTE_IN     = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, post_route.tcl)
-SLICE_FINAL_IN     = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, eco.tcl)
+SLICE_ECO_IN       = $(SLICE_ROOT)/flow/common/eco_hold.tcl $(SLICE_ROOT)/flow/pct_slice/eco.tcl
+SLICE_FINAL_IN     = $(SLICE_ROOT)/flow/common/report_stage.tcl
 
 define slice_hash
 	@mkdir -p $(dir $@)
@@ -74,6 +75,8 @@ $(SLICE_STAMPS)/grt.hash: slice-hash-force
 	$(call slice_hash,$(SLICE_GRT_IN))
 $(SLICE_STAMPS)/route.hash: slice-hash-force
 	$(call slice_hash,$(SLICE_ROUTE_IN))
+$(SLICE_STAMPS)/eco.hash: slice-hash-force
+	$(call slice_hash,$(SLICE_ECO_IN))
 $(SLICE_STAMPS)/final.hash: slice-hash-force
 	$(call slice_hash,$(SLICE_FINAL_IN))
 
@@ -137,9 +140,20 @@ $(SLICE_STAMPS)/grt.done: $(SLICE_STAMPS)/cts.done $(SLICE_STAMPS)/grt.hash
 
 $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/grt.done $(SLICE_STAMPS)/route.hash
 	$(SLICE_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route_routed.odb
 	touch $@
 
-$(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/route.done $(SLICE_STAMPS)/final.hash
+# Engineering change on the routed database: hold repair by swaps that keep
+# every wire. The routed database is kept as 5_route_routed.odb, so that the
+# change always starts from the router's result.
+$(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/route.done $(SLICE_STAMPS)/eco.hash
+	$(SLICE_LATE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/pct_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_IN_ODB=$(SLICE_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$(SLICE_RESULTS)/5_route.odb \
+	    ECO_SDC=$(SLICE_ROOT)/constraints/pct_slice.sdc
+	grep -E "FLW-097[02]" $(SLICE_LOGS)/5_4_eco.log
+	touch $@
+
+$(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/eco.done $(SLICE_STAMPS)/final.hash
 	$(SLICE_LATE_ORFS) do-finish
 	$(SLICE_LATE_ORFS) do-gds
 	test -s $(SLICE_RESULTS)/6_final.gds

@@ -1,15 +1,15 @@
 name,figure,value
 pct_slice,bench_batch_cycles,2673
 pct_slice,bench_batch_rows,2048
-pct_slice,cell_area_um2,4360.7
+pct_slice,cell_area_um2,4347.55
 pct_slice,core_area_um2,12033.6
 pct_slice,die_area_um2,12521.9
 pct_slice,excepted_endpoints,0
 pct_slice,exceptions,2
-pct_slice,hold_slack_ns,0.001355
+pct_slice,hold_slack_ns,-0.001593
 pct_slice,period_ns,1
-pct_slice,power_mw,64.7952
-pct_slice,setup_slack_ns,0.029363
+pct_slice,power_mw,64.7844
+pct_slice,setup_slack_ns,0.030677
 pct_slice,synth_cells,25924
 pct_slice,timed_endpoints,19398
-pct_slice,wire_length_um,144070
+pct_slice,wire_length_um,143754

@@ -1,6 +1,8 @@
 # ============================================================================
-# eco.tcl : slice engineering change steps
+# eco.tcl : slice engineering change on the routed database
 # ============================================================================
 
-# The slice has no change order yet. A change is applied here to the routed
-# database, keeping the frozen scripts as they are.
+# Hold misses of a few picoseconds that extraction shows after routing are
+# repaired by threshold voltage swaps, which keep every wire.
+set ::env(ECO_HOLD_MARGIN) 4
+source $::env(FLOW_COMMON)/eco_hold.tcl

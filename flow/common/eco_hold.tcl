@@ -1,0 +1,120 @@
+# ============================================================================
+# eco_hold.tcl : hold repair by threshold voltage swap on routed data
+# ============================================================================
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The functional mode: shift differs only in its period, and every hold
+# check of it is one of the functional mode's.
+set ::env(SLICE_MODE)  func
+set ::env(ENGINE_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+# One set of extraction rules serves both corners. Read back for each
+# corner by name, the parasitics give the sign-off command's slack; taken
+# straight from the extractor, the fast corner timed 19 ps short.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_extracted.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+# A cell on a short path is swapped from LVT to the RVT cell of the same
+# footprint, which is slower and needs no new routing. A swap that makes the
+# setup slack negative is taken back.
+set margin $::env(ECO_HOLD_MARGIN)
+set db [ord::get_db]
+set tried [dict create]
+set swapped {}
+
+proc eco_hold_slack {} {
+    return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+}
+
+utl::info FLW 970 [format "Before the change: setup WNS %.1f ps, hold WNS %.1f ps." \
+    [sta::worst_slack -max -corner slow] [eco_hold_slack]]
+
+# Cells of the clock tree are left alone, since a swap there moves the
+# clock of every register below them.
+proc eco_drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]
+}
+
+# Path objects do not outlive the next timing query, so each round first
+# turns its paths into lists of instance names, nearest the endpoint first.
+proc eco_short_paths {corner margin} {
+    set found {}
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                     -group_path_count 200 -endpoint_path_count 1] {
+        set names {}
+        foreach pin [lreverse [[$end path] pins]] {
+            if {![$pin is_top_level_port]} {
+                lappend names [[sta::sta_to_db_inst [$pin instance]] getName]
+            }
+        }
+        lappend found $names
+    }
+    return $found
+}
+
+for {set round 0} {$round < 40} {incr round} {
+    set paths [concat [eco_short_paths fast $margin] [eco_short_paths slow $margin]]
+    if {![llength $paths]} {
+        break
+    }
+    set changed 0
+    foreach names $paths {
+        foreach name $names {
+            set inst [[ord::get_db_block] findInst $name]
+            set master [[$inst getMaster] getName]
+            if {[eco_drives_clock $inst]} {
+                continue
+            }
+            if {[dict exists $tried $name] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+                continue
+            }
+            set slower_master [$db findMaster $slower]
+            if {$slower_master eq "NULL"} {
+                continue
+            }
+            dict set tried $name 1
+            set setup_before [sta::worst_slack -max -corner slow]
+            $inst swapMaster $slower_master
+            if {[sta::worst_slack -max -corner slow] < min(0.0, $setup_before)} {
+                $inst swapMaster [$db findMaster $master]
+                continue
+            }
+            lappend swapped "$name $master $slower"
+            set changed 1
+            break
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+
+foreach entry $swapped {
+    utl::info FLW 971 "Swapped $entry"
+}
+utl::info FLW 972 [format "After %d swaps: setup WNS %.1f ps, hold WNS %.1f ps." [llength $swapped] \
+    [sta::worst_slack -max -corner slow] [eco_hold_slack]]
+write_db $::env(ECO_OUT_ODB)
