@@ -52,7 +52,8 @@ ENGINE_REPORT_IN    = $(addprefix $(ENGINE_TCL)/, band.tcl report.tcl picture.tc
 ENGINE_CTS_IN       = $(addprefix $(ENGINE_TCL)/, pre_clock.tcl clock.tcl) \
     $(ENGINE_ROOT)/scripts/strip_tree_paths.py
 ENGINE_GRT_IN       = $(ENGINE_TCL)/pre_route.tcl
-ENGINE_FINAL_IN     = $(addprefix $(ENGINE_TCL)/, final.tcl eco.tcl) $(ENGINE_SLICE_GDS)
+ENGINE_ECO_IN       = $(ENGINE_TCL)/eco.tcl $(ENGINE_ROOT)/flow/common/eco_swap.tcl
+ENGINE_FINAL_IN     = $(ENGINE_TCL)/final.tcl $(ENGINE_ROOT)/flow/common/report_stage.tcl $(ENGINE_SLICE_GDS)
 
 define engine_hash
 	@mkdir -p $(dir $@)
@@ -78,6 +79,8 @@ $(ENGINE_STAMPS)/cts.hash: engine-hash-force
 	$(call engine_hash,$(ENGINE_CTS_IN))
 $(ENGINE_STAMPS)/grt.hash: engine-hash-force
 	$(call engine_hash,$(ENGINE_GRT_IN))
+$(ENGINE_STAMPS)/eco.hash: engine-hash-force
+	$(call engine_hash,$(ENGINE_ECO_IN))
 $(ENGINE_STAMPS)/final.hash: engine-hash-force
 	$(call engine_hash,$(ENGINE_FINAL_IN))
 
@@ -144,9 +147,18 @@ $(ENGINE_STAMPS)/grt.done: $(ENGINE_STAMPS)/cts.done $(ENGINE_STAMPS)/grt.hash
 
 $(ENGINE_STAMPS)/route.done: $(ENGINE_STAMPS)/grt.done
 	$(ENGINE_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route_routed.odb
 	touch $@
 
-$(ENGINE_STAMPS)/final.done: $(ENGINE_STAMPS)/route.done $(ENGINE_STAMPS)/final.hash
+# Engineering change on the routed database: swaps that keep every wire.
+$(ENGINE_STAMPS)/eco.done: $(ENGINE_STAMPS)/route.done $(ENGINE_STAMPS)/eco.hash
+	$(ENGINE_LATE_ORFS) run RUN_SCRIPT=$(ENGINE_TCL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_IN_ODB=$(ENGINE_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$(ENGINE_RESULTS)/5_route.odb \
+	    ECO_SDC=$(ENGINE_ROOT)/constraints/pct_engine.sdc
+	grep -E "FLW-097[02]" $(ENGINE_WORK)/logs/asap7/pct_engine/$(ENGINE_VARIANT)/5_4_eco.log
+	touch $@
+
+$(ENGINE_STAMPS)/final.done: $(ENGINE_STAMPS)/eco.done $(ENGINE_STAMPS)/final.hash
 	$(ENGINE_LATE_ORFS) do-finish
 	$(ENGINE_LATE_ORFS) do-gds
 	test -s $(ENGINE_RESULTS)/6_final.gds

@@ -45,7 +45,7 @@ SLICE_CHECK_IN     = $(SLICE_ROOT)/scripts/check_floorplan.tcl $(SLICE_CONFIG)
 SLICE_CTS_IN       = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, pre_clock.tcl clock.tcl)
 SLICE_GRT_IN       = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, pre_route.tcl)
 SLICE_ROUTE_IN     = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, post_route.tcl)
-SLICE_ECO_IN       = $(SLICE_ROOT)/flow/common/eco_hold.tcl $(SLICE_ROOT)/flow/pct_slice/eco.tcl
+SLICE_ECO_IN       = $(SLICE_ROOT)/flow/common/eco_swap.tcl $(SLICE_ROOT)/flow/pct_slice/eco.tcl
 SLICE_FINAL_IN     = $(SLICE_ROOT)/flow/common/report_stage.tcl
 
 define slice_hash

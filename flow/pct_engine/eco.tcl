@@ -1,6 +1,8 @@
 # ============================================================================
-# eco.tcl : engine engineering change steps
+# eco.tcl : engine engineering change on the routed database
 # ============================================================================
 
-# The engine has no change order yet. A change is applied here to the routed
-# database, keeping the frozen scripts as they are.
+# The last setup and hold misses after routing are repaired by threshold
+# voltage swaps, which keep every wire.
+set ::env(ECO_HOLD_MARGIN) 4
+source $::env(FLOW_COMMON)/eco_swap.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_hold.tcl : hold repair by threshold voltage swap on routed data
+# eco_swap.tcl : threshold voltage swaps for setup and hold, routed data
 # ============================================================================
 
 define_corners slow fast
@@ -60,9 +60,9 @@ proc eco_drives_clock {inst} {
 
 # Path objects do not outlive the next timing query, so each round first
 # turns its paths into lists of instance names, nearest the endpoint first.
-proc eco_short_paths {corner margin} {
+proc eco_short_paths {corner margin {delay min}} {
     set found {}
-    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+    foreach end [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
                      -group_path_count 200 -endpoint_path_count 1] {
         set names {}
         foreach pin [lreverse [[$end path] pins]] {
@@ -75,6 +75,46 @@ proc eco_short_paths {corner margin} {
     return $found
 }
 
+# Setup first: an RVT cell on a failing path becomes LVT where hold allows.
+for {set round 0} {$round < 40} {incr round} {
+    set paths [eco_short_paths slow 0 max]
+    if {![llength $paths]} {
+        break
+    }
+    set changed 0
+    foreach names $paths {
+        foreach name $names {
+            set inst [[ord::get_db_block] findInst $name]
+            set master [[$inst getMaster] getName]
+            if {[eco_drives_clock $inst] || [dict exists $tried $name]
+                || ![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+                continue
+            }
+            set faster_master [$db findMaster $faster]
+            if {$faster_master eq "NULL"} {
+                continue
+            }
+            dict set tried $name 1
+            set setup_before [sta::total_negative_slack -max -corner slow]
+            set hold_before [eco_hold_slack]
+            $inst swapMaster $faster_master
+            if {[sta::total_negative_slack -max -corner slow] <= $setup_before
+                || [eco_hold_slack] < min($margin, $hold_before)} {
+                $inst swapMaster [$db findMaster $master]
+                continue
+            }
+            lappend swapped "$name $master $faster"
+            set changed 1
+            break
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+set tried [dict create]
+
+# Hold: an LVT cell on a short path becomes RVT where setup allows.
 for {set round 0} {$round < 40} {incr round} {
     set paths [concat [eco_short_paths fast $margin] [eco_short_paths slow $margin]]
     if {![llength $paths]} {
