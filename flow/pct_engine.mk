@@ -145,8 +145,9 @@ $(ENGINE_STAMPS)/grt.done: $(ENGINE_STAMPS)/cts.done $(ENGINE_STAMPS)/grt.hash
 	$(call engine_report,5_1_grt,$(ENGINE_RESULTS)/5_1_grt.odb,global_route)
 	touch $@
 
+# Detailed routing is most of the engine's run time and takes ten threads.
 $(ENGINE_STAMPS)/route.done: $(ENGINE_STAMPS)/grt.done
-	$(ENGINE_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ENGINE_LATE_ORFS) NUM_CORES=10 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route_routed.odb
 	touch $@
 
