@@ -186,8 +186,9 @@ reset-sim-broken:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The function checks and mutants run beside the slice flow.
+# Coverage runs from the RTL freeze on.
 ci:
-	$(MAKE) --no-print-directory -j 3 model-test bench-signoff mutants slice-place
+	$(MAKE) --no-print-directory -j 4 model-test bench-signoff mutants coverage slice-place
 	$(MAKE) --no-print-directory early check-floorplan
 
 # ----------------------------------------------------------------------------

@@ -1007,3 +1007,16 @@ mapping       every group's slice and bank, configuration lanes, last
 The eight-edge bound of section 7.1 is checked by assertions in the RTL during
 every run. The testbench takes its sizes from ``pct_pkg``, and every run must
 pass at each ``BANKS`` from 6 to 12.
+
+The testbench also stops when ``dft_se`` or ``dft_tm`` changes less than ten
+cycles after its previous change, which is the condition under which the
+flow's ten-cycle multicycle path on both inputs holds.
+
+13.1 RTL Freeze
+---------------
+
+The RTL is frozen from the commit that adds this section. The sign-off runs
+of both levels measure 100% of the slice's lines and branches and, at the
+engine, 100% of the lines and 99.3% of the branches, and coverage is part of
+``make ci`` from here on. A later change to rtl/ must name, in its commit
+message, the report, review finding or failing test that calls for it.
