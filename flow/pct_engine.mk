@@ -52,7 +52,7 @@ ENGINE_REPORT_IN    = $(addprefix $(ENGINE_TCL)/, band.tcl report.tcl picture.tc
 ENGINE_CTS_IN       = $(addprefix $(ENGINE_TCL)/, pre_clock.tcl clock.tcl) \
     $(ENGINE_ROOT)/scripts/strip_tree_paths.py
 ENGINE_GRT_IN       = $(ENGINE_TCL)/pre_route.tcl
-ENGINE_ECO_IN       = $(ENGINE_TCL)/eco.tcl $(ENGINE_ROOT)/flow/common/eco_swap.tcl
+ENGINE_ECO_IN       = $(ENGINE_TCL)/eco.tcl $(ENGINE_ROOT)/flow/common/eco_swap.tcl $(ENGINE_ROOT)/flow/common/eco_apply.tcl
 ENGINE_FINAL_IN     = $(ENGINE_TCL)/final.tcl $(ENGINE_ROOT)/flow/common/report_stage.tcl $(ENGINE_SLICE_GDS)
 
 define engine_hash
@@ -154,9 +154,12 @@ $(ENGINE_STAMPS)/route.done: $(ENGINE_STAMPS)/grt.done
 # Engineering change on the routed database: swaps that keep every wire.
 $(ENGINE_STAMPS)/eco.done: $(ENGINE_STAMPS)/route.done $(ENGINE_STAMPS)/eco.hash
 	$(ENGINE_LATE_ORFS) run RUN_SCRIPT=$(ENGINE_TCL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_IN_ODB=$(ENGINE_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$(ENGINE_RESULTS)/5_route.odb \
+	    ECO_IN_ODB=$(ENGINE_RESULTS)/5_route_routed.odb ECO_SWAPS=$(ENGINE_RESULTS)/eco_swaps.txt \
 	    ECO_SDC=$(ENGINE_ROOT)/constraints/pct_engine.sdc
-	grep -E "FLW-097[02]" $(ENGINE_WORK)/logs/asap7/pct_engine/$(ENGINE_VARIANT)/5_4_eco.log
+	$(ENGINE_LATE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
+	    ECO_IN_ODB=$(ENGINE_RESULTS)/5_route_routed.odb ECO_SWAPS=$(ENGINE_RESULTS)/eco_swaps.txt \
+	    ECO_OUT_ODB=$(ENGINE_RESULTS)/5_route.odb
+	grep -E "FLW-097[023]" $(ENGINE_WORK)/logs/asap7/pct_engine/$(ENGINE_VARIANT)/5_4_eco.log $(ENGINE_WORK)/logs/asap7/pct_engine/$(ENGINE_VARIANT)/5_5_eco_apply.log
 	touch $@
 
 $(ENGINE_STAMPS)/final.done: $(ENGINE_STAMPS)/eco.done $(ENGINE_STAMPS)/final.hash

@@ -45,7 +45,7 @@ SLICE_CHECK_IN     = $(SLICE_ROOT)/scripts/check_floorplan.tcl $(SLICE_CONFIG)
 SLICE_CTS_IN       = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, pre_clock.tcl clock.tcl)
 SLICE_GRT_IN       = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, pre_route.tcl)
 SLICE_ROUTE_IN     = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, post_route.tcl)
-SLICE_ECO_IN       = $(SLICE_ROOT)/flow/common/eco_swap.tcl $(SLICE_ROOT)/flow/pct_slice/eco.tcl
+SLICE_ECO_IN       = $(SLICE_ROOT)/flow/common/eco_swap.tcl $(SLICE_ROOT)/flow/common/eco_apply.tcl $(SLICE_ROOT)/flow/pct_slice/eco.tcl
 SLICE_FINAL_IN     = $(SLICE_ROOT)/flow/common/report_stage.tcl
 
 define slice_hash
@@ -148,9 +148,12 @@ $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/grt.done $(SLICE_STAMPS)/route.hash
 # change always starts from the router's result.
 $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/route.done $(SLICE_STAMPS)/eco.hash
 	$(SLICE_LATE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/pct_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_IN_ODB=$(SLICE_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$(SLICE_RESULTS)/5_route.odb \
+	    ECO_IN_ODB=$(SLICE_RESULTS)/5_route_routed.odb ECO_SWAPS=$(SLICE_RESULTS)/eco_swaps.txt \
 	    ECO_SDC=$(SLICE_ROOT)/constraints/pct_slice.sdc
-	grep -E "FLW-097[02]" $(SLICE_LOGS)/5_4_eco.log
+	$(SLICE_LATE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
+	    ECO_IN_ODB=$(SLICE_RESULTS)/5_route_routed.odb ECO_SWAPS=$(SLICE_RESULTS)/eco_swaps.txt \
+	    ECO_OUT_ODB=$(SLICE_RESULTS)/5_route.odb
+	grep -E "FLW-097[023]" $(SLICE_LOGS)/5_4_eco.log $(SLICE_LOGS)/5_5_eco_apply.log
 	touch $@
 
 $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/eco.done $(SLICE_STAMPS)/final.hash

@@ -152,9 +152,14 @@ for {set round 0} {$round < 40} {incr round} {
     }
 }
 
+# Extraction drops the router's patches from the database, so this session
+# writes only the list of swaps. eco_apply.tcl applies it to the routed
+# database in a session of its own.
+set list [open $::env(ECO_SWAPS) w]
 foreach entry $swapped {
     utl::info FLW 971 "Swapped $entry"
+    puts $list $entry
 }
+close $list
 utl::info FLW 972 [format "After %d swaps: setup WNS %.1f ps, hold WNS %.1f ps." [llength $swapped] \
     [sta::worst_slack -max -corner slow] [eco_hold_slack]]
-write_db $::env(ECO_OUT_ODB)
