@@ -210,5 +210,5 @@ signoff:
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-inputs flat-timing || status=1; \
 	exit $$status

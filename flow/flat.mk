@@ -9,13 +9,26 @@ FLAT_SCRIPT := $(FLAT_ROOT)/scripts/flat_timing.tcl
 # ============================================================================
 # Inputs
 # ============================================================================
-# Each level's sign-off run gives its netlist and one SPEF for each corner.
-FLAT_SLICE_RUN      ?= $(FLAT_ROOT)/build/signoff/pct_slice
-FLAT_ENGINE_RUN     ?= $(FLAT_ROOT)/build/signoff/pct_engine
+# Each level's final netlist and extracted SPEF, laid out as a sign-off run
+# lays them out (layout/final.v, parasitics/CORNER.spef). The flow's
+# extraction has one RC set, which serves both corners, as at sign-off.
+FLAT_INPUTS         := $(FLAT_WORK)/inputs
+FLAT_SLICE_RUN      ?= $(FLAT_INPUTS)/pct_slice
+FLAT_ENGINE_RUN     ?= $(FLAT_INPUTS)/pct_engine
 FLAT_SLICE_NETLIST  ?= $(FLAT_SLICE_RUN)/layout/final.v
 FLAT_ENGINE_NETLIST ?= $(FLAT_ENGINE_RUN)/layout/final.v
-FLAT_SPEF_ss        ?= slow
-FLAT_SPEF_ff        ?= fast
+FLAT_SPEF_ss        ?= SS
+FLAT_SPEF_ff        ?= FF
+
+.PHONY: flat-inputs
+flat-inputs:
+	for level in pct_slice pct_engine; do \
+	    results=$(FLAT_ROOT)/build/$$level/results/asap7/$$level/base; \
+	    mkdir -p $(FLAT_INPUTS)/$$level/layout $(FLAT_INPUTS)/$$level/parasitics; \
+	    cp $$results/6_final.v $(FLAT_INPUTS)/$$level/layout/final.v; \
+	    cp $$results/6_final.spef $(FLAT_INPUTS)/$$level/parasitics/SS.spef; \
+	    cp $$results/6_final.spef $(FLAT_INPUTS)/$$level/parasitics/FF.spef; \
+	done
 FLAT_OUT            ?= $(FLAT_WORK)/timing
 FLAT_IDEAL_CLOCK    ?= 0
 
