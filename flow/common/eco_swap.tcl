@@ -103,7 +103,7 @@ for {set round 0} {$round < 40} {incr round} {
                 $inst swapMaster [$db findMaster $master]
                 continue
             }
-            lappend swapped "$name $master $faster"
+            lappend swapped [list $name $master $faster]
             set changed 1
             break
         }
@@ -142,7 +142,7 @@ for {set round 0} {$round < 40} {incr round} {
                 $inst swapMaster [$db findMaster $master]
                 continue
             }
-            lappend swapped "$name $master $slower"
+            lappend swapped [list $name $master $slower]
             set changed 1
             break
         }
