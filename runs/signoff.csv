@@ -6,9 +6,9 @@ pct_slice,core_area_um2,12033.6
 pct_slice,die_area_um2,12521.9
 pct_slice,excepted_endpoints,0
 pct_slice,exceptions,2
-pct_slice,hold_slack_ns,-0.001593
+pct_slice,hold_slack_ns,0.004087
 pct_slice,period_ns,1
-pct_slice,power_mw,64.7844
+pct_slice,power_mw,64.7843
 pct_slice,setup_slack_ns,0.030677
 pct_slice,synth_cells,25924
 pct_slice,timed_endpoints,19398
