@@ -1,6 +1,6 @@
-================================================================
+=================================================================
 P5: Slice Scan Output Buffers and the Routed-Database ECO (S2-S4)
-================================================================
+=================================================================
 
 1. Cause and Fix
 ================

@@ -18,11 +18,16 @@ P1     pct_slice   placement  -25.0     -291.2     -2.5       0          n/a    
 P1     pct_engine  placement  -290.0    -449.8     -1.3       0          n/a    4,937
 P2     pct_engine  placement  41.0      0.0        -0.7       0          n/a    4,946
 P3     pct_slice   placement  11.3      0.0        -6.6       0          n/a    4,251
+P4     pct_slice   sign-off   29.4      0.0        1.4        0          0      4,361
+S4     pct_slice   sign-off   30.7      0.0        4.1        0          0      4,348
+E2     pct_engine  global rt  -11.2     -30.0      0.9        0          n/a    5,514
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
-No run of the make rules has reached clock-tree synthesis or routing, so
-there is no DRC count. Run C1 built both clock trees and routed the slice
-outside the make rules, only to try the layout checks and the clock report.
+From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
+FF, extracted parasitics) for the slice, and the flow's own two-corner
+estimate at global route for the engine (E2). Run C1 built both clock trees
+and tried the slice's routing outside the make rules, only to try the layout
+checks and the clock report.
 
 2. Records
 ==========
@@ -32,3 +37,8 @@ outside the make rules, only to try the layout checks and the clock report.
 * B1.rst: testbench and RTL at every ``BANKS`` from 6 to 12.
 * C1.rst: layout checks and clock report before routing.
 * P3.rst: slice placement after the rank, scan and intake fixes.
+* P4.rst: the slice at seven banks, first run to GDS and sign-off run S1.
+* P5.rst: scan output buffers and the routed-database ECO, sign-off runs
+  S2 to S4 (SIGNOFF PASS in S4, summary in S4/signoff_pct_slice.txt).
+* E1.rst: the engine's clock tree against the slices' internal latency.
+* E2.rst: the engine at seven-bank slices to GDS.
