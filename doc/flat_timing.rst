@@ -41,18 +41,21 @@ that the flow maps to and the register file's view.
 2. Inputs
 =========
 
-The inputs come from each level's sign-off run. They are make variables, and
-the defaults are given below.
+The inputs are each level's final netlist and extracted SPEF from the flow,
+which ``make flat-inputs`` lays out under build/flat/inputs as a sign-off run
+lays out its own (layout/final.v, parasitics/SS.spef and FF.spef). The flow
+extracts with the kit's one RC set, so the two SPEF files are the same. The
+inputs are make variables, and the defaults are given below.
 
 =========================  ===================================================
 Variable                   Default
 =========================  ===================================================
-``FLAT_SLICE_RUN``         build/signoff/pct_slice
-``FLAT_ENGINE_RUN``        build/signoff/pct_engine
+``FLAT_SLICE_RUN``         build/flat/inputs/pct_slice
+``FLAT_ENGINE_RUN``        build/flat/inputs/pct_engine
 ``FLAT_SLICE_NETLIST``     ``$(FLAT_SLICE_RUN)``/layout/final.v
 ``FLAT_ENGINE_NETLIST``    ``$(FLAT_ENGINE_RUN)``/layout/final.v
-``FLAT_SPEF_ss``           slow, giving ``RUN``/parasitics/slow.spef
-``FLAT_SPEF_ff``           fast, giving ``RUN``/parasitics/fast.spef
+``FLAT_SPEF_ss``           SS, giving ``RUN``/parasitics/SS.spef
+``FLAT_SPEF_ff``           FF, giving ``RUN``/parasitics/FF.spef
 ``FLAT_OUT``               build/flat/timing
 ``FLAT_IDEAL_CLOCK``       0
 =========================  ===================================================

@@ -100,15 +100,15 @@ $(FLAT_PLACED)/pct_slice/layout/final.v: $(FLAT_SLICE_ODB) $(FLAT_ROOT)/scripts/
 	mkdir -p $(FLAT_PLACED)/pct_slice/layout $(FLAT_PLACED)/pct_slice/parasitics
 	$(SLICE_ORFS) run RUN_SCRIPT=$(FLAT_ROOT)/scripts/flat_inputs.tcl RUN_LOG_NAME_STEM=flat_inputs \
 	    FLAT_ODB=$(FLAT_SLICE_ODB) FLAT_NETLIST=$@ \
-	    FLAT_SPEF=$(FLAT_PLACED)/pct_slice/parasitics/slow.spef > /dev/null
-	cp $(FLAT_PLACED)/pct_slice/parasitics/slow.spef $(FLAT_PLACED)/pct_slice/parasitics/fast.spef
+	    FLAT_SPEF=$(FLAT_PLACED)/pct_slice/parasitics/SS.spef > /dev/null
+	cp $(FLAT_PLACED)/pct_slice/parasitics/SS.spef $(FLAT_PLACED)/pct_slice/parasitics/FF.spef
 
 $(FLAT_PLACED)/pct_engine/layout/final.v: $(FLAT_ENGINE_ODB) $(FLAT_ROOT)/scripts/flat_inputs.tcl
 	mkdir -p $(FLAT_PLACED)/pct_engine/layout $(FLAT_PLACED)/pct_engine/parasitics
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(FLAT_ROOT)/scripts/flat_inputs.tcl RUN_LOG_NAME_STEM=flat_inputs \
 	    FLAT_ODB=$(FLAT_ENGINE_ODB) FLAT_NETLIST=$@ \
-	    FLAT_SPEF=$(FLAT_PLACED)/pct_engine/parasitics/slow.spef > /dev/null
-	cp $(FLAT_PLACED)/pct_engine/parasitics/slow.spef $(FLAT_PLACED)/pct_engine/parasitics/fast.spef
+	    FLAT_SPEF=$(FLAT_PLACED)/pct_engine/parasitics/SS.spef > /dev/null
+	cp $(FLAT_PLACED)/pct_engine/parasitics/SS.spef $(FLAT_PLACED)/pct_engine/parasitics/FF.spef
 
 FLAT_PLACED_INPUTS := $(FLAT_PLACED)/pct_slice/layout/final.v $(FLAT_PLACED)/pct_engine/layout/final.v
 
@@ -124,8 +124,8 @@ flat-placed: $(FLAT_PLACED_INPUTS)
 # with its own message: a missing SPEF, a slice left unlinked, and a slice
 # SPEF cut after 2,000 nets.
 FLAT_FAIL := $(FLAT_WORK)/fail
-FLAT_GOOD_SLICE_SPEF  := $(FLAT_PLACED)/pct_slice/parasitics/fast.spef
-FLAT_GOOD_ENGINE_SPEF := $(FLAT_PLACED)/pct_engine/parasitics/fast.spef
+FLAT_GOOD_SLICE_SPEF  := $(FLAT_PLACED)/pct_slice/parasitics/FF.spef
+FLAT_GOOD_ENGINE_SPEF := $(FLAT_PLACED)/pct_engine/parasitics/FF.spef
 
 # $(1) case, $(2) expected message, $(3) variables of the broken input
 define flat_expect_failure
