@@ -2,9 +2,9 @@
 
 Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) of a data-warehouse accelerator, in ASAP7 at 1.0 GHz. Rows arrive on a 256-bit valid/ready stream, four per beat, each with a 32-bit order-normalized key and a 7-bit group index. A batch is one CRC-checked configuration packet and the same rows four times. The engine finds each group's key by radix selection on 8-bit digits, one digit a pass, and returns one 64-bit record per group. The top level `pct_engine` holds the packet decoder, the distributor, the pass sequencer and the collector, and eight placed copies `u_slice0` to `u_slice7` of one hardened slice `pct_slice`. Each slice owns seven groups (`BANKS` = 7), one `fakeregfile_128x64` histogram bank per group, so a batch holds 56 groups. The specification is doc/spec.rst, the ports and collision rules are in doc/interface.rst, and the design review table is doc/design_review.rst.
 
-![Engine layout, run E2](runs/E2/pct_engine.png)
+![Engine after its clock tree, cells only, run E2](runs/E2/pct_engine.png)
 
-**Status: not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run S4). The engine has been taken to GDS in run E2, but its sign-off run has not finished, and flat timing has not run on the final netlists. The RTL is frozen (doc/spec.rst section 13.1). Every open item is listed in signoff/pending.
+**Status: not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run S4). The engine has been routed in run E2 with no detailed-route violation, but its ECO stage, GDS and sign-off run had not finished, and flat timing has not run on the final netlists. The RTL is frozen (doc/spec.rst section 13.1). Every open item is listed in signoff/pending.
 
 ## Targets and results
 
@@ -14,11 +14,14 @@ The table gives each target against the latest measured figure, with the run tha
 |---|---|---|---|
 | Slice setup at SS, 1.0 GHz | 0 ps | +30.7 ps (shift mode +3,260 ps) | S4, sign-off, extracted |
 | Slice hold at FF and SS | 0 ps | +4.1 ps at FF, +12.2 ps at SS | S4, sign-off, extracted |
-| Engine setup at SS | 0 ps | -11.2 ps | E2, global route, flow's own estimate |
-| Engine hold at FF | 0 ps | +0.9 ps | E2, global route, flow's own estimate |
+| Engine setup at SS | 0 ps | -11.2 ps at global route, +2.4 ps on the extracted routed database | E2, flow's own timing before the ECO stage |
+| Engine hold at FF | 0 ps | +0.9 ps at global route, -6.4 ps on the extracted routed database | E2, flow's own timing before the ECO stage |
+| Engine routing | no overflow, no violation | overflow 0, 0 detailed-route violations after 5 iterations | E2 |
+| Engine clock | port registers within 30 ps of the mean | band registers 631.7 to 809.8 ps (skew 178.1 ps), port registers spread over 323.7 ps | E2, `report_clock.tcl` on the clock-tree database |
 | Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S4 |
 | Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC | `signoff --early` in CI |
 | Slice utilization | 54% (53% to 58% allowed) | 53.0% routed | S4 and `check_layout.tcl` on the same database |
+| Placed setup at SS, 7 banks | within 50 ps | slice +26.1 ps, engine -43.3 ps | CI clean clone on commit 15d1031 (slice), E2 (engine) |
 | Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them (5.4 um, with each slice moved onto the engine's M5 tracks) | `check_layout.tcl` on the E2 clock-tree database |
 | SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the routed slice (S4 database) and on the engine's clock-tree database |
 | Static IR drop | 2.0% slice, 1.0% engine | 0.90% slice | S4 |
@@ -71,7 +74,8 @@ scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gat
 
 ## Known weaknesses
 
-- The engine's sign-off run and flat timing have not run on the final databases of run E2. The engine scan shift simulation has run only on the placed netlist of run P2 (36 of 36 chains).
+- The engine's ECO stage, GDS, sign-off run and flat timing have not run to the end on run E2. The engine scan shift simulation has run only on the placed netlist of run P2 (36 of 36 chains).
+- The engine band's registers spread over 178 ps at SS, and its port registers over 324 ps, which the sign-off command's port skew check will not accept. The band's tree needs a tighter structure than the tree builder gives across 560 um.
 - The engine's band tree is long (about 610 ps at SS before the last delay), because its registers must wait for the slices' internal latency. On-chip variation then costs every path whose clock paths part early.
 - The top units are not held in place: the placer rejects regions beside the fixed slices (GPL-0302, then GPL-0304), so the flow places them without regions (runs/P2.rst).
 - The top level is 88% over its cell estimate of 17,000, within the ceiling of 34,000.
