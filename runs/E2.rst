@@ -1,6 +1,6 @@
-=====================================
+======================================
 E2: Engine on Seven-Bank Slices to GDS
-=====================================
+======================================
 
 1. Cause and Fix
 ================
