@@ -94,7 +94,10 @@ ENGINE_SLICE_DEPS = $(if $(SLICE_STAMPS), \
 # ============================================================================
 # Stages
 # ============================================================================
-$(ENGINE_STAMPS)/synth.done: $$(ENGINE_SLICE_DEPS) $(ENGINE_STAMPS)/synth.hash
+# The slice's views come first, but the engine reruns only when their
+# content changes, which synth.hash (Liberty), floorplan.hash (LEF) and
+# final.hash (GDS) follow.
+$(ENGINE_STAMPS)/synth.done: $(ENGINE_STAMPS)/synth.hash | $$(ENGINE_SLICE_DEPS)
 	$(ENGINE_ORFS) clean_synth
 	$(ENGINE_ORFS) synth
 	touch $@

@@ -35,6 +35,20 @@ read_spef -corner fast $spef
 # footprint, which is slower and needs no new routing. A swap that makes the
 # setup slack negative is taken back.
 set margin $::env(ECO_HOLD_MARGIN)
+# A time limit in seconds (0: none). Each swap retimes the design, which
+# at the engine's size takes long enough for the loops to run for hours;
+# swaps found until the limit stand, and the log says where it stopped.
+set time_limit [expr {[info exists ::env(ECO_TIME_LIMIT)] ? $::env(ECO_TIME_LIMIT) : 0}]
+set start_time [clock seconds]
+set out_of_time 0
+proc eco_out_of_time {} {
+    upvar #0 time_limit limit start_time start out_of_time out
+    if {!$out && $limit > 0 && [clock seconds] - $start >= $limit} {
+        utl::warn FLW 974 "ECO time limit of $limit s reached; the swaps found so far stand."
+        set out 1
+    }
+    return $out
+}
 set db [ord::get_db]
 set tried [dict create]
 set swapped {}
@@ -76,13 +90,16 @@ proc eco_short_paths {corner margin {delay min}} {
 }
 
 # Setup first: an RVT cell on a failing path becomes LVT where hold allows.
-for {set round 0} {$round < 40} {incr round} {
+for {set round 0} {$round < 40 && ![eco_out_of_time]} {incr round} {
     set paths [eco_short_paths slow 0 max]
     if {![llength $paths]} {
         break
     }
     set changed 0
     foreach names $paths {
+        if {[eco_out_of_time]} {
+            break
+        }
         foreach name $names {
             set inst [[ord::get_db_block] findInst $name]
             set master [[$inst getMaster] getName]
@@ -115,13 +132,16 @@ for {set round 0} {$round < 40} {incr round} {
 set tried [dict create]
 
 # Hold: an LVT cell on a short path becomes RVT where setup allows.
-for {set round 0} {$round < 40} {incr round} {
+for {set round 0} {$round < 40 && ![eco_out_of_time]} {incr round} {
     set paths [concat [eco_short_paths fast $margin] [eco_short_paths slow $margin]]
     if {![llength $paths]} {
         break
     }
     set changed 0
     foreach names $paths {
+        if {[eco_out_of_time]} {
+            break
+        }
         foreach name $names {
             set inst [[ord::get_db_block] findInst $name]
             set master [[$inst getMaster] getName]

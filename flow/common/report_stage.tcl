@@ -33,7 +33,10 @@ switch $::env(REPORT_PARASITICS) {
         estimate_parasitics -global_routing
     }
     spef {
-        read_spef $::env(REPORT_SPEF)
+        # One set of extraction rules serves both corners; read once
+        # without a corner, the fast corner's hold read about 6 ps off.
+        read_spef -corner slow $::env(REPORT_SPEF)
+        read_spef -corner fast $::env(REPORT_SPEF)
     }
     default {
         error "report_stage: unknown REPORT_PARASITICS $::env(REPORT_PARASITICS)"

@@ -96,13 +96,18 @@ global_connect
 utl::info FLW 951 "Slice clock trunk built for [llength $::slice_clock_pins] slices."
 
 # ----------------------------------------------------------------------------
-# Ungated register delay
+# Register balance
 # ----------------------------------------------------------------------------
 # Without insertion delays the tree builder clocks the gates where it clocks
 # the registers, so every gated register comes one gate and one subtree
-# later. The subtrees that reach ungated registers only get delay buffers at
-# their roots until both kinds are clocked together. (With insertion delays
-# on, the builder did not finish the band's register tree in 15 minutes.)
+# later, and subtrees of unequal depth spread further (178 ps over the
+# band's registers in run E2, where only the ungated registers were delayed
+# as one). With insertion delays on, the builder did not finish the band's
+# register tree in 15 minutes. Here every branch is delayed by buffers until
+# its registers come within a few picoseconds of the band's late registers:
+# walking the tree from the root, a branch whose every register is early
+# gets one buffer at its input, and on a leaf net the early registers share
+# one buffer. Each round adds at most one stage to a path.
 proc clock_is_buffer {inst} {
     return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
@@ -116,87 +121,9 @@ proc clock_output_net {inst} {
     return "NULL"
 }
 
-# Kinds of sink under a net: gates and ungated registers, with the
-# registers' clock pins of each kind.
-proc clock_kinds {net} {
-    global clock_kind_cache
-    set key [$net getName]
-    if {[info exists clock_kind_cache($key)]} {
-        return $clock_kind_cache($key)
-    }
-    set gated 0
-    set registers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[clock_is_buffer $inst]} {
-            set output [clock_output_net $inst]
-            if {$output ne "NULL"} {
-                lassign [clock_kinds $output] sub_gated sub_registers
-                set gated [expr {$gated || $sub_gated}]
-                lappend registers {*}$sub_registers
-            }
-        } elseif {[string match {ICG*} [[$inst getMaster] getName]]} {
-            set gated 1
-        } elseif {![[$inst getMaster] isBlock]} {
-            lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    set clock_kind_cache($key) [list $gated $registers]
-    return $clock_kind_cache($key)
-}
-
-# On every net of a subtree that reaches gates, the loads that lead to
-# ungated registers only (registers, or buffers of register-only subtrees).
-proc clock_register_groups {net} {
-    set groups {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[clock_is_buffer $inst]} {
-            set output [clock_output_net $inst]
-            if {$output eq "NULL"} {
-                continue
-            }
-            lassign [clock_kinds $output] gated registers
-            if {$gated} {
-                lappend groups {*}[clock_register_groups $output]
-            } elseif {[llength $registers]} {
-                lappend loads $iterm
-            }
-        } elseif {![string match {ICG*} $master] && ![[$inst getMaster] isBlock]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads]} {
-        lappend groups [list $net $loads]
-    }
-    return $groups
-}
-
-proc clock_group_registers {loads} {
-    set registers {}
-    foreach iterm $loads {
-        set inst [$iterm getInst]
-        if {[clock_is_buffer $inst]} {
-            lappend registers {*}[lindex [clock_kinds [clock_output_net $inst]] 1]
-        } else {
-            lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $registers
-}
-
-# Mean slow-corner clock arrival of the ungated and of the gated registers
-proc clock_group_means {ungated_set} {
-    set ungated {}
-    set gated {}
+# Slow-corner clock arrival of each band register, by instance/pin name
+proc clock_register_arrivals {} {
+    set arrivals [dict create]
     dict for {clock pins} [::clock_arrival::latencies] {
         dict for {pin corners} $pins {
             set iterm [sta::sta_to_db_pin $pin]
@@ -207,63 +134,140 @@ proc clock_group_means {ungated_set} {
             if {[[$inst getMaster] isBlock]} {
                 continue
             }
+            dict set arrivals "[$inst getName]/[[$iterm getMTerm] getName]" [dict get $corners slow]
+        }
+    }
+    return $arrivals
+}
+
+# Latest register arrival under a clock net (empty if it reaches none)
+proc clock_subtree_latest {net} {
+    global clock_latest_cache clock_arrivals
+    set key [$net getName]
+    if {[info exists clock_latest_cache($key)]} {
+        return $clock_latest_cache($key)
+    }
+    set latest ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[clock_is_buffer $inst] || [string match {ICG*} [$master getName]]} {
+            set output [clock_output_net $inst]
+            set time [expr {$output eq "NULL" ? "" : [clock_subtree_latest $output]}]
+        } else {
             set name "[$inst getName]/[[$iterm getMTerm] getName]"
-            if {[dict exists $ungated_set $name]} {
-                lappend ungated [dict get $corners slow]
+            set time [expr {[dict exists $clock_arrivals $name] ? [dict get $clock_arrivals $name] : ""}]
+        }
+        if {$time ne "" && ($latest eq "" || $time > $latest)} {
+            set latest $time
+        }
+    }
+    set clock_latest_cache($key) $latest
+    return $latest
+}
+
+# One round below a net: returns the number of buffers added.
+proc clock_balance_net {net target step round buffer_master} {
+    global clock_arrivals clock_balance_count
+    set early {}
+    set added 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match {clkbuf_slice_*} [$inst getName]]} {
+            continue
+        }
+        if {[clock_is_buffer $inst] || [string match {ICG*} [$master getName]]} {
+            set output [clock_output_net $inst]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set latest [clock_subtree_latest $output]
+            if {$latest eq ""} {
+                continue
+            }
+            if {$target - $latest >= $step} {
+                lassign [$inst getLocation] x y
+                set name clkbuf_balance${round}_[incr clock_balance_count]
+                set delayed [clock_buffer $name $buffer_master $net $x $y]
+                $iterm connect $delayed
+                incr added
             } else {
-                lappend gated [dict get $corners slow]
+                incr added [clock_balance_net $output $target $step $round $buffer_master]
+            }
+        } else {
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $clock_arrivals $name]
+                && $target - [dict get $clock_arrivals $name] >= $step} {
+                lappend early $iterm
             }
         }
     }
-    if {![llength $ungated] || ![llength $gated]} {
-        error "clock: no clock arrival at the ungated or the gated registers"
+    if {[llength $early]} {
+        set x 0
+        set y 0
+        foreach iterm $early {
+            lassign [[$iterm getInst] getLocation] ix iy
+            set x [expr {$x + $ix}]
+            set y [expr {$y + $iy}]
+        }
+        set name clkbuf_balance${round}_[incr clock_balance_count]
+        set delayed [clock_buffer $name $buffer_master $net \
+            [expr {$x / [llength $early]}] [expr {$y / [llength $early]}]]
+        foreach iterm $early {
+            $iterm connect $delayed
+        }
+        incr added
     }
-    return [list [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}] \
-                 [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]]
+    return $added
+}
+
+proc clock_spread {arrivals} {
+    set times [lsort -real [dict values $arrivals]]
+    set count [llength $times]
+    return [list [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / $count}] \
+        [lindex $times [expr {int(0.99 * ($count - 1))}]] [lindex $times end]]
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_SDC)
 estimate_parasitics -placement
 
-array unset ::clock_kind_cache
-set register_groups [clock_register_groups $root_net]
-set ungated_set [dict create]
-set delay_points {}
-set index 0
-foreach group $register_groups {
-    lassign $group net loads
-    foreach pin [clock_group_registers $loads] {
-        dict set ungated_set $pin 1
+# The target is the 99th percentile of the first arrivals, so that a few
+# late registers do not set it, and it stays fixed: taken afresh each
+# round, it rose by one stage a round with the registers that overshot it.
+# A branch is delayed when it is early by more than the step, about half of
+# one buffer's delay (24 ps at SS), so that the registers end within about
+# one step of the target.
+set step 12e-12
+set ::clock_balance_count 0
+set target ""
+for {set round 0} {$round < 16} {incr round} {
+    set ::clock_arrivals [clock_register_arrivals]
+    if {![dict size $::clock_arrivals]} {
+        error "clock: no clock arrival at the band registers"
     }
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
-    lappend delay_points [list $index $net $loads $x $y]
-    incr index
-}
-if {![dict size $ungated_set]} {
-    error "clock: no ungated registers found"
-}
-utl::info FLW 954 "[dict size $ungated_set] ungated registers in [llength $delay_points] groups."
-
-set added 0
-while {1} {
-    lassign [clock_group_means $ungated_set] ungated_mean gated_mean
-    utl::info FLW 953 [format "Ungated registers %.1f ps, gated registers %.1f ps, %d delay stages." \
-        [expr {$ungated_mean * 1e12}] [expr {$gated_mean * 1e12}] $added]
-    if {$ungated_mean >= $gated_mean - 8e-12 || $added >= 16} {
+    lassign [clock_spread $::clock_arrivals] earliest mean percentile latest
+    if {$target eq ""} {
+        set target $percentile
+    }
+    array unset ::clock_latest_cache
+    set added [clock_balance_net $root_net $target $step $round $delay_master]
+    utl::info FLW 953 [format "Band registers %.1f to %.1f ps, mean %.1f, target %.1f: %d buffers added." \
+        [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$mean * 1e12}] \
+        [expr {$target * 1e12}] $added]
+    if {!$added} {
         break
     }
-    set next {}
-    foreach point $delay_points {
-        lassign $point index net loads x y
-        set delayed [clock_buffer clkbuf_register_delay${added}_$index $delay_master $net $x $y]
-        foreach iterm $loads {
-            $iterm connect $delayed
-        }
-        lappend next [list $index $delayed $loads $x $y]
-    }
-    set delay_points $next
-    incr added
     global_connect
     estimate_parasitics -placement
 }
@@ -273,8 +277,9 @@ while {1} {
 # ----------------------------------------------------------------------------
 # A slice register is clocked at the trunk's arrival plus the slice's
 # internal latency, which its Liberty view gives as the mean of its clock
-# tree paths. The band's own tree is delayed at its root by buffers until
-# its registers come no earlier than that, so both levels share one edge.
+# tree paths. The band's own tree, or else the slice trunk, is delayed at
+# its root by buffers until both come within 10 ps, so that both levels
+# share one edge.
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_SDC)
 estimate_parasitics -placement
@@ -324,19 +329,31 @@ foreach iterm [$root_net getITerms] {
     }
 }
 set tree_net $root_net
+set slice_net $trunk_root
+set slice_loads [list [[ord::get_db_block] findInst clkbuf_slice_repeat]]
 set added 0
 while {1} {
     lassign [clock_means $slice_pins] top_mean slice_pin_mean
     set slice_mean [expr {$slice_pin_mean + $internal}]
     utl::info FLW 952 [format "Band registers %.1f ps, slice registers %.1f ps, %d delay buffers." \
         [expr {$top_mean * 1e12}] [expr {$slice_mean * 1e12}] $added]
-    if {$top_mean >= $slice_mean - 10e-12 || $added >= 24} {
+    if {abs($top_mean - $slice_mean) <= 10e-12 || $added >= 24} {
         break
     }
-    set tree_net [clock_buffer clkbuf_band_delay$added $delay_master $tree_net \
-        [expr {$port_x + (3 + $added) * $dbu}] $port_y]
-    foreach iterm $tree_loads {
-        $iterm connect $tree_net
+    if {$top_mean < $slice_mean} {
+        set tree_net [clock_buffer clkbuf_band_delay$added $delay_master $tree_net \
+            [expr {$port_x + (3 + $added) * $dbu}] $port_y]
+        foreach iterm $tree_loads {
+            $iterm connect $tree_net
+        }
+    } else {
+        # The balanced band comes later than the slices: the slice trunk
+        # is delayed after its root instead.
+        set slice_net [clock_buffer clkbuf_slice_delay$added $delay_master $slice_net \
+            [expr {$root_x + (1 + $added) * $dbu}] $port_y]
+        foreach inst $slice_loads {
+            [$inst findITerm A] connect $slice_net
+        }
     }
     incr added
     global_connect

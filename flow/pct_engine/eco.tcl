@@ -5,4 +5,6 @@
 # The last setup and hold misses after routing are repaired by threshold
 # voltage swaps, which keep every wire.
 set ::env(ECO_HOLD_MARGIN) 4
+# At 38,000 cells each swap retimes for long: the loops stop after 30 minutes.
+set ::env(ECO_TIME_LIMIT) 1800
 source $::env(FLOW_COMMON)/eco_swap.tcl
