@@ -5,12 +5,13 @@ include = "signoff/pct_engine.limits.toml"
 design  = "designs/pct_engine.json"
 
 [vars]
-views = "build/pct_slice/views"
+views   = "build/pct_slice/views"
+variant = "base"
 
 [files]
-synth = "build/pct_engine/results/asap7/pct_engine/base/1_2_yosys.v"
-odb   = "build/pct_engine/results/asap7/pct_engine/base/6_final.odb"
-gds   = "build/pct_engine/results/asap7/pct_engine/base/6_final.gds"
+synth = "build/pct_engine/results/asap7/pct_engine/$variant/1_2_yosys.v"
+odb   = "build/pct_engine/results/asap7/pct_engine/$variant/6_final.odb"
+gds   = "build/pct_engine/results/asap7/pct_engine/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
