@@ -19,16 +19,18 @@ FLAT_SLICE_NETLIST  ?= $(FLAT_SLICE_RUN)/layout/final.v
 FLAT_ENGINE_NETLIST ?= $(FLAT_ENGINE_RUN)/layout/final.v
 FLAT_SPEF_ss        ?= SS
 FLAT_SPEF_ff        ?= FF
+FLAT_VARIANT_pct_slice  ?= base
+FLAT_VARIANT_pct_engine ?= $(ENGINE_VARIANT)
 
 .PHONY: flat-inputs
 flat-inputs:
-	for level in pct_slice pct_engine; do \
-	    results=$(FLAT_ROOT)/build/$$level/results/asap7/$$level/base; \
-	    mkdir -p $(FLAT_INPUTS)/$$level/layout $(FLAT_INPUTS)/$$level/parasitics; \
-	    cp $$results/6_final.v $(FLAT_INPUTS)/$$level/layout/final.v; \
-	    cp $$results/6_final.spef $(FLAT_INPUTS)/$$level/parasitics/SS.spef; \
-	    cp $$results/6_final.spef $(FLAT_INPUTS)/$$level/parasitics/FF.spef; \
-	done
+	$(foreach level,pct_slice pct_engine, \
+	    mkdir -p $(FLAT_INPUTS)/$(level)/layout $(FLAT_INPUTS)/$(level)/parasitics && \
+	    cp $(FLAT_ROOT)/build/$(level)/results/asap7/$(level)/$(FLAT_VARIANT_$(level))/6_final.v \
+	        $(FLAT_INPUTS)/$(level)/layout/final.v && \
+	    cp $(FLAT_ROOT)/build/$(level)/results/asap7/$(level)/$(FLAT_VARIANT_$(level))/6_final.spef \
+	        $(FLAT_INPUTS)/$(level)/parasitics/SS.spef && \
+	    cp $(FLAT_INPUTS)/$(level)/parasitics/SS.spef $(FLAT_INPUTS)/$(level)/parasitics/FF.spef && ) true
 FLAT_OUT            ?= $(FLAT_WORK)/timing
 FLAT_IDEAL_CLOCK    ?= 0
 

@@ -103,8 +103,27 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "report_parasitic_annotation gave no driver counts"
 }
-if {$unannotated > 0 || $partial > 0} {
-    fail "$unannotated drivers unannotated and $partial partly annotated (annotation.rpt)"
+
+# The tree builder's dummy loads (clkload*) drive no net, so they have
+# nothing to annotate. Every other unannotated driver fails the session.
+set dangling 0
+set listed 0
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr dangling
+    }
+}
+if {$listed != $unannotated + $partial} {
+    fail "annotation.rpt lists $listed drivers, not [expr {$unannotated + $partial}]"
+}
+puts "flat timing: $dangling unannotated drivers without a net left out"
+if {$unannotated - $dangling > 0 || $partial > 0} {
+    fail "[expr {$unannotated - $dangling}] drivers unannotated and $partial partly annotated (annotation.rpt)"
 }
 
 # ============================================================================

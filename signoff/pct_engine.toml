@@ -23,6 +23,14 @@ name = "shift"
 sdc  = ["constraints/pct_engine.sdc"]
 vars = { ENGINE_MODE = "shift" }
 
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[39]", "res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]",
+          "res_data[45]", "res_data[46]", "res_data[47]", "res_data[48]", "res_data[49]",
+          "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]",
+          "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]"]
+reason = "record bits that no record kind uses are 0 (doc/spec.rst, section 4)"
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]

@@ -40,8 +40,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # The slices bring their supplies out as M6 straps. The core grid's M7
 # straps cross them, and via stacks land on every crossing.
+
+# The band's outer rails lie exactly one row halo from the slices. With the
+# row halo here too, the M5 stripes stopped short of the top VDD rail, which
+# was then fed along M1 and M2 alone and dropped 14.9 mV (run E2). With half
+# the row halo the stripes cross both outer rails.
+set grid_halo_y [expr {$::env(MACRO_ROWS_HALO_Y) / 2}]
 define_pdn_grid -name slices -macro -cells pct_slice -voltage_domains CORE \
-    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-               $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+    -halo [list $::env(MACRO_ROWS_HALO_X) $grid_halo_y $::env(MACRO_ROWS_HALO_X) $grid_halo_y]
 
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
