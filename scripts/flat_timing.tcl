@@ -108,11 +108,18 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 # nothing to annotate. Every other unannotated driver fails the session.
 set dangling 0
 set listed 0
+set section ""
 foreach line [split $annotation \n] {
-    if {![regexp {^\s+(\S+)$} $line -> name]} {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+        continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} {
         continue
     }
     incr listed
+    if {$section ne "unannotated"} {
+        continue
+    }
     set pin [get_pins -quiet $name]
     if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
         incr dangling

@@ -107,7 +107,8 @@ foreach master $block_masters {
 }
 
 # Registers on port paths, those that take a data input or drive an output.
-# The clock and the test controls, which reach every scan flop, are left out.
+# The clock and the test controls, which reach every scan flop, are left out,
+# and so are macros, whose registers sit behind their own clock tree.
 set sinks [dict merge $registers $macros]
 set inputs [lmap port [all_inputs] {
     if {[get_full_name $port] in {clk dft_se dft_tm}} {
@@ -126,14 +127,16 @@ foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     }
     if {[dict exists $sink_of_cell $cell]} {
         foreach name [dict get $sink_of_cell $cell] {
-            dict set input_registers $name [dict get $sinks $name]
+            if {[dict exists $registers $name]} {
+                dict set input_registers $name [dict get $registers $name]
+            }
         }
     }
 }
 set output_registers {}
 foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     set name [get_full_name $pin]
-    if {[dict exists $sinks $name]} {
+    if {[dict exists $registers $name]} {
         dict set output_registers $name $pin
     }
 }
@@ -182,4 +185,13 @@ puts ""
 if {[llength $empty]} {
     stop "no sinks found for [join $empty {, }]"
 }
+
+# Port registers against the mean of all registers
+set register_times [arrivals $registers]
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set farthest 0.0
+foreach time [arrivals [dict merge $input_registers $output_registers]] {
+    set farthest [expr {max($farthest, abs($time - $register_mean))}]
+}
+puts [format "Port registers: at most %.1f ps from the registers' mean of %.1f ps" $farthest $register_mean]
 puts "report_clock: done"
