@@ -11,7 +11,7 @@ PYTHON      ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci model-test sim bench-signoff mutants coverage early check-floorplan signoff clean \
+.PHONY: all ci model-test sim sim-large bench-signoff mutants coverage early check-floorplan signoff clean \
         check-layout check-layout-selftest clock-report \
         scan-sim scan-sim-slice scan-sim-engine scan-sim-broken reset-sim reset-sim-broken
 
@@ -42,6 +42,12 @@ sim: $(SIM_DIR)/Vpct_engine_tb
 	  echo "== $$args"; \
 	  $(SIM_DIR)/Vpct_engine_tb $$args +period_ns=1 | grep -v "^- " | tail -4; \
 	done
+
+# Groups above 2^23 rows, about 38 million cycles, so not among the sign-off runs
+sim-large: $(SIM_DIR)/Vpct_engine_tb
+	$(SIM_DIR)/Vpct_engine_tb +test=large +period_ns=1 | grep -v "^- " >$(SIM_DIR)/large.log || { tail -5 $(SIM_DIR)/large.log; exit 1; }
+	tail -3 $(SIM_DIR)/large.log
+	test "$$(tail -1 $(SIM_DIR)/large.log)" = "BENCH PASS"
 
 # ----------------------------------------------------------------------------
 # Sign-off command, function checks (each run in its own folder)

@@ -1002,7 +1002,12 @@ reset         minimum length, mid-traffic on both streams, random start
               state, access in the first cycle after reset
 mapping       every group's slice and bank, configuration lanes, last
               bank's ranks changed between batches
+large         groups 48 and 55 with 9,437,184 rows each at 95% and 1.0, so
+              that both ranks lie above 2\ :sup:`23`
 ============  ================================================================
+
+The ``large`` run takes about 38 million cycles and is run by ``make
+sim-large``, not by the sign-off command, whose runs must stay short.
 
 The eight-edge bound of section 7.1 is checked by assertions in the RTL during
 every run. The testbench takes its sizes from ``pct_pkg``, and every run must

@@ -1352,6 +1352,51 @@ module pct_engine_tb;
   endtask
 
   // ==========================================================================
+  // Run: groups above 2^23 rows (outside the sign-off runs)
+  // ==========================================================================
+
+  // The last bank's groups in slices 0 and 7 (48 and 55) get LARGE_ROWS rows
+  // each, one row of each in every beat. At 95% and at 1.0 both rank indices
+  // lie above 2^23, so bit 23 of a count, of a rank and of the scan's remaining
+  // index carries the result. The rows are generated on the fly, because a
+  // stored plan of this size would not fit the bench's queues. +rows=N
+  // shortens the run for a trial of the run itself.
+  localparam int LARGE_ROWS  = (1 << 23) + (1 << 20);
+  localparam int LARGE_QUEUE = 32;
+
+  function automatic logic [255:0] large_beat(int unsigned row);
+    logic [255:0] beat;
+    beat = '0;
+    beat[255:248] = BEAT_ROWS;
+    beat[0 +: 40] = {1'b1, 7'(GROUPS - SLICES), 32'(row) * 32'h9E37_79B1};
+    beat[64 +: 40] = {1'b1, 7'(GROUPS - 1), ~(32'(row) * 32'h85EB_CA6B)};
+    return beat;
+  endfunction
+
+  task automatic run_large();
+    int unsigned rows;
+    rows = LARGE_ROWS;
+    void'($value$plusargs("rows=%d", rows));
+    bench.cycle_limit = 3 * PASSES * longint'(rows) + 200000;
+    bench.use_ready(READY_ALWAYS, 100);
+    bench.gap_percent = 0;
+    bench.plan_random_config();
+    bench.plan_percent(GROUPS - SLICES, 95);
+    bench.plan_median[GROUPS - 1] = 1'b0;
+    bench.plan_code[GROUPS - 1] = CODE_ONE;
+    bench.send_config(ENTRY_BEATS, 0, -1, 0);
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int unsigned row = 0; row < rows; row++) begin
+        bench.send(large_beat(row), 0);
+        while (bench.drive_beats.size() >= LARGE_QUEUE && !bench.stop) @(negedge clk);
+      end
+      bench.send_marker(0);
+    end
+    if (rows == LARGE_ROWS && bench.expected_rank(rows, bench.plan_code[GROUPS - SLICES], 1'b0) <= (1 << 23))
+      bench.report_error($sformatf("%0d rows put no rank of group %0d above 2^23", rows, GROUPS - SLICES));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1371,6 +1416,7 @@ module pct_engine_tb;
       "review":   run_review();
       "reset":    run_reset();
       "mapping":  run_mapping();
+      "large":    run_large();
       default:    bench.report_error($sformatf("unknown test %s", bench.test_name));
     endcase
 

@@ -30,7 +30,7 @@ The table gives each target against the latest measured figure, with the run tha
 | Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S4 |
 | Engine top cells | estimate 17,000, ceiling 34,000 | 32,008 at synthesis | E2 |
 | Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S4, `make coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 caught | S4 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S4 for the slice, both levels again in the runs of section Mutant survivors |
 | Slice DRC, LVS, routing | no class of error beyond a stock block's | 0 DRC, 0 router markers, LVS passes | S4 |
 | Scan shift, slice | every chain shifts exactly its length | 4 of 4 chains (1,080, 1,080, 1,080, 1,081 flops) | `make scan-sim-slice` on the S4 database |
 | Reset from an all-X state | no unknown control output after release | passes, `in_ready` first 1 at E + 142 | `make reset-sim` |
@@ -48,6 +48,7 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | Target | What it does |
 |---|---|
 | `make sim` | builds the testbench in Verilator and runs every run |
+| `make sim-large` | the testbench's `large` run, two groups of 9,437,184 rows, which is too long for the sign-off runs |
 | `make coverage` | line and branch coverage of the bench runs at both levels |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final` | the slice flow stage by stage, `slice-final` with the ECO and the GDS |
 | `make slice-abstract`, `make slice-handoff` | the slice's LEF and Liberty views (SS, TT, FF, each in a session of its own), and the hand-off set: GDS, LEF, Liberty, netlist, SPEF and SDC under build/pct_slice/handoff |
@@ -72,6 +73,22 @@ scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_shar
 
 scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers. On the S4 database it reports registers at 270.6 to 330.6 ps (mean 297.2 ps) and the register-file clock pins at 345.5 to 359.8 ps, at SS with placement-estimated parasitics. scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`.
 
+## Mutant survivors
+
+The mutant check draws its slice mutants with the slice ports as free inputs, but the slice is tested where it stands, as `u_slice0` to `u_slice7` under the engine testbench. The top drives every slice in one fixed sequence, which the check's proofs do not know, so some slice mutants survive without changing any engine output. The survivors of the runs `signoff run signoff/pct_slice.toml -j 4 --only mutants --out build/signoff/mut_slice` and `signoff run signoff/pct_engine.toml -j 4 --only mutants --out build/signoff/mut_engine` on the commit that adds this section are listed below. Slice survivors 20, 29, 96 and 108 and engine survivors 5 and 108 were also applied by hand to every slice of a copy of the RTL. Each copy passed the eight sign-off runs and 35 runs more (random seeds 3 to 22, and reset, errors, review and mapping with other seeds).
+
+| Level | Number | Mutant | Why no run catches it |
+|---|---|---|---|
+| slice | 20 | rtl/pct_group_state.sv:57, bank 0's `rank_valid` term held at 1 | The multiplier's bank register rests at the last bank between rank steps. Bank 0 then takes a stale rank only before the first rank step after reset and at the start of each step, ahead of its own rank and of any scan. The same change in bank 6 fails every run. |
+| slice | 28 | rtl/pct_scan.sv:162, bit 23 of bank 6's rank index at the scan start held at 0 | The rank index exceeds 2^23 only in a group of more than 2^23 rows. The `large` run fails on it (two results wrong after 37,749,549 cycles, 600 s), and passes on the RTL in 658 s. |
+| slice | 29 | rtl/pct_scan.sv:128, bit 4 of the last-word compare held at 1 | An extra update at word 111 writes the same prefix and rank that word 127 writes again. Rows are held off during it, and every result request comes after word 127. |
+| slice | 96 | rtl/pct_bank_pipe.sv:75, the sweep read term of bank 0's read enable held at 1 | The extra register-file reads are never loaded into a count or a scan sum. This is a case that the check sets aside for RAM pins, but its analysis did not decide it. |
+| slice | 108 | rtl/pct_rank_mul.sv:305, the multiplier's `busy` held at 0 | The sequencer reads `sta_idle` only before a clear sweep, after reset or an abort in ROWS, and no rank step runs then. |
+| engine | 5 | rtl/pct_scan.sv:162, `scan_start` held at 0 for the found difference of `u_slice5` | A scan never starts while a compare is pending, which the scan's own assertion also holds. |
+| engine | 19 | rtl/pct_bank_pipe.sv:179, reset of `forward1_valid` removed in `u_slice5` | The flag follows a reset flag, so it clears within the four-edge minimum reset. |
+| engine | 23 | rtl/pct_rank_mul.sv:135, bit 24 of the issued count held at 0 in `u_slice7` | It needs more than 2^24 rows in one group, twice the `large` run. |
+| engine | 108 | rtl/pct_bank_pipe.sv:62, a bank pipeline's clock-gate enable held open in `u_slice1` | The registers behind the gate then load in idle cycles too, but every value that is used is loaded in a cycle in which the gate is open anyway. |
+
 ## Known weaknesses
 
 - The engine's ECO stage, GDS, sign-off run and flat timing have not run to the end on run E2. The engine scan shift simulation has run only on the placed netlist of run P2 (36 of 36 chains).
@@ -82,7 +99,7 @@ scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gat
 - The register file has a typical view only, so paths through it and its power are estimates, as the sign-off notes say.
 - The engine's IR check feeds the grid over all its M9 pins, not at bump positions, so the engine drop it reports is optimistic.
 - The testbench sizes its key lists by the 7-bit group field instead of by `GROUPS`, because Verilator 5.046 loses `push_back` on an element of a queue array whose size is not a power of two. Its self-test fails if a push goes astray.
-- Mutant survivors at S4: a rank-valid term of the group state, the scan's `scan_start` and last-word terms, the bank pipeline's sweep read and the multiplier's busy flag. They have no directed test yet. Earlier survivors: a removed reset of a bank pipeline's forward valid flag and a clock-gate enable held open change no output, and bit 24 of the multiplier's issue counter needs 2^24 rows in one group.
+- Nine mutants of the sign-off draws survive (section Mutant survivors). Seven change no output of the engine, and two need more rows than the sign-off runs can send in their 40 s, one of which the `large` run catches outside the sign-off command.
 - Two branches of the top level are never taken: the last `else` of `STATE_DRAIN` (rtl/pct_sequencer.sv), which the present latencies make unreachable, and the saturation of the dropped-row count (rtl/pct_distributor.sv), which needs 2^32 out-of-range rows.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
 - The outline script sizes the slice core from each new netlist, although the specification fixes the outline after the first synthesis.
