@@ -80,7 +80,7 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 | Level | Number | Mutant | Why no run catches it |
 |---|---|---|---|
 | slice | 20 | rtl/pct_group_state.sv:57, bank 0's `rank_valid` term held at 1 | The multiplier's bank register rests at the last bank between rank steps. Bank 0 then takes a stale rank only before the first rank step after reset and at the start of each step, ahead of its own rank and of any scan. The same change in bank 6 fails every run. |
-| slice | 28 | rtl/pct_scan.sv:162, bit 23 of bank 6's rank index at the scan start held at 0 | The rank index exceeds 2^23 only in a group of more than 2^23 rows. The `large` run fails on it (two results wrong after 37,749,549 cycles, 600 s), and passes on the RTL in 658 s. |
+| slice | 28 | rtl/pct_scan.sv:162, bit 23 of bank 6's rank index at the scan start held at 0 | The rank index exceeds 2^23 only in a group of more than 2^23 rows. The `large` run fails on it, with the results of groups 48 and 55 wrong after 37,749,549 cycles, both on a hand-mutated RTL copy and on the check's own mutated netlist (`+signoff_mutant=28`). It passes on the RTL in 563 s. |
 | slice | 29 | rtl/pct_scan.sv:128, bit 4 of the last-word compare held at 1 | An extra update at word 111 writes the same prefix and rank that word 127 writes again. Rows are held off during it, and every result request comes after word 127. |
 | slice | 96 | rtl/pct_bank_pipe.sv:75, the sweep read term of bank 0's read enable held at 1 | The extra register-file reads are never loaded into a count or a scan sum. This is a case that the check sets aside for RAM pins, but its analysis did not decide it. |
 | slice | 108 | rtl/pct_rank_mul.sv:305, the multiplier's `busy` held at 0 | The sequencer reads `sta_idle` only before a clear sweep, after reset or an abort in ROWS, and no rank step runs then. |
