@@ -93,6 +93,8 @@ SLICE_CLOCK_DB    ?= $(SLICE_FINAL_DB)
 ENGINE_CLOCK_DB   ?= $(ENGINE_FINAL_DB)
 SLICE_CLOCK_LIBS  ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 ENGINE_CLOCK_LIBS ?= $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
+SLICE_CLOCK_SPEF  ?= $(SLICE_RESULTS)/6_final.spef
+ENGINE_CLOCK_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
 CHECK_DIR         := $(BUILD)/checks
 
 # Both levels always run. The log is shown whole when it holds no verdict.
@@ -114,7 +116,7 @@ check-layout-selftest:
 	scripts/selftest_layout.sh $(SLICE_FINAL_DB) $(ENGINE_FINAL_DB) $(CHECK_DIR)/selftest
 
 define clock_report
-	CLOCK_DB=$(2) CLOCK_SDC=$(3) CLOCK_LIBS="$(4)" openroad -exit -no_init scripts/report_clock.tcl \
+	CLOCK_DB=$(2) CLOCK_SDC=$(3) CLOCK_LIBS="$(4)" CLOCK_SPEF=$(5) openroad -exit -no_init scripts/report_clock.tcl \
 	    > $(CHECK_DIR)/clock_$(1).log 2>&1 || status=1; \
 	sed -nE '/^Clock clk/,/^(report_clock|FAIL)/{/^FAIL/!p}' $(CHECK_DIR)/clock_$(1).log; \
 	grep -q '^report_clock: done' $(CHECK_DIR)/clock_$(1).log \
@@ -124,8 +126,8 @@ endef
 clock-report:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
-	$(call clock_report,slice,$(SLICE_CLOCK_DB),constraints/pct_slice.sdc,$(SLICE_CLOCK_LIBS)) \
-	$(call clock_report,engine,$(ENGINE_CLOCK_DB),constraints/pct_engine.sdc,$(ENGINE_CLOCK_LIBS)) \
+	$(call clock_report,slice,$(SLICE_CLOCK_DB),constraints/pct_slice.sdc,$(SLICE_CLOCK_LIBS),$(SLICE_CLOCK_SPEF)) \
+	$(call clock_report,engine,$(ENGINE_CLOCK_DB),constraints/pct_engine.sdc,$(ENGINE_CLOCK_LIBS),$(ENGINE_CLOCK_SPEF)) \
 	exit $$status
 
 # ----------------------------------------------------------------------------
