@@ -151,6 +151,9 @@ The kit's standard-cell Liberty gives warning 1212 (timing group from an
 output port) for many cells, and only that warning is let through. A net that
 crosses into a slice stays partly annotated until that instance's SPEF is
 read, so a missing ``read_spef -path`` is caught by the annotation check.
+The tree builder's dummy loads (``clkload*``) drive no net and have nothing
+to annotate, so an unannotated driver without a net is counted apart and
+does not fail the session.
 
 ``make flat-timing-fail`` breaks one input at a time and expects each session
 to stop with its own message: the engine SPEF missing, the slice netlist
