@@ -94,6 +94,8 @@ ENGINE_SLICE_DEPS = $(if $(SLICE_STAMPS), \
 # ============================================================================
 # Stages
 # ============================================================================
+$(ENGINE_STAMPS)/synth.hash: | $$(ENGINE_SLICE_DEPS)
+
 # The slice's views come first, but the engine reruns only when their
 # content changes, which synth.hash (Liberty), floorplan.hash (LEF) and
 # final.hash (GDS) follow.

@@ -71,7 +71,7 @@ The slice has one tree for its registers and its register files. The tree is bui
 
 scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the routed slice of run S4 every check passes (53.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6).
 
-scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers. On the S4 database it reports registers at 270.6 to 330.6 ps (mean 297.2 ps) and the register-file clock pins at 345.5 to 359.8 ps, at SS with placement-estimated parasitics. scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`.
+scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. On the slice's final database (run S5) it reports registers at 229.8 to 285.7 ps (mean 263.3 ps), the register-file clock pins at 297.9 to 309.5 ps and port registers within 20.0 ps of the mean, at SS. scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`.
 
 ## Mutant survivors
 
@@ -105,5 +105,4 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - The outline script sizes the slice core from each new netlist, although the specification fixes the outline after the first synthesis.
 - In a flat session the engine SDC takes its mean clock arrival over every register it finds, those of the slices included. The engine port budgets are then counted from another mean than at the engine level.
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1, for which the specification gives no value in shift.
-- The clock report times with placement-estimated parasitics, also on routed databases.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
