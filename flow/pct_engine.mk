@@ -177,7 +177,7 @@ $(ENGINE_STAMPS)/final.done: $(ENGINE_STAMPS)/eco.done $(ENGINE_STAMPS)/final.ha
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: engine-synth engine-floorplan engine-place engine-clean
+.PHONY: engine-synth engine-floorplan engine-place engine-clean engine-picture
 .PHONY: engine-cts engine-grt engine-route engine-final
 
 engine-cts: $(ENGINE_STAMPS)/cts.done
@@ -187,6 +187,11 @@ engine-grt: $(ENGINE_STAMPS)/grt.done
 engine-route: $(ENGINE_STAMPS)/route.done
 
 engine-final: $(ENGINE_STAMPS)/final.done
+
+engine-picture: $(ENGINE_STAMPS)/final.done
+	QT_QPA_PLATFORM=offscreen $(ENGINE_ORFS) run RUN_LOG_NAME_STEM=6_picture \
+	    RUN_SCRIPT=$(ENGINE_TCL)/picture.tcl PICTURE_ROUTING=1 \
+	    PICTURE_ODB=$(ENGINE_RESULTS)/6_final.odb PICTURE_PNG=$(ENGINE_WORK)/pct_engine_final.png
 
 engine-synth: $(ENGINE_STAMPS)/synth.done
 	@grep -E "Chip area|cells$$" $(ENGINE_REPORTS)/synth_stat.txt | tail -3
