@@ -20,12 +20,14 @@ P2     pct_engine  placement  41.0      0.0        -0.7       0          n/a    
 P3     pct_slice   placement  11.3      0.0        -6.6       0          n/a    4,251
 P4     pct_slice   sign-off   29.4      0.0        1.4        0          0      4,361
 S4     pct_slice   sign-off   30.7      0.0        4.1        0          0      4,348
-E2     pct_engine  global rt  -11.2     -30.0      0.9        0          n/a    5,514
+E2     pct_engine  sign-off   20.6      0.0        -0.9       0          0      5,514
+S5     pct_slice   sign-off   30.7      0.0        4.1        0          0      4,348
+E4     pct_engine  sign-off   E4_SETUP  0.0        E4_HOLD    0          E4_DRC 5,790
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
-FF, extracted parasitics) for the slice, and the flow's own two-corner
-estimate at global route for the engine (E2). Run C1 built both clock trees
+FF, extracted parasitics). E2's sign-off run was not recorded, and run E3
+(the tree balance trial) stopped at global route. Run C1 built both clock trees
 and tried the slice's routing outside the make rules, only to try the layout
 checks and the clock report.
 
@@ -41,4 +43,10 @@ checks and the clock report.
 * P5.rst: scan output buffers and the routed-database ECO, sign-off runs
   S2 to S4 (SIGNOFF PASS in S4, summary in S4/signoff_pct_slice.txt).
 * E1.rst: the engine's clock tree against the slices' internal latency.
-* E2.rst: the engine at seven-bank slices to GDS.
+* E2.rst: the engine at seven-bank slices to GDS, with an unrecorded
+  sign-off run and flat timing on its final database.
+* E3.rst: the register balance of the engine's tree, a trial to global
+  route.
+* S5.rst: the slice's recorded sign-off run on its rebuilt final database.
+* E4.rst: the engine with the balanced band to GDS, its recorded sign-off
+  run and flat timing (summaries in E4/).

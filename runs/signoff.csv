@@ -1,4 +1,19 @@
 name,figure,value
+pct_engine,batch_cycle_ratio,1.02492
+pct_engine,bench_batch_cycles,2673
+pct_engine,bench_batch_rows,2048
+pct_engine,cell_area_um2,5789.94
+pct_engine,core_area_um2,127317
+pct_engine,die_area_um2,129025
+pct_engine,excepted_endpoints,0
+pct_engine,exceptions,2
+pct_engine,hold_slack_ns,0.003825
+pct_engine,period_ns,1
+pct_engine,power_mw,532.426
+pct_engine,setup_slack_ns,0.005221
+pct_engine,synth_cells,32000
+pct_engine,timed_endpoints,28312
+pct_engine,wire_length_um,351381
 pct_slice,bench_batch_cycles,2673
 pct_slice,bench_batch_rows,2048
 pct_slice,cell_area_um2,4347.55

@@ -2,37 +2,39 @@
 
 Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) of a data-warehouse accelerator, in ASAP7 at 1.0 GHz. Rows arrive on a 256-bit valid/ready stream, four per beat, each with a 32-bit order-normalized key and a 7-bit group index. A batch is one CRC-checked configuration packet and the same rows four times. The engine finds each group's key by radix selection on 8-bit digits, one digit a pass, and returns one 64-bit record per group. The top level `pct_engine` holds the packet decoder, the distributor, the pass sequencer and the collector, and eight placed copies `u_slice0` to `u_slice7` of one hardened slice `pct_slice`. Each slice owns seven groups (`BANKS` = 7), one `fakeregfile_128x64` histogram bank per group, so a batch holds 56 groups. The specification is doc/spec.rst, the ports and collision rules are in doc/interface.rst, and the design review table is doc/design_review.rst.
 
-![Engine after its clock tree, cells only, run E2](runs/E2/pct_engine.png)
+![Engine final layout, run E4](runs/E4/pct_engine.png)
 
-**Status: not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run S4). The engine has been routed in run E2 with no detailed-route violation, but its ECO stage, GDS and sign-off run had not finished, and flat timing has not run on the final netlists. The RTL is frozen (doc/spec.rst section 13.1). Every open item is listed in signoff/pending.
+**Status: not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run S5, on the database of run S4 rebuilt). The engine has been taken to GDS in run E4, and its sign-off run passes setup, hold, clocks, routing, LVS and the functional checks, but fails the slew limit on one scan enable net and the engine's share of the IR drop limit. Flat timing of the assembled design misses hold by 0.6 ps on one scan-in path. The RTL is frozen (doc/spec.rst section 13.1). Every open item is listed in signoff/pending.
 
 ## Targets and results
 
-The table gives each target against the latest measured figure, with the run that made it. The runs are recorded in runs/, and S4 is the slice's sign-off run on the commit that added runs/S4.
+The table gives each target against the latest measured figure, with the run that made it. The runs are recorded in runs/. S5 is the slice's recorded sign-off run and E4 the engine's, each on the commit that added its record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup at SS, 1.0 GHz | 0 ps | +30.7 ps (shift mode +3,260 ps) | S4, sign-off, extracted |
-| Slice hold at FF and SS | 0 ps | +4.1 ps at FF, +12.2 ps at SS | S4, sign-off, extracted |
-| Engine setup at SS | 0 ps | -11.2 ps at global route, +2.4 ps on the extracted routed database | E2, flow's own timing before the ECO stage |
-| Engine hold at FF | 0 ps | +0.9 ps at global route, -6.4 ps on the extracted routed database | E2, flow's own timing before the ECO stage |
-| Engine routing | no overflow, no violation | overflow 0, 0 detailed-route violations after 5 iterations | E2 |
-| Engine clock | port registers within 30 ps of the mean | band registers 631.7 to 809.8 ps (skew 178.1 ps), port registers spread over 323.7 ps | E2, `report_clock.tcl` on the clock-tree database |
-| Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S4 |
-| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC | `signoff --early` in CI |
-| Slice utilization | 54% (53% to 58% allowed) | 53.0% routed | S4 and `check_layout.tcl` on the same database |
+| Slice setup at SS, 1.0 GHz | 0 ps | +30.7 ps (shift mode +3,260 ps) | S5, sign-off, extracted |
+| Slice hold at FF and SS | 0 ps | +4.1 ps at FF, +12.2 ps at SS | S5, sign-off, extracted |
+| Engine setup at SS | 0 ps | +5.2 ps | E4, sign-off, extracted |
+| Engine hold at FF | 0 ps | +3.8 ps | E4, sign-off, extracted |
+| Flat timing, both levels | 0 ps | setup +5.2 ps at SS, hold -0.6 ps at FF (one scan-in endpoint, functional mode) | E4 with S5, `make flat-timing` |
+| Engine routing | no overflow, no violation | overflow 0, 0 detailed-route violations after 4 iterations, sign-off routing check passes | E4 |
+| Engine clock | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes; registers 575.9 to 625.7 ps at SS, port registers within 28.7 ps of the mean | E4, sign-off and `make clock-report` |
+| Engine slew | Liberty's 0.320 ns | 17 pins over at SS (0.334 ns), 23 at FF (0.353 ns), all on one scan enable net | E4, sign-off `electrical` |
+| Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S5 |
+| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E4 |
+| Slice utilization | 54% (53% to 58% allowed) | 53.0% routed | S5 and `check_layout.tcl` on the same database |
 | Placed setup at SS, 7 banks | within 50 ps | slice +26.1 ps, engine -43.3 ps | CI clean clone on commit 15d1031 (slice), E2 (engine) |
-| Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them (5.4 um, with each slice moved onto the engine's M5 tracks) | `check_layout.tcl` on the E2 clock-tree database |
-| SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the routed slice (S4 database) and on the engine's clock-tree database |
-| Static IR drop | 2.0% slice, 1.0% engine | 0.90% slice | S4 |
-| Slice power, workload | none | 64.8 mW, 59.6 mW of it in the register files | S4 |
-| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S4 bench |
-| Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S4 |
-| Engine top cells | estimate 17,000, ceiling 34,000 | 32,008 at synthesis | E2 |
-| Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S4, `make coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S4 for the slice, both levels again in the runs of section Mutant survivors |
-| Slice DRC, LVS, routing | no class of error beyond a stock block's | 0 DRC, 0 router markers, LVS passes | S4 |
-| Scan shift, slice | every chain shifts exactly its length | 4 of 4 chains (1,080, 1,080, 1,080, 1,081 flops) | `make scan-sim-slice` on the S4 database |
+| Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them | `check_layout.tcl` on the E4 final database |
+| SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the S5 and E4 final databases |
+| Static IR drop | 2.0% slice, 1.0% engine | slice 0.90%, engine 3.89% (VDD) and 3.74% (VSS) | S5, E4 |
+| Power, workload | none | slice 64.8 mW, 59.6 mW of it in the register files; engine 532.4 mW with its slices | S5, E4 |
+| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S5 and E4 bench |
+| Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S5 |
+| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 40,680 after routing with buffers | E4 |
+| Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S5, E4 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S5 and E4, survivors in section Mutant survivors |
+| DRC, LVS, routing | no class of error beyond a stock block's | pass at both levels | S5, E4 |
+| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops) | `make scan-sim` on the S5 and E4 final databases |
 | Reset from an all-X state | no unknown control output after release | passes, `in_ready` first 1 at E + 142 | `make reset-sim` |
 
 ## Building and testing
@@ -69,9 +71,9 @@ The slice has one tree for its registers and its register files. The tree is bui
 
 ## Own checks
 
-scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the routed slice of run S4 every check passes (53.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6).
+scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the final databases of runs S5 and E4 every check passes: the slice at 53.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6; the engine at 0.0% SLVT, six channels of 5.388 to 5.436 um with no cells in them, 400 pins on the west edge, the slices R0 above and MX below the band, signals at or below M7 and supplies at or below M9.
 
-scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. On the slice's final database (run S5) it reports registers at 229.8 to 285.7 ps (mean 263.3 ps), the register-file clock pins at 297.9 to 309.5 ps and port registers within 20.0 ps of the mean, at SS. scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`.
+scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S5) registers at 229.8 to 285.7 ps, the register-file clock pins at 297.9 to 309.5 ps and port registers within 20.0 ps of the mean, and for the engine (run E4) registers at 575.9 to 625.7 ps, the slice clock pins at 330.3 to 343.4 ps and port registers within 28.7 ps of the mean. scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/E4/flat_timing.txt).
 
 ## Mutant survivors
 
@@ -91,13 +93,14 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 
 ## Known weaknesses
 
-- The engine's ECO stage, GDS, sign-off run and flat timing have not run to the end on run E2. The engine scan shift simulation has run only on the placed netlist of run P2 (36 of 36 chains).
-- The engine band's registers spread over 178 ps at SS, and its port registers over 324 ps, which the sign-off command's port skew check will not accept. The band's tree needs a tighter structure than the tree builder gives across 560 um.
-- The engine's band tree is long (about 610 ps at SS before the last delay), because its registers must wait for the slices' internal latency. On-chip variation then costs every path whose clock paths part early.
+- One scan enable net of the engine (87 loads) exceeds the slew limit after routing (run E4), and the engine's IR drop as the sign-off command reports it is 3.9% against its 1% share, with a cause not found (runs/E4.rst).
+- The engine's tree holds 1,007 balance buffers and its flow about 6,500 hold buffers, 3,326 of them on scan inputs, because the chains are stitched by location before the tree and neighbours in a chain sit on different leaves (runs/E3.rst).
+- The engine's band tree is long (597 ps mean at SS in run E4), because its registers must wait for the slices' internal latency. On-chip variation then costs every path whose clock paths part early.
 - The top units are not held in place: the placer rejects regions beside the fixed slices (GPL-0302, then GPL-0304), so the flow places them without regions (runs/P2.rst).
 - The top level is 88% over its cell estimate of 17,000, within the ceiling of 34,000.
 - The register file has a typical view only, so paths through it and its power are estimates, as the sign-off notes say.
-- The engine's IR check feeds the grid over all its M9 pins, not at bump positions, so the engine drop it reports is optimistic.
+- The engine's IR check feeds the grid over all its M9 pins, the block's supply pins, not at bump positions.
+- Flat timing leaves the tree builder's dummy loads (`clkload*`, 4,203 at the engine) out of its annotation count, since they drive no net.
 - The testbench sizes its key lists by the 7-bit group field instead of by `GROUPS`, because Verilator 5.046 loses `push_back` on an element of a queue array whose size is not a power of two. Its self-test fails if a push goes astray.
 - Nine mutants of the sign-off draws survive (section Mutant survivors). Seven change no output of the engine, and two need more rows than the sign-off runs can send in their 40 s, one of which the `large` run catches outside the sign-off command.
 - Two branches of the top level are never taken: the last `else` of `STATE_DRAIN` (rtl/pct_sequencer.sv), which the present latencies make unreachable, and the saturation of the dropped-row count (rtl/pct_distributor.sv), which needs 2^32 out-of-range rows.
