@@ -22,7 +22,7 @@ P4     pct_slice   sign-off   29.4      0.0        1.4        0          0      
 S4     pct_slice   sign-off   30.7      0.0        4.1        0          0      4,348
 E2     pct_engine  sign-off   20.6      0.0        -0.9       0          0      5,514
 S5     pct_slice   sign-off   30.7      0.0        4.1        0          0      4,348
-E4     pct_engine  sign-off   E4_SETUP  0.0        E4_HOLD    0          E4_DRC 5,790
+E4     pct_engine  sign-off   5.2       0.0        3.8        0          0      5,790
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
