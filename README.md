@@ -8,7 +8,7 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 
 ## Targets and results
 
-The table gives each target against the latest measured figure, with the run that made it. The runs are recorded in runs/. S5 is the slice's recorded sign-off run and E4 the engine's, each on the commit that added its record.
+The table gives each target against the latest measured figure, with the run that made it. The runs are recorded in runs/. S5 is the slice's recorded sign-off run, on the slice built by the flow of commit 7d9ee22, and E4 the engine's, on the engine built by the flow of commit 35fb89f. Each sign-off run used the configuration of the commit that added its record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
