@@ -28,10 +28,13 @@ on a scan-in net       repair, which buffers the nets into the slice pins
 
 ``make engine-final`` on the commit that adds the pre-route margins and the
 grid halo (floorplan onwards, detailed routing at ten threads), then
-``signoff run signoff/pct_engine.toml -j 8 --record``, ``make flat-inputs
+``signoff run signoff/pct_engine.toml -j 8 --record`` twice, ``make flat-inputs
 flat-timing``, ``make scan-sim-engine`` on the final databases of runs S5
 and E4, ``make check-layout``, ``make clock-report`` and ``make
-engine-picture``. The summaries are in E4/signoff_pct_engine.txt and
+engine-picture``. The first sign-off run had no engine rows in
+signoff/pending and ended SIGNOFF FAIL on ``ir`` and ``electrical`` alone.
+With both listed, the second run gave the same figures and SIGNOFF OPEN.
+The summaries are in E4/signoff_pct_engine.txt (second run) and
 E4/flat_timing.txt, and the picture is E4/pct_engine.png.
 
 3. Results

@@ -4,7 +4,7 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 
 ![Engine final layout, run E4](runs/E4/pct_engine.png)
 
-**Status: not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run S5, on the database of run S4 rebuilt). The engine has been taken to GDS in run E4, and its sign-off run passes setup, hold, clocks, routing, LVS and the functional checks, but fails the slew limit on one scan enable net and the engine's share of the IR drop limit. Flat timing of the assembled design misses hold by 0.6 ps on one scan-in path. The RTL is frozen (doc/spec.rst section 13.1). Every open item is listed in signoff/pending.
+**Status: not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run S5, on the database of run S4 rebuilt). The engine has been taken to GDS in run E4, and its sign-off run ends SIGNOFF OPEN: it passes 27 checks, setup, hold, clocks, DRC, LVS, routing and the functional checks among them, and leaves open the slew limit on one scan enable net and the engine's share of the IR drop limit. Flat timing of the assembled design misses hold by 0.6 ps on one scan-in path. The RTL is frozen (doc/spec.rst section 13.1). Every open item is listed in signoff/pending.
 
 ## Targets and results
 
