@@ -61,16 +61,32 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # ----------------------------------------------------------------------------
 # Port groups
 # ----------------------------------------------------------------------------
-set row_inputs     [get_ports {row_valid row_data[*]}]
-set row_outputs    [get_ports row_ready]
-set control_inputs [get_ports {rst_n cfg_valid cfg_bank[*] cfg_data[*] ctl_*}]
-set result_inputs  [get_ports {res_req res_bank[*]}]
-set result_outputs [get_ports {res_valid res_data[*] sta_idle}]
-set scan_inputs    [get_ports {dft_se dft_tm dft_si[*]}]
-set scan_outputs   [get_ports dft_so[*]]
+# The flow reads a copy of this file from its results folder, so it names
+# the budget file by SLICE_BUDGETS.
+set budget_file [file join [file dirname [info script]] pct_slice_budgets.tcl]
+if {[info exists ::env(SLICE_BUDGETS)]} {
+    set budget_file $::env(SLICE_BUDGETS)
+}
+source $budget_file
 
-set all_data_inputs  [concat $row_inputs $control_inputs $result_inputs $scan_inputs]
-set all_data_outputs [concat $row_outputs $result_outputs $scan_outputs]
+set budget_set rebudget
+if {[info exists ::env(SLICE_BUDGET_SET)]} {
+    set budget_set $::env(SLICE_BUDGET_SET)
+}
+if {![dict exists $slice_budget_sets $budget_set]} {
+    error "SLICE_BUDGET_SET must be one of [dict keys $slice_budget_sets], not $budget_set"
+}
+
+set all_data_inputs  {}
+set all_data_outputs {}
+foreach {group direction patterns} $slice_port_groups {
+    set ports($group) [get_ports $patterns]
+    if {$direction eq "input"} {
+        lappend all_data_inputs {*}$ports($group)
+    } else {
+        lappend all_data_outputs {*}$ports($group)
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -91,27 +107,15 @@ set_load 4 $all_data_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set row_budget   [expr {0.65 * $clock_period}]
-set other_budget [expr {0.60 * $clock_period}]
-
-# Row port
-set_input_delay  {*}$outside -max $row_budget $row_inputs
-set_input_delay  {*}$outside -min 0           $row_inputs
-set_output_delay {*}$outside -max $row_budget $row_outputs
-set_output_delay {*}$outside -min 0           $row_outputs
-
-# Reset, configuration and sequencer controls
-set_input_delay  {*}$outside -max $other_budget $control_inputs
-set_input_delay  {*}$outside -min 0             $control_inputs
-
-# Result port and status
-set_input_delay  {*}$outside -max $other_budget $result_inputs
-set_input_delay  {*}$outside -min 0             $result_inputs
-set_output_delay {*}$outside -max $other_budget $result_outputs
-set_output_delay {*}$outside -min 0             $result_outputs
-
-# Scan
-set_input_delay  {*}$outside -max $other_budget $scan_inputs
-set_input_delay  {*}$outside -min 0             $scan_inputs
-set_output_delay {*}$outside -max $other_budget $scan_outputs
-set_output_delay {*}$outside -min 0             $scan_outputs
+set period_scale [expr {$clock_period / 1000.0}]
+foreach {group direction patterns} $slice_port_groups {
+    lassign [dict get $slice_budget_sets $budget_set $group] max_delay min_delay
+    set max_delay [expr {$max_delay * $period_scale}]
+    if {$direction eq "input"} {
+        set_input_delay  {*}$outside -max $max_delay $ports($group)
+        set_input_delay  {*}$outside -min $min_delay $ports($group)
+    } else {
+        set_output_delay {*}$outside -max $max_delay $ports($group)
+        set_output_delay {*}$outside -min $min_delay $ports($group)
+    }
+}
