@@ -61,3 +61,10 @@ input_ns = [0.0, 0.50]
 figure = "batch_cycle_ratio"
 value = "bench_batch_cycles / (bench_batch_rows + 560)"
 max = 1.05
+
+# Outline: four slices at their 54% outline (135.3 x 90.9 um) and three
+# 5.4 um channels, by two slice rows and a 43 um band, with 1.08 um margins:
+# 559.4 x 226.9 um, about 126,900 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 128000

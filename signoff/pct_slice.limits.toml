@@ -15,6 +15,14 @@ top_supply_layer = "M6"        # M7 is for engine signals, M8 and M9 for engine 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 
+# Outline at 54% utilization of the frozen netlist: the routed slice used
+# 6,378 um2 of cells and register files at 53.0% of a 12,034 um2 core, which
+# at 54% and 1.5:1 gives a 133.1 x 88.7 um core, 135.3 x 90.9 um with the
+# 1.08 um core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 12300
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]

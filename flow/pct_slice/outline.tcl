@@ -40,24 +40,22 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Core size
 # ----------------------------------------------------------------------------
-set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
+# The core is fixed (doc/spec.rst, section 10.1). The netlist's area only
+# gives the expected utilization, for the log.
+set core_width  $::env(SLICE_CORE_WIDTH)
+set core_height $::env(SLICE_CORE_HEIGHT)
 set growth      [expr {$::env(SLICE_GROWTH) / 100.0}]
-set aspect      $::env(SLICE_ASPECT)
-set channel     $::env(SLICE_CHANNEL)
-set site_width  0.054
-set row_height  0.270
-
-set core_area [expr {($macro_area + $cell_area * (1.0 + $growth)) / $utilization}]
-set core_width  [expr {sqrt($core_area * $aspect)}]
+set expected    [expr {($macro_area + $cell_area * (1.0 + $growth)) / ($core_width * $core_height)}]
 
 # Each pair, and a single bank, has one channel. The macro row leaves one
 # strip of rows between its halves, and a strip narrower than 14 um gets no
 # well tap.
+set channel   $::env(SLICE_CHANNEL)
 set macro_row [expr {$macro_count * $macro_width + (($macro_count + 1) / 2) * $channel}]
-set core_width [expr {max($core_width, $macro_row + 14.04)}]
-
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+if {$core_width < $macro_row + 14.04} {
+    error [format "outline: core width %.3f um leaves under 14.04 um beside the %.2f um macro row" \
+        $core_width $macro_row]
+}
 
 # ----------------------------------------------------------------------------
 # Die and core
@@ -72,5 +70,5 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 utl::info FLW 910 [format "Scan netlist: %.1f um2 of cells (%d flops), %d macros of %.1f um2." \
     $cell_area $flop_count $macro_count $macro_area]
-utl::info FLW 911 [format "Core %.3f x %.3f um for %.0f%% after %.0f%% growth." \
-    $core_width $core_height [expr {100 * $utilization}] [expr {100 * $growth}]]
+utl::info FLW 911 [format "Core %.3f x %.3f um, %.1f%% expected after %.0f%% growth." \
+    $core_width $core_height [expr {100 * $expected}] [expr {100 * $growth}]]

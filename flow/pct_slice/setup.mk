@@ -22,6 +22,7 @@ export VERILOG_FILES      = $(SLICE_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SLICE_SDC          = $(PROJECT_ROOT)/constraints/pct_slice.sdc
 export SDC_FILE           = $(SLICE_SDC)
+export SLICE_BUDGETS      = $(PROJECT_ROOT)/constraints/pct_slice_budgets.tcl
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -42,11 +43,12 @@ export ADDER_MAP_FILE         =
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Cell area grows by 8 to 24% from the scan netlist to routing, and the
-# outline allows for the middle of that range.
+# The core is fixed from the routed cell area of run S5 (doc/spec.rst,
+# section 10.1). SLICE_GROWTH only gives the expected utilization in the log.
 export SLICE_UTILIZATION     = 54
-export SLICE_GROWTH          = 16
-export SLICE_ASPECT          = 1.5
+export SLICE_CORE_WIDTH      = 134.676
+export SLICE_CORE_HEIGHT     = 87.480
+export SLICE_GROWTH          = 13
 export SLICE_CHANNEL         = 8.0
 export SLICE_CHANNEL_DENSITY = 50
 export SLICE_CORE_MARGIN     = 1.08
@@ -72,6 +74,7 @@ export PLACE_DENSITY         = 0.50
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_place.tcl
+export PRE_RESIZE_TCL        = $(FLOW_COMMON)/repair_limits.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_detail_place.tcl
 
 # ============================================================================
