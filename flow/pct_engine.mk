@@ -46,12 +46,12 @@ ENGINE_SYNTH_IN     = $(ENGINE_RTL) $(ENGINE_ROOT)/constraints/pct_engine.sdc $(
 ENGINE_FLOORPLAN_IN = $(ENGINE_SLICE_LEF) $(addprefix $(ENGINE_TCL)/, band.tcl outline.tcl \
     floorplan.tcl post_floorplan.tcl keepouts.tcl pdn.tcl post_pdn.tcl) \
     $(ENGINE_ROOT)/flow/common/scan.tcl $(ENGINE_ROOT)/flow/common/checks.tcl
-ENGINE_PLACE_IN     = $(ENGINE_TCL)/post_place.tcl \
+ENGINE_PLACE_IN     = $(ENGINE_TCL)/post_place.tcl $(ENGINE_ROOT)/flow/common/repair_limits.tcl \
     $(ENGINE_ROOT)/flow/common/scan.tcl $(ENGINE_ROOT)/flow/common/checks.tcl
 ENGINE_REPORT_IN    = $(addprefix $(ENGINE_TCL)/, band.tcl report.tcl picture.tcl)
 ENGINE_CTS_IN       = $(addprefix $(ENGINE_TCL)/, pre_clock.tcl clock.tcl) \
     $(ENGINE_ROOT)/scripts/strip_tree_paths.py
-ENGINE_GRT_IN       = $(ENGINE_TCL)/pre_route.tcl
+ENGINE_GRT_IN       = $(ENGINE_TCL)/pre_route.tcl $(ENGINE_ROOT)/flow/common/repair_limits.tcl
 ENGINE_ECO_IN       = $(ENGINE_TCL)/eco.tcl $(ENGINE_ROOT)/flow/common/eco_swap.tcl $(ENGINE_ROOT)/flow/common/eco_apply.tcl
 ENGINE_FINAL_IN     = $(ENGINE_TCL)/final.tcl $(ENGINE_ROOT)/flow/common/report_stage.tcl $(ENGINE_SLICE_GDS)
 

@@ -34,16 +34,17 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stage reruns when the content of its inputs or settings changes, not
 # their dates. Each stamp holds a hash and is rewritten only when it differs.
 SLICE_COMMON_TCL   = $(addprefix $(SLICE_ROOT)/flow/common/, pins.tcl scan.tcl checks.tcl)
-SLICE_SYNTH_IN     = $(SLICE_RTL) $(SLICE_ROOT)/constraints/pct_slice.sdc $(SLICE_CONFIG)
+SLICE_SYNTH_IN     = $(SLICE_RTL) $(addprefix $(SLICE_ROOT)/constraints/, pct_slice.sdc pct_slice_budgets.tcl) \
+    $(SLICE_CONFIG)
 SLICE_FLOORPLAN_IN = $(SLICE_COMMON_TCL) $(addprefix $(SLICE_ROOT)/flow/pct_slice/, \
     outline.tcl floorplan.tcl post_floorplan.tcl pdn.tcl post_pdn.tcl)
 SLICE_PLACE_IN     = $(SLICE_COMMON_TCL) $(addprefix $(SLICE_ROOT)/flow/pct_slice/, \
-    post_place.tcl post_detail_place.tcl)
+    post_place.tcl post_detail_place.tcl) $(SLICE_ROOT)/flow/common/repair_limits.tcl
 SLICE_REPORT_IN    = $(SLICE_ROOT)/flow/common/report_place.tcl $(SLICE_ROOT)/flow/common/picture.tcl
 SLICE_VIEWS_IN     = $(SLICE_ROOT)/flow/common/views.tcl
 SLICE_CHECK_IN     = $(SLICE_ROOT)/scripts/check_floorplan.tcl $(SLICE_CONFIG)
 SLICE_CTS_IN       = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, pre_clock.tcl clock.tcl)
-SLICE_GRT_IN       = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, pre_route.tcl)
+SLICE_GRT_IN       = $(SLICE_ROOT)/flow/pct_slice/pre_route.tcl $(SLICE_ROOT)/flow/common/repair_limits.tcl
 SLICE_ROUTE_IN     = $(addprefix $(SLICE_ROOT)/flow/pct_slice/, post_route.tcl)
 SLICE_ECO_IN       = $(SLICE_ROOT)/flow/common/eco_swap.tcl $(SLICE_ROOT)/flow/common/eco_apply.tcl $(SLICE_ROOT)/flow/pct_slice/eco.tcl
 SLICE_FINAL_IN     = $(SLICE_ROOT)/flow/common/report_stage.tcl
@@ -195,25 +196,10 @@ $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/final.done $(SLICE_STAMPS)/views.has
 	touch $@
 
 # ============================================================================
-# Hand-off
-# ============================================================================
-SLICE_HANDOFF := $(SLICE_WORK)/handoff
-
-$(SLICE_STAMPS)/handoff.done: $(SLICE_STAMPS)/views.done
-	rm -rf $(SLICE_HANDOFF)
-	mkdir -p $(SLICE_HANDOFF)
-	cp $(SLICE_VIEWS)/pct_slice.lef $(SLICE_VIEWS)/pct_slice_*.lib $(SLICE_HANDOFF)/
-	cp $(SLICE_RESULTS)/6_final.gds  $(SLICE_HANDOFF)/pct_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v    $(SLICE_HANDOFF)/pct_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_HANDOFF)/pct_slice.spef
-	cp $(SLICE_ROOT)/constraints/pct_slice.sdc $(SLICE_HANDOFF)/pct_slice.sdc
-	touch $@
-
-# ============================================================================
 # Targets
 # ============================================================================
 .PHONY: slice-synth slice-floorplan slice-place slice-check slice-abstract slice-clean
-.PHONY: slice-cts slice-grt slice-route slice-final slice-abstract-placed slice-abstract-cts slice-handoff
+.PHONY: slice-cts slice-grt slice-route slice-final slice-abstract-placed slice-abstract-cts
 
 slice-synth: $(SLICE_STAMPS)/synth.done
 	@grep -E "Chip area|cells$$" $(SLICE_REPORTS)/synth_stat.txt | tail -3
@@ -240,9 +226,6 @@ slice-abstract-cts: $(SLICE_STAMPS)/views_cts.done
 
 slice-abstract: $(SLICE_STAMPS)/views.done
 	@ls -l $(SLICE_VIEWS)
-
-slice-handoff: $(SLICE_STAMPS)/handoff.done
-	@ls -l $(SLICE_HANDOFF)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)/results/asap7/pct_slice/$(SLICE_VARIANT) \

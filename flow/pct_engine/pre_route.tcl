@@ -19,5 +19,10 @@ set ::env(HOLD_SLACK_MARGIN)  8
 
 # The slices' views set no transition limit on their inputs, so the long
 # scan-in nets to the slices went unbuffered and reached them at over 1 ns
-# (run E2, flat timing). The repair below holds every pin to the cells' limit.
-set_max_transition 320 [current_design]
+# (run E2, flat timing). The design limits hold every pin, slice pins too.
+source $::env(FLOW_COMMON)/repair_limits.tcl
+
+# The repair after global route removed a buffer from a scan-in net into
+# u_slice3 and left 228 um of wire at 557 ps, which the report's own route
+# read as -36.5 ps (trial of the tree-order chains). Buffers therefore stay.
+set ::env(SKIP_BUFFER_REMOVAL) 1

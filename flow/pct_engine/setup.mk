@@ -90,6 +90,7 @@ export PLACE_DENSITY         = 0.45
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/post_place.tcl
+export PRE_RESIZE_TCL        = $(FLOW_COMMON)/repair_limits.tcl
 
 # ============================================================================
 # Corners from the clock tree on

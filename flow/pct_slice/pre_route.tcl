@@ -3,3 +3,4 @@
 # ============================================================================
 
 set_wire_rc -clock -layer M5
+source $::env(FLOW_COMMON)/repair_limits.tcl
