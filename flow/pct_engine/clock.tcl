@@ -362,6 +362,315 @@ while {1} {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan chain order
+# ----------------------------------------------------------------------------
+# The chains were stitched by location before the tree, so most neighbours
+# sit on different leaves. The derates on the clock paths below their
+# divergence cost 3,326 SI pins a hold buffer at the tree stage of run E4.
+# Each of the band's chains keeps its ports, flops and length, and is
+# stitched again in the order of the finished tree: leaf nets as met on a
+# walk from the root, flops by location within a leaf. The chain length is
+# unchanged, so the inversion at each scan-out port stays as it was.
+proc scan_order_is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc scan_order_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc scan_order_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# One chain, walked back from its scan-out port: the flops from scan-in to
+# scan-out, the net at the first SI, and the pin that carries the chain on
+# to the port. That pin is the one nearest the last flop behind buffers
+# that drive nothing else, because a buffer shared with logic must stay
+# on the old flop.
+proc scan_order_trace {in_port out_port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $out_port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "scan_order: no net at $out_port"
+    }
+    set exit $bterm
+    set moving 1
+    set net [$bterm getNet]
+    set flops {}
+    while {1} {
+        set driver [scan_order_driver $net]
+        if {$driver eq "NULL"} {
+            set ports {}
+            foreach port [$net getBTerms] {
+                if {[$port getIoType] eq "INPUT"} {
+                    lappend ports [$port getName]
+                }
+            }
+            if {$ports ne [list $in_port]} {
+                error "scan_order: $out_port leads back to [$net getName], not to $in_port"
+            }
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+            set moving 0
+            lappend flops $inst
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[scan_order_is_buffer $inst]} {
+            if {$moving && [scan_order_loads $net] == 1} {
+                set exit [$inst findITerm A]
+            } else {
+                set moving 0
+            }
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "scan_order: $out_port passes [$inst getName] ($master)"
+        }
+        if {$net eq "NULL"} {
+            error "scan_order: $out_port breaks at [$inst getName]"
+        }
+    }
+    if {![llength $flops]} {
+        error "scan_order: no flop between $in_port and $out_port"
+    }
+    set flops [lreverse $flops]
+    return [list $flops [[[lindex $flops 0] findITerm SI] getNet] $exit]
+}
+
+# Parent of each clock net, and the leaf net of each flop
+proc scan_order_tree {net parent} {
+    global scan_order_parent scan_order_leaf
+    set scan_order_parent([$net getName]) $parent
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                set scan_order_leaf([$inst getName]) [$net getName]
+            }
+            continue
+        }
+        if {![regexp {^(BUF|HB|INV|ICG)} $master]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                scan_order_tree [$output getNet] [$net getName]
+            }
+        }
+    }
+}
+
+proc scan_order_distance {x y points} {
+    set best ""
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
+# Depth-first walk below a clock net. The branch holding the flop nearest
+# the last one placed comes next, and within a leaf net each flop is
+# followed by its nearest neighbour.
+proc scan_order_walk {net} {
+    global scan_order_children scan_order_flops scan_order_points scan_order_x scan_order_y
+    set ordered {}
+    set pending {}
+    if {[info exists scan_order_children($net)]} {
+        set pending $scan_order_children($net)
+    }
+    if {[info exists scan_order_flops($net)]} {
+        lappend pending ""
+    }
+    while {[llength $pending]} {
+        set best ""
+        set best_distance ""
+        foreach branch $pending {
+            set points [expr {$branch eq "" ? $scan_order_flops($net) : $scan_order_points($branch)}]
+            set distance [scan_order_distance $scan_order_x $scan_order_y $points]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $branch
+                set best_distance $distance
+            }
+        }
+        set pending [lsearch -all -inline -exact -not $pending $best]
+        if {$best ne ""} {
+            lappend ordered {*}[scan_order_walk $best]
+            continue
+        }
+
+        set left $scan_order_flops($net)
+        while {[llength $left]} {
+            set nearest 0
+            set nearest_distance ""
+            for {set index 0} {$index < [llength $left]} {incr index} {
+                lassign [lindex $left $index] x y
+                set distance [expr {abs($x - $scan_order_x) + abs($y - $scan_order_y)}]
+                if {$nearest_distance eq "" || $distance < $nearest_distance} {
+                    set nearest $index
+                    set nearest_distance $distance
+                }
+            }
+            lassign [lindex $left $nearest] scan_order_x scan_order_y inst
+            lappend ordered $inst
+            set left [lreplace $left $nearest $nearest]
+        }
+    }
+    return $ordered
+}
+
+# Leaf changes and Manhattan length (um) along a chain
+proc scan_order_measure {flops} {
+    global scan_order_leaf
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set changes 0
+    set length 0
+    set previous ""
+    foreach inst $flops {
+        set leaf $scan_order_leaf([$inst getName])
+        lassign [$inst getLocation] x y
+        if {$previous ne ""} {
+            lassign $previous previous_leaf previous_x previous_y
+            if {$leaf ne $previous_leaf} {
+                incr changes
+            }
+            incr length [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+        }
+        set previous [list $leaf $x $y]
+    }
+    return [list $changes [expr {round(double($length) / $dbu)}]]
+}
+
+proc scan_order_chains {root_net input_ports output_ports} {
+    global scan_order_parent scan_order_leaf scan_order_children scan_order_flops
+    global scan_order_points scan_order_x scan_order_y
+    set block [ord::get_db_block]
+    array unset scan_order_parent
+    array unset scan_order_leaf
+    scan_order_tree $root_net ""
+
+    set total 0
+    foreach in_port $input_ports out_port $output_ports {
+        lassign [scan_order_trace $in_port $out_port] flops head exit
+        foreach inst $flops {
+            if {![info exists scan_order_leaf([$inst getName])]} {
+                error "scan_order: [$inst getName] is not clocked from [$root_net getName]"
+            }
+        }
+        incr total [llength $flops]
+
+        # Branches holding this chain's flops
+        array unset scan_order_children
+        array unset scan_order_flops
+        array unset scan_order_points
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set net $scan_order_leaf([$inst getName])
+            lappend scan_order_flops($net) [list $x $y $inst]
+            while {$net ne ""} {
+                set first [expr {![info exists scan_order_points($net)]}]
+                lappend scan_order_points($net) [list $x $y]
+                set parent $scan_order_parent($net)
+                if {$first && $parent ne ""} {
+                    lappend scan_order_children($parent) $net
+                }
+                set net $parent
+            }
+        }
+
+        # New order from the old first flop
+        lassign [[lindex $flops 0] getLocation] scan_order_x scan_order_y
+        set ordered [scan_order_walk [$root_net getName]]
+        if {[lsort $ordered] ne [lsort $flops]} {
+            error "scan_order: the walk lost flops of $out_port"
+        }
+        lassign [scan_order_measure $flops] changes_before length_before
+        lassign [scan_order_measure $ordered] changes_after length_after
+
+        # Stitching
+        set released {}
+        set previous $head
+        foreach inst $ordered {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne $previous} {
+                lappend released [[$si getNet] getName]
+                $si disconnect
+                $si connect $previous
+            }
+            set previous [[$inst findITerm QN] getNet]
+        }
+        if {[$exit getNet] ne $previous} {
+            lappend released [[$exit getNet] getName]
+            $exit disconnect
+            $exit connect $previous
+        }
+
+        # Buffers left without a load
+        set removed 0
+        foreach name [lsort -unique $released] {
+            set net [$block findNet $name]
+            while {$net ne "NULL" && [scan_order_loads $net] == 0} {
+                set driver [scan_order_driver $net]
+                if {$driver eq "NULL" || ![scan_order_is_buffer [$driver getInst]]} {
+                    break
+                }
+                set upstream [[[$driver getInst] findITerm A] getNet]
+                odb::dbInst_destroy [$driver getInst]
+                odb::dbNet_destroy $net
+                incr removed
+                set net $upstream
+            }
+        }
+
+        utl::info FLW 954 [format "%s: %d flops on %d leaf nets, %d leaf changes before and %d after, %d um before and %d after, %d buffers removed." \
+            $out_port [llength $flops] [array size scan_order_flops] $changes_before $changes_after \
+            $length_before $length_after $removed]
+    }
+    return $total
+}
+
+set chain_inputs  {}
+set chain_outputs {}
+for {set chain 0} {$chain < 4} {incr chain} {
+    lappend chain_inputs  "dft_si\[$chain\]"
+    lappend chain_outputs "dft_so\[$chain\]"
+}
+set stitched [scan_order_chains $root_net $chain_inputs $chain_outputs]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {$stitched != $scan_flops} {
+    error "clock: the band's chains hold $stitched of its $scan_flops scan flops"
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which only exists once the
