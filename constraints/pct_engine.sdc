@@ -76,8 +76,12 @@ set all_data_outputs [concat $row_outputs $result_outputs $scan_outputs]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $all_data_inputs
+# ENGINE_IDEAL_DRIVERS is set only where the timing views are written, because
+# write_timing_model folds the clock port's driver into every arc.
+if {![info exists ::env(ENGINE_IDEAL_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $all_data_inputs
+}
 set_load 4 $all_data_outputs
 
 # ----------------------------------------------------------------------------
@@ -87,6 +91,13 @@ set_load 4 $all_data_outputs
 # tree is built, and from the ideal clock edge before that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# Flat timing sees the slice registers as well, and would average over them.
+# Its script names the reference register from the engine registers alone
+# (Ashwell-PCT Engine Flat Timing, section 3.1).
+if {[info commands ::flat_engine_reference] ne ""} {
+    set outside [::flat_engine_reference clk]
+}
 
 set row_budget    [expr {0.45 * $clock_period}]
 set result_budget [expr {0.50 * $clock_period}]

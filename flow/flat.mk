@@ -34,6 +34,10 @@ flat-inputs:
 FLAT_OUT            ?= $(FLAT_WORK)/timing
 FLAT_IDEAL_CLOCK    ?= 0
 
+# Slice budgets, shared with the slice SDC, and the set to time against
+FLAT_SLICE_BUDGETS  := $(FLAT_ROOT)/constraints/pct_slice_budgets.tcl
+SLICE_BUDGET_SET    ?= rebudget
+
 # The slice's own flow lists the Liberty files of a corner, the register
 # file's typical view among them. SS is the platform's WC, FF its BC.
 FLAT_LIBERTY_ss = $(shell $(SLICE_ORFS) -s CORNER=WC print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
@@ -44,6 +48,7 @@ flat_session = ENGINE_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_LIBS="$(
     FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
     FLAT_SLICE_SPEF=$(strip $(3)) FLAT_ENGINE_SPEF=$(strip $(4)) FLAT_REPORTS=$(strip $(5)) \
     FLAT_ENGINE_SDC=$(FLAT_ROOT)/constraints/pct_engine.sdc FLAT_IDEAL_CLOCK=$(FLAT_IDEAL_CLOCK) \
+    FLAT_SLICE_BUDGETS=$(FLAT_SLICE_BUDGETS) SLICE_BUDGET_SET=$(SLICE_BUDGET_SET) \
     sta -no_init -no_splash -threads $(CORES) -exit $(FLAT_SCRIPT)
 
 # ============================================================================
@@ -73,20 +78,52 @@ $(FLAT_OUT)/%/slack.txt: flat-force
 comma      := ,
 flat_table  = echo; echo "$(1)"; cat $(FLAT_OUT)/$(2)
 
-.PHONY: flat-timing
+# The worst equivalent slice delay of each port group over all sessions,
+# from which the slice budgets are set
+FLAT_REBUDGET ?= $(FLAT_OUT)/rebudget.txt
+
+define flat_rebudget
+	SLICE_BUDGET_SET=$(SLICE_BUDGET_SET) tclsh $(FLAT_ROOT)/scripts/flat_rebudget.tcl \
+	    $(FLAT_SLICE_BUDGETS) $(FLAT_OUT) > $(FLAT_REBUDGET).new
+	mv $(FLAT_REBUDGET).new $(FLAT_REBUDGET)
+endef
+
+.PHONY: flat-timing flat-rebudget
 flat-timing: $(addprefix $(FLAT_OUT)/,$(addsuffix /slack.txt,$(FLAT_SESSIONS)))
+	$(flat_rebudget)
 	{ echo "Flat timing of pct_engine (ps)"; \
-	  echo "Slice netlist  $(FLAT_SLICE_NETLIST)"; \
-	  echo "Engine netlist $(FLAT_ENGINE_NETLIST)"; \
+	  echo "Slice netlist     $(FLAT_SLICE_NETLIST)"; \
+	  echo "Engine netlist    $(FLAT_ENGINE_NETLIST)"; \
+	  echo "Slice budget set  $(SLICE_BUDGET_SET)"; \
 	  echo; \
 	  printf "%-6s %-3s %-10s %12s %12s %12s\n" mode cor clock "setup WNS" "setup TNS" "hold WNS"; \
 	  cat $^; \
+	  echo; \
+	  echo "Engine SDC reference: the engine register nearest the engine registers' mean clock arrival"; \
+	  printf "%-6s %-3s %10s %9s %10s %10s  %s\n" mode cor "eng mean" registers "all mean" arrival "reference pin"; \
+	  cat $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session)/reference.txt); \
 	  $(call flat_table,Setup-side margin against the slice budgets$(comma) func at SS,func_ss/margin_max.txt); \
 	  $(call flat_table,Setup-side margin against the slice budgets$(comma) shift at SS,shift_ss/margin_max.txt); \
 	  $(call flat_table,Hold-side margin against the slice budgets$(comma) func at FF,func_ff/margin_min.txt); \
 	  $(call flat_table,Hold-side margin against the slice budgets$(comma) shift at FF,shift_ff/margin_min.txt); \
+	  echo; \
+	  cat $(FLAT_REBUDGET); \
 	} > $(FLAT_OUT)/summary.txt
 	cat $(FLAT_OUT)/summary.txt
+
+flat-rebudget:
+	$(flat_rebudget)
+	cat $(FLAT_REBUDGET)
+
+# ============================================================================
+# Excerpts
+# ============================================================================
+# Summary, boundary tables and worst paths of FLAT_OUT, short enough to keep
+# with a run record
+.PHONY: flat-excerpt
+flat-excerpt:
+	test -n "$(FLAT_EXCERPT)" || { echo "flat-excerpt: set FLAT_EXCERPT to the folder for the excerpts" >&2; exit 1; }
+	$(PYTHON) $(FLAT_ROOT)/scripts/flat_excerpt.py --root $(FLAT_ROOT) $(FLAT_OUT) $(FLAT_EXCERPT)
 
 # ============================================================================
 # Placed inputs
@@ -123,9 +160,9 @@ flat-placed: $(FLAT_PLACED_INPUTS)
 # Expected failures
 # ============================================================================
 # Each case breaks one input of the placed set and must stop the session
-# with its own message: a missing SPEF, a slice left unlinked, and a slice
-# SPEF cut after 2,000 nets.
-FLAT_FAIL := $(FLAT_WORK)/fail
+# with its own message: a missing SPEF, a slice left unlinked, a slice SPEF
+# cut after 2,000 nets and an unknown slice budget set.
+FLAT_FAIL ?= $(FLAT_WORK)/fail
 FLAT_GOOD_SLICE_SPEF  := $(FLAT_PLACED)/pct_slice/parasitics/FF.spef
 FLAT_GOOD_ENGINE_SPEF := $(FLAT_PLACED)/pct_engine/parasitics/FF.spef
 
@@ -162,4 +199,8 @@ flat-timing-fail: $(FLAT_PLACED_INPUTS)
 	    FLAT_SLICE_NETLIST=$(FLAT_PLACED)/pct_slice/layout/final.v \
 	    FLAT_ENGINE_NETLIST=$(FLAT_PLACED)/pct_engine/layout/final.v \
 	    FLAT_FAIL_SLICE_SPEF=$(FLAT_FAIL)/short.spef)
+	$(call flat_expect_failure,budget_set,SLICE_BUDGET_SET must be one of, \
+	    FLAT_SLICE_NETLIST=$(FLAT_PLACED)/pct_slice/layout/final.v \
+	    FLAT_ENGINE_NETLIST=$(FLAT_PLACED)/pct_engine/layout/final.v \
+	    SLICE_BUDGET_SET=none)
 	@echo "flat-timing-fail: every broken input stopped the session"

@@ -34,7 +34,7 @@ proc ps {seconds} {
 # Inputs
 # ============================================================================
 foreach name {FLAT_CORNER FLAT_REPORTS FLAT_LIBS FLAT_SLICE_NETLIST FLAT_ENGINE_NETLIST
-              FLAT_SLICE_SPEF FLAT_ENGINE_SPEF FLAT_ENGINE_SDC ENGINE_MODE} {
+              FLAT_SLICE_SPEF FLAT_ENGINE_SPEF FLAT_ENGINE_SDC FLAT_SLICE_BUDGETS ENGINE_MODE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -46,12 +46,25 @@ if {$mode ni {func shift}} {
 }
 
 set inputs [list {*}$::env(FLAT_LIBS) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_ENGINE_NETLIST) \
-    $::env(FLAT_SLICE_SPEF) $::env(FLAT_ENGINE_SPEF) $::env(FLAT_ENGINE_SDC)]
+    $::env(FLAT_SLICE_SPEF) $::env(FLAT_ENGINE_SPEF) $::env(FLAT_ENGINE_SDC) $::env(FLAT_SLICE_BUDGETS)]
 foreach file $inputs {
     if {![file isfile $file] || ![file readable $file]} {
         fail "missing input $file"
     }
 }
+
+# Slice budgets, the set chosen as in the slice SDC
+if {[catch {source $::env(FLAT_SLICE_BUDGETS)} message]} {
+    fail "$::env(FLAT_SLICE_BUDGETS): $message"
+}
+set budget_set rebudget
+if {[info exists ::env(SLICE_BUDGET_SET)]} {
+    set budget_set $::env(SLICE_BUDGET_SET)
+}
+if {![dict exists $slice_budget_sets $budget_set]} {
+    fail "SLICE_BUDGET_SET must be one of [dict keys $slice_budget_sets], not $budget_set"
+}
+puts "flat timing: slice budget set $budget_set"
 
 set reports $::env(FLAT_REPORTS)
 file mkdir $reports
@@ -141,14 +154,80 @@ if {$unannotated - $dangling > 0 || $partial > 0} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# Engine reference
+# The helper at_mean_arrival averages over every register in the session,
+# the slice registers among them. The engine SDC calls this proc right after
+# it, with the clock, derates and drivers set and no port delay yet, so the
+# delays are set once and count from the engine registers alone. The
+# registers are ranked as the helper ranks them.
+proc flat_engine_reference {clock} {
+    global engine
+    set engine(mean) 0.0
+    set engine(registers) 0
+    set engine(reference) none
+    set engine(arrival) -
+    set engine(all_mean) 0.0
+    set engine(all_reference) none
+    foreach key [array names ::clock_arrival::chosen $clock,*] {
+        set engine(all_reference) [string range $key [string length $clock,] end]
+    }
+
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        return [list -clock $name]
+    }
+    set engine(all_mean) [sta::time_sta_ui [lindex [dict values $means] 0]]
+
+    set times {}
+    dict for {pin corners} $pins {
+        if {![regexp {^u_slice\d/} [sta::get_full_name $pin]]} {
+            dict set times $pin [lindex [dict values $corners] 0]
+        }
+    }
+    if {![dict size $times]} {
+        error "no engine register is clocked by $name"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+
+    set ranked {}
+    dict for {pin time} $times {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set arrival [lindex [dict values [dict get $rising $name]] 0]
+        lappend ranked [list [expr {abs($arrival - $mean)}] [sta::get_full_name $pin] $pin $arrival]
+    }
+    if {![llength $ranked]} {
+        error "$name reaches every engine register inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin arrival
+
+    set engine(mean) [sta::time_sta_ui $mean]
+    set engine(registers) [dict size $times]
+    set engine(reference) $label
+    set engine(arrival) [format %.1f [sta::time_sta_ui $arrival]]
+    return [list -clock $name -reference_pin $pin]
+}
+
 # With clock_tree_built set, the SDC propagates the clock before it measures
 # the mean arrival for its port budgets. Placed inputs have no tree, and are
 # timed with an ideal clock instead.
 set ideal_clock [expr {[info exists ::env(FLAT_IDEAL_CLOCK)] && $::env(FLAT_IDEAL_CLOCK) eq "1"}]
 set clock_tree_built [expr {!$ideal_clock}]
 checked "read_sdc $::env(FLAT_ENGINE_SDC)" {read_sdc $::env(FLAT_ENGINE_SDC)}
+if {![info exists engine(reference)]} {
+    fail "$::env(FLAT_ENGINE_SDC) never called flat_engine_reference, so its budgets count from every register"
+}
 if {!$ideal_clock} {
     set_propagated_clock [all_clocks]
+}
+
+if {$engine(reference) eq "none"} {
+    puts "flat timing: ideal clock, so the engine budgets count from the clock edge"
+} else {
+    puts [format "flat timing: engine mean clock arrival %.1f ps over %d engine registers, %.1f ps over all registers" \
+        $engine(mean) $engine(registers) $engine(all_mean)]
+    puts "flat timing: engine SDC reference pin $engine(reference), rising arrival $engine(arrival) ps"
+    puts "flat timing: at_mean_arrival over all registers gave $engine(all_reference)"
 }
 
 check_setup -verbose > $reports/check_setup.rpt
@@ -202,11 +281,6 @@ foreach owner [concat engine $slices] {
     set values [dict get $sums $owner]
     set mean($owner) [expr {$ideal_clock ? 0.0 : [tcl::mathop::+ {*}$values] / [llength $values]}]
     set registers($owner) [llength $values]
-}
-
-set reference none
-foreach key [array names ::clock_arrival::chosen clk,*] {
-    set reference [string range $key 4 end]
 }
 
 # ============================================================================
@@ -263,17 +337,6 @@ proc pin_time {leaf kind side} {
     return [sta::time_sta_ui $value]
 }
 
-# Port groups and budgets, as in pct_slice.sdc
-set groups {
-    row_in      input   0.65  {row_valid row_data[*]}
-    row_out     output  0.65  {row_ready}
-    control_in  input   0.60  {rst_n cfg_valid cfg_bank[*] cfg_data[*] ctl_*}
-    result_in   input   0.60  {res_req res_bank[*]}
-    result_out  output  0.60  {res_valid res_data[*] sta_idle}
-    scan_in     input   0.60  {dft_se dft_tm dft_si[*]}
-    scan_out    output  0.60  {dft_so[*]}
-}
-
 set period [get_property [get_clocks clk] period]
 set sides min
 set uncertainty(min) [clock_uncertainty min]
@@ -282,15 +345,24 @@ if {$corner eq "ss"} {
     set uncertainty(max) [clock_uncertainty max]
 }
 
+# Budgets of the chosen set. The -max values are for the 1000 ps functional
+# period and scale with the period in shift, as in the slice SDC.
+set period_scale [expr {$period / 1000.0}]
+foreach {group direction patterns} $slice_port_groups {
+    lassign [dict get $slice_budget_sets $budget_set $group] max_ps min_ps
+    set limit($group,max) [expr {$max_ps * $period_scale}]
+    set limit($group,min) $min_ps
+}
+
 # Equivalent slice SDC delay and margin against the slice budget, per side:
 #   input  max  arrival - mean                       budget - delay
 #   output max  mean + period - uncertainty - req    budget - delay
-#   input  min  arrival - mean                       delay
-#   output min  mean + uncertainty - req             delay
+#   input  min  arrival - mean                       delay - budget
+#   output min  mean + uncertainty - req             delay - budget
 sta::find_requireds
 set rows {}
 foreach slice $slices {
-    foreach {group direction share patterns} $groups {
+    foreach {group direction patterns} $slice_port_groups {
         set pins {}
         foreach pattern $patterns {
             lappend pins {*}[get_pins -quiet $slice/$pattern]
@@ -298,10 +370,10 @@ foreach slice $slices {
         if {![llength $pins]} {
             fail "$slice has no pin in group $group ($patterns)"
         }
-        set budget [expr {$share * $period}]
         set kind [expr {$direction eq "input" ? "arrival" : "required"}]
 
         foreach side $sides {
+            set budget $limit($group,$side)
             set worst {}
             set worst_pin -
             set timed 0
@@ -317,7 +389,7 @@ foreach slice $slices {
                     } else {
                         set delay [expr {$uncertainty(min) - $relative}]
                     }
-                    set margin [expr {$side eq "max" ? $budget - $delay : $delay}]
+                    set margin [expr {$side eq "max" ? $budget - $delay : $delay - $budget}]
                     incr timed
                     if {$worst eq "" || $margin < [lindex $worst 2]} {
                         set worst [list $relative $delay $margin]
@@ -326,13 +398,12 @@ foreach slice $slices {
                 }
             }
             if {$worst eq ""} {
-                lappend rows [list $slice $group $side $timed $worst_pin - - - -]
+                lappend rows [list $slice $group $side $timed $worst_pin - - [format %.1f $budget] -]
                 continue
             }
             lassign $worst relative delay margin
-            set limit [expr {$side eq "max" ? $budget : 0}]
             lappend rows [list $slice $group $side $timed $worst_pin \
-                [format %.1f $relative] [format %.1f $delay] [format %.1f $limit] [format %.1f $margin]]
+                [format %.1f $relative] [format %.1f $delay] [format %.1f $budget] [format %.1f $margin]]
         }
     }
 }
@@ -346,13 +417,16 @@ set file [open $reports/boundary.rpt w]
 puts $file "Slice boundary, mode $mode, corner $corner, clock $clocking"
 puts $file "Times in ps. Input rows give arrival at the loads inside the slice, output rows the"
 puts $file "required time at the driver inside it, both against the mean clock arrival at that"
-puts $file "slice's registers. Delay is the equivalent slice SDC delay, limit the slice budget."
+puts $file "slice's registers. Delay is the equivalent slice SDC delay, limit the slice budget"
+puts $file "of set $budget_set."
 puts $file ""
 puts $file [format "%-9s %12s %9s" instance "mean clock" registers]
 foreach owner [concat engine $slices] {
     puts $file [format "%-9s %12.1f %9d" $owner $mean($owner) $registers($owner)]
 }
-puts $file "SDC reference pin: $reference"
+puts $file "Engine SDC reference pin: $engine(reference)"
+puts $file [format "Its rising arrival %s, engine mean %.1f, mean of all registers %.1f" \
+    $engine(arrival) $engine(mean) $engine(all_mean)]
 puts $file [format "Clock uncertainty: hold %.1f%s" $uncertainty(min) \
     [expr {[info exists uncertainty(max)] ? [format ", setup %.1f" $uncertainty(max)] : ""}]]
 puts $file ""
@@ -363,15 +437,31 @@ foreach row $rows {
 }
 close $file
 
-# One line of slack, then one margin table for each side timed
+# Summary lines
 set file [open $reports/slack.txt w]
 puts $file [format "%-6s %-3s %-10s %12s %12s %12s" $mode $corner $clocking $setup_wns $setup_tns $hold_wns]
 close $file
 
+set file [open $reports/reference.txt w]
+puts $file [format "%-6s %-3s %10.1f %9d %10.1f %10s  %s" $mode $corner \
+    $engine(mean) $engine(registers) $engine(all_mean) $engine(arrival) $engine(reference)]
+close $file
+
+# Equivalent delays of every instance, for the rebudget table
+set file [open $reports/delays.txt w]
+puts $file "# mode corner period instance group side delay worst_pin"
+foreach row $rows {
+    lassign $row instance group side timed worst_pin relative delay
+    puts $file [format "%-6s %-3s %6.0f %-9s %-11s %-4s %9s  %s" \
+        $mode $corner $period $instance $group $side $delay $worst_pin]
+}
+close $file
+
+# Margin tables
 foreach side $sides {
     set file [open $reports/margin_$side.txt w]
     set header [format "%-9s %10s" instance "mean clk"]
-    foreach {group direction share patterns} $groups {
+    foreach {group direction patterns} $slice_port_groups {
         append header [format " %11s" $group]
     }
     puts $file $header
