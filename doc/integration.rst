@@ -1,0 +1,417 @@
+====================================
+Ashwell-PCT Engine Integration Notes
+====================================
+
+
+1. Design
+=========
+
+``pct_engine`` is the grouped exact-percentile engine of the data-warehouse
+accelerator, a hard block in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
+100 C). The chip places four engines beside its scan and decompression units.
+Each engine is 564.192 x 228.69 um. It takes rows and configuration on a
+256-bit valid/ready stream and returns one 64-bit record per group on a
+second stream. All 400 signal pins are on the west edge, and the supply pins
+are M9 straps. Inside, eight placed copies of the hardened slice
+``pct_slice`` (``u_slice0`` to ``u_slice7``) stand in two rows around a
+horizontal distributor band. The function is given in the Ashwell-PCT Engine
+Specification and the port protocols in Ashwell-PCT Engine Interfaces.
+
+Every figure names the run that made it. Run S5 is the slice's sign-off run
+and run E4 the engine's. Figures marked as views come from the hand-off set
+that ``make handoff`` wrote from the final databases of these two runs
+(section 8). The engine is not signed off. Run E4 leaves open the slew limit
+on one internal scan enable net and the engine's share of the IR-drop limit
+(section 6.3).
+
+
+2. Ports and Budgets
+====================
+
+2.1 Ports
+---------
+
+The ports fall into the groups below. Every port is sampled or driven at the
+rising edge of ``clk``.
+
+=============  ==========================================  ===  ====
+Group          Ports                                       Dir  Pins
+=============  ==========================================  ===  ====
+clock          ``clk``                                     in   1
+row stream     ``in_valid``, ``in_data[255:0]``            in   257
+row stream     ``in_ready``                                out  1
+result stream  ``res_ready``                               in   1
+result stream  ``res_valid``, ``res_data[63:0]``           out  65
+reset          ``rst_n``                                   in   1
+scan           ``dft_se``, ``dft_tm``, ``dft_si[35:0]``    in   38
+scan           ``dft_so[35:0]``                            out  36
+=============  ==========================================  ===  ====
+
+Twenty bits of ``res_data`` (39 and 41 to 59) are constant 0, because no
+record kind uses them (Ashwell-PCT Engine Specification, section 4).
+
+2.2 Budgets
+-----------
+
+A budget is the part of the cycle spent outside the engine, counted from the
+mean clock arrival at the engine registers (Ashwell-PCT Engine Specification,
+section 11.2). The budgets below, in ps, are those of
+constraints/pct_engine.sdc, with which run E4 was built and signed off. They
+scale with the period, which is 1,000 ps in ``func`` and 10,000 ps in
+``shift``.
+
+==================================  ===  =========  =========  ==========  ==========
+Ports                               Dir  func max   func min   shift max   shift min
+==================================  ===  =========  =========  ==========  ==========
+``in_valid``, ``in_data``           in   450        0          4,500       0
+``in_ready``                        out  450        0          4,500       0
+``res_ready``                       in   500        0          5,000       0
+``res_valid``, ``res_data``         out  500        0          5,000       0
+``rst_n``                           in   500        0          5,000       0
+``dft_se``, ``dft_tm``, ``dft_si``  in   250        0          2,500       0
+``dft_so``                          out  250        0          2,500       0
+==================================  ===  =========  =========  ==========  ==========
+
+The SDC of each mode (section 8) gives the reference as ``-reference_pin``,
+the clock pin of the engine register whose arrival is nearest the mean. Both
+modes apply a setup uncertainty of 30 ps, a hold uncertainty of 8 ps and a
+derate of 5% early and late. Every input, ``clk`` included, is driven by a
+``BUFx4_ASAP7_75t_L``, and every output drives 4 fF. The scan ports keep a
+quarter of the period outside, because the chains of the eastern slices end
+up to 550 um from the west edge.
+
+``dft_se`` and ``dft_tm`` are held at 0 in ``func`` and at 1 in ``shift``, by
+case analysis in each SDC. They may change only between shift and capture,
+with at least ten cycles of ``clk`` between two changes. The flow times both
+inputs with a ten-cycle multicycle path that holds only under this rule
+(Ashwell-PCT Engine Specification, section 13).
+
+
+3. Clock
+========
+
+``clk`` is the only clock. It enters at the west edge and drives one tree,
+balanced so that the band's registers and the slices' internal registers are
+clocked together (Ashwell-PCT Engine Specification, section 11.1). To the
+chip's tree the engine is one sink, whose insertion delay is the arrival at
+its registers. The table gives that arrival, the skew and the slices' own
+latency, in ps, for the rising edge.
+
+==========================================  ======================  ======================  ========
+Figure                                      SS                      FF                      Run
+==========================================  ======================  ======================  ========
+engine registers, min to max (mean)         575.9 to 625.7 (597.0)  354.4 to 393.1 (371.8)  E4
+engine registers, spread                    49.8                    38.7                    E4
+port registers, farthest from the mean      28.7                    19.2                    E4
+slice ``clk`` pins in the engine            330.3 to 343.4          221.2 to 230.0          E4
+slice registers from the slice ``clk`` pin  229.8 to 285.7 (263.3)  134.2 to 172.7 (152.3)  S5
+slice port registers, farthest from mean    20.0                    18.9                    S5
+engine view, min and max clock tree path    303.9, 319.2            204.6, 215.2            E4 views
+slice view, min and max clock tree path     192.6, 277.7            115.8, 171.9            S5 views
+==========================================  ======================  ======================  ========
+
+The register figures are late arrivals with the SDC's 5% derate, from
+scripts/report_clock.tcl on each final database with its SPEF. The SS figures
+are those of ``make clock-report``. The FF figures come from the same script
+with the FF libraries in place of the SS ones. The views hold no derate,
+because ``write_timing_model`` sets the SDC's derates aside while it builds
+a model.
+
+The clock tree path of the engine view (``min_clock_tree_path`` and
+``max_clock_tree_path`` at ``clk``) covers the tree from ``clk`` to the slice
+clock pins only. It leaves out the slices' own latency, up to 277.7 ps at SS,
+although every setup, hold and clock-to-output arc of the view includes it.
+A chip tree balanced on these attributes would clock the engine's registers
+that much too late, so the insertion delay must be taken from the register
+figures, 597.0 ps at SS and 371.8 ps at FF.
+
+
+4. Reset
+========
+
+``rst_n`` is synchronous and active low. It is registered at the engine pin,
+again in the top level and again at each slice pin, so that both levels
+enter and leave reset at the same edge (Ashwell-PCT Engine Specification,
+section 6). It must be sampled low at four or more consecutive rising edges
+of ``clk``. Shorter pulses are not supported.
+
+The events below count edges from R, the first edge that samples ``rst_n``
+low, and from E, the first edge that samples it high again.
+
+=========  =================================================================
+Edge       Engine
+=========  =================================================================
+R + 1      ``in_ready`` is 0, and a beat accepted at this edge is discarded
+R + 3      logic reset, ``res_valid`` 0, records not yet transferred are lost
+E + 3      logic runs and clears every bank once every slice is idle
+E + 142    ``in_ready`` first 1
+=========  =================================================================
+
+Every beat of an interrupted batch is discarded. The group configuration does
+not survive a reset, so the first batch after it must start with a
+configuration packet. No port accepts a transfer during reset or the clear
+sweep. The edge E + 142 was measured by the four-state reset simulation
+(``make reset-sim``) of the frozen RTL of runs S5 and E4, in which every
+register starts at X.
+
+
+5. Scan
+=======
+
+The engine holds 36 scan chains of SDFH flops, stitched by placement. Chains
+0 to 3 belong to the top level and chains 4 + 4s to 7 + 4s to slice s, in the
+bit order of ``dft_si`` and ``dft_so``. The register files are not on the
+chains. In ``shift``, ``dft_se`` and ``dft_tm`` are held at 1, which also
+opens every clock gate, and ``clk`` runs at 100 MHz.
+
+The chain lengths below were traced in the final netlists of runs S5 and E4
+by the chain tracer of scripts/scan_sim.py.
+
+================  ==================  ==========================  ======
+Chains            Owner               Flops per chain             Flops
+================  ==================  ==========================  ======
+0 to 3            top level           1,643                       6,572
+4 + 4s to 7 + 4s  slice s, each       1,080, 1,080, 1,080, 1,081  4,321
+all 36            engine                                          41,140
+================  ==================  ==========================  ======
+
+The longest chain loads in 1,643 cycles, 16.43 us at 100 MHz. ``make
+scan-sim`` shifted every chain by exactly its length in the same netlists
+(run E4), with ``rst_n`` held at 1. Capture has not been simulated.
+
+
+6. Power
+========
+
+6.1 Supply pins
+---------------
+
+The supply pins are the M9 straps below, which run north-south over the core
+(E4 views). The engine grid runs M7, M8 and M9 over the whole die and lands
+via stacks through M7 on the slices' M6 supply straps.
+
+====  =====  ======  ==========  ==========  ===============  ================
+Net   Layer  Straps  Width (um)  Pitch (um)  First at x (um)  y (um)
+====  =====  ======  ==========  ==========  ===============  ================
+VDD   M9     52      1.6         10.8        5.48             1.071 to 227.619
+VSS   M9     52      1.6         10.8        2.28             1.071 to 227.619
+====  =====  ======  ==========  ==========  ===============  ================
+
+6.2 Workload power
+------------------
+
+On the testbench's ``workload`` run (2,048 rows a pass, no idle cycles) the
+engine draws 532.4 mW with its slices (E4). The sign-off power check counts
+each slice with the 64.8 mW of its own run (S5), which leaves about 14 mW to
+the top level's own cells. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+6.3 IR drop
+-----------
+
+The static IR-drop limit is 3% of the supply on each rail. The drops of the
+two levels add, so the limit is divided into 2.0% for the slice and 1.0% for
+the engine (Ashwell-PCT Engine Specification, section 10.5). Both are
+measured from the engine's M9 pins, which the check holds at the ideal supply
+over all 52 straps of each net, not at bump positions. The drop of the chip's
+grid down to those pins is not part of either figure, and the engine figure
+assumes that every strap is connected.
+
+The shares and the measured drops are listed below.
+
+==============  =====  ========================================  ========
+Level           Share  Measured                                  Run
+==============  =====  ========================================  ========
+``pct_slice``   2.0%   within the share                          S5
+``pct_engine``  1.0%   VDD 3.89% (27.2 mV at ``u_slice3``),      E4, open
+                       VSS 3.74% (26.2 mV at ``u_slice7``)
+==============  =====  ========================================  ========
+
+The engine figure is open. The drop reported at the slice copies rises from
+16 mV in the west column to 27 mV in the east column, although every copy
+draws the same power, and the cause has not been found (run record E4). The
+band's own cells drop at most 3.4 mV.
+
+
+7. Outline and Layers
+=====================
+
+The outline is 564.192 x 228.69 um (129,025 um2), and the core lies 1.08 um
+inside it on every side (E4). The 400 signal pins are on the west edge at
+x = 0, between y = 103.392 and 125.304 um, 229 of them on M4 and 171 on M6
+(E4 views).
+
+In the kit M4 and M6 run east-west and M9 north-south. The engine can
+therefore be placed R0, MX, MY or R180, but not rotated by 90 degrees. R0 and
+MX keep the pins on the west edge, and MY and R180 put them on the east edge.
+
+The views set no halo. The LEF obstructs M1 to M9 over x = 0 to 563.112 um
+and y = 1.071 to 227.619 um, so the chip can route over the engine on Pad
+only. The obstruction also covers the pin shapes, as ``write_abstract_lef
+-bloat_occupied_layers`` writes it. A router that takes covered pins as
+blocked needs the obstruction cut back around them.
+
+The levels use the layers below.
+
+==============  ==============  ================  ===========
+Level           Signals         Supply grid       Supply pins
+==============  ==============  ================  ===========
+``pct_slice``   M1 to M6        M1, M2, M5, M6    M6
+``pct_engine``  M1 to M7        M1, M2, M5 to M9  M9
+==============  ==============  ================  ===========
+
+
+8. Views and Corners
+====================
+
+``make handoff`` writes the hand-off set of each level from its final
+database into build/pct_slice/handoff and build/pct_engine/handoff. Each
+Liberty view is written in an openroad session of its own. Each SDC is the
+mode's constraints as read and written back by ``write_sdc`` in a session
+with that mode set, on the final database with the SPEF read first, as
+sign-off reads them. The engine's files are listed below, and the slice's
+folder holds the same files named ``pct_slice``.
+
+=============================================  ====================================================
+File                                           Contents
+=============================================  ====================================================
+pct_engine.gds                                 layout, with the eight slice layouts merged in
+pct_engine.lef                                 abstract, pins and obstructions (section 7)
+pct_engine_ss.lib, _tt.lib, _ff.lib            timing model of each corner, functional mode
+pct_engine.v                                   gate netlist, the slices as ``pct_slice`` instances
+pct_engine_ss.spef, _tt.spef, _ff.spef         extracted parasitics, one file for each corner
+pct_engine_func.sdc, pct_engine_shift.sdc      constraints of each mode
+=============================================  ====================================================
+
+The kit has one RC set. The flow therefore extracts once, and the three SPEF
+files of a level hold the same extraction under the three corner names. The
+slice folder holds its SDC with both budget sets of section 9.2.
+pct_slice_func.sdc and pct_slice_shift.sdc hold the rebudgeted set, and
+pct_slice_func_s5.sdc and pct_slice_shift_s5.sdc the set with which runs S5
+and E4 closed. The written SDC names registers inside the block as reference
+pins, so it applies only to the netlist of the same run.
+
+The views are characterized at the corners below, at the nominal values that
+the Liberty views carry.
+
+======  =======  ===========  ==================
+Corner  Voltage  Temperature  Sign-off use
+======  =======  ===========  ==================
+SS      0.63 V   100 C        setup and hold
+TT      0.70 V   25 C         none, views only
+FF      0.77 V   0 C          hold
+======  =======  ===========  ==================
+
+The Liberty views model ``func``, with ``dft_se`` and ``dft_tm`` at 0, with
+no port drivers and with the source latency of ``clk`` at 0. They hold no
+derate. No view is written for ``shift``, whose timing uses the netlist, the
+SPEF and pct_engine_shift.sdc. Each engine corner is built on the slice view
+of the same corner.
+
+The register file ``fakeregfile_128x64`` is an empty cell in both GDS files,
+because the kit provides only its abstract and a typical Liberty view. That
+view serves every corner of the slice. The slice SDC derates its arcs by 10%
+early and late, and the Liberty views carry no such derate. Every functional
+slice port goes to or comes from a pin flop, and the test controls reach only
+scan flops and clock gates, so no arc of the slice or engine views runs
+through a register file. The figures that rest on the typical view are
+therefore the slice's setup and hold on paths through the register files
+(S5), the register files' power, which sign-off counts at 3 mW each, and the
+IR drop of both levels that follows from that power. These figures are
+estimates.
+
+
+9. Slice Inside the Engine
+==========================
+
+9.1 Placement
+-------------
+
+The slice is 136.404 x 91.8 um. Its 142 signal pins are on its south edge on
+M5, and its supply pins are M6 straps. The eight copies stand in two rows
+around the band as listed below (E4). Each origin is the lower left corner of
+the placed outline.
+
+============  ==================  ===========  =========
+Instance      Origin (um)         Orientation  Pins face
+============  ==================  ===========  =========
+``u_slice0``  1.104, 135.810      R0           south
+``u_slice1``  142.896, 135.810    R0           south
+``u_slice2``  284.688, 135.810    R0           south
+``u_slice3``  426.528, 135.810    R0           south
+``u_slice4``  1.104, 1.080        MX           north
+``u_slice5``  142.896, 1.080      MX           north
+``u_slice6``  284.688, 1.080      MX           north
+``u_slice7``  426.528, 1.080      MX           north
+============  ==================  ===========  =========
+
+The channels between neighbouring slices are 5.388 to 5.436 um wide and hold
+no cells, and the band between the rows is 42.93 um high (E4). Each slice
+carries a placement keep-out of 2.7 um at its sides, which fills the
+channels, and of 1.08 um above and below.
+
+9.2 Slice port budgets
+----------------------
+
+One slice constraint set holds in all eight placements. Its budgets count
+from the mean clock arrival at the slice registers. Runs S5 and E4 were built
+with set s5 below. The rebudgeted set was derived from the flat timing of
+these runs (section 9.3) and covers the worst of the eight placements with a
+margin (Ashwell-PCT Engine Specification, section 11.2). It is the default of
+the slice SDC from the next runs on. The max values are for the 1,000 ps
+period and scale with it in ``shift``, and the min values hold in both modes.
+The table gives both sets in ps.
+
+==============  ===========================================  ======  ======  ============  ============
+Group           Slice ports                                  s5 max  s5 min  rebudget max  rebudget min
+==============  ===========================================  ======  ======  ============  ============
+``row_in``      ``row_valid``, ``row_data``                  650     0       650           -15
+``row_out``     ``row_ready``                                650     0       650           0
+``control_in``  ``rst_n``, ``cfg_*``, ``ctl_*``              600     0       735           -5
+``result_in``   ``res_req``, ``res_bank``                    600     0       500           -15
+``result_out``  ``res_valid``, ``res_data``, ``sta_idle``    600     0       630           -20
+``scan_in``     ``dft_se``, ``dft_tm``, ``dft_si``           600     0       755           -25
+``scan_out``    ``dft_so``                                   600     0       705           70
+==============  ===========================================  ======  ======  ============  ============
+
+9.3 Flat timing
+---------------
+
+Flat timing times the assembled engine in one session, with both final
+netlists and each instance's SPEF (Ashwell-PCT Engine Flat Timing). On runs
+S5 and E4 it gives the worst slack below in ps.
+
+=====  ======  =========  ========
+Mode   Corner  Setup      Hold
+=====  ======  =========  ========
+func   SS      +5.2       +12.8
+shift  SS      +4,555.5   +20.6
+func   FF                 -0.6
+shift  FF                 +4.1
+=====  ======  =========  ========
+
+The one hold miss runs from ``dft_si[4]`` into a scan flop of ``u_slice0``
+(``u_group_state.code[84]``) in ``func`` at FF, where the engine SDC gives
+the port an input delay of 0. It is the only failing endpoint and is open.
+
+The margins against the s5 budgets show where that set promised less than
+the assembled engine needs. The table gives the worst margin of each group
+over the eight instances in ps, on the setup side in ``func`` at SS and on
+the hold side at FF, with the instance that sets it.
+
+==============  ===================================  ====================  ====================
+Group           Setup, func at SS                    Hold, func at FF      Hold, shift at FF
+==============  ===================================  ====================  ====================
+``row_in``      364.7 (``u_slice3``)                 8.1 (``u_slice6``)    -1.1 (``u_slice6``)
+``row_out``     150.8 (``u_slice4``)                 10.0 (``u_slice5``)   19.2 (``u_slice5``)
+``control_in``  -107.1 (``u_slice3``, ``u_slice7``)  16.6 (``u_slice4``)   7.5 (``u_slice4``)
+``result_in``   126.6 (``u_slice7``)                 6.0 (``u_slice6``)    -3.1 (``u_slice6``)
+``result_out``  -1.9 (``u_slice4``)                  -6.3 (``u_slice3``)   2.8 (``u_slice3``)
+``scan_in``     -125.2 (``u_slice7``)                -10.7 (``u_slice0``)  -11.1 (``u_slice0``)
+``scan_out``    -77.4 (``u_slice3``)                 81.2 (``u_slice4``)   99.4 (``u_slice4``)
+==============  ===================================  ====================  ====================
+
+Every negative margin of the table lies within the rebudgeted set. The
+control and scan inputs are worst at the eastern slices, farthest from the
+west end of the band, where the sequencer and the scan ports sit. Setup in
+``shift`` keeps at least 3,026.7 ps against the s5 budgets in every group.

@@ -54,6 +54,7 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | `make coverage` | line and branch coverage of the bench runs at both levels |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final` | the slice flow stage by stage, `slice-final` with the ECO and the GDS |
 | `make slice-abstract`, `make slice-handoff` | the slice's LEF and Liberty views (SS, TT, FF, each in a session of its own), and the hand-off set: GDS, LEF, Liberty, netlist, SPEF and SDC under build/pct_slice/handoff |
+| `make handoff` | the hand-off sets of both levels from their final databases, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode, under build/pct_slice/handoff and build/pct_engine/handoff (doc/integration.rst, section 8), and with `slice-handoff` or `engine-handoff` one level alone |
 | `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-final` | the engine flow on the slice's routed views |
 | `make check-layout`, `make check-layout-selftest` | layout checks of both levels on their final databases, and the same checks on spoiled copies, each of which must fail |
 | `make clock-report` | clock insertion delay and skew of both levels at SS |
