@@ -1,0 +1,63 @@
+# ============================================================================
+# ir_engine_spoil.py : engine copy without M7 straps over a slice
+# ============================================================================
+#
+# Usage: openroad -python -exit scripts/ir_engine_spoil.py ENGINE_ODB SLICE OUT_ODB
+
+import sys
+
+import odb
+
+source, slice_name, target = sys.argv[1:4]
+
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+inst = block.findInst(slice_name)
+if inst is None:
+    sys.exit(f"ir_engine_spoil: no instance {slice_name}")
+outline = inst.getBBox()
+left, bottom, right, top = outline.xMin(), outline.yMin(), outline.xMax(), outline.yMax()
+
+
+def over_slice(box):
+    return left <= box.xMin() and box.xMax() <= right and box.yMin() < top and box.yMax() > bottom
+
+
+def via_layers(box):
+    via = box.getTechVia() or box.getBlockVia()
+    return {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+
+
+# ----------------------------------------------------------------------------
+# Straps and their vias
+# ----------------------------------------------------------------------------
+# Each M7 strap over the slice keeps its ends beyond the slice outline, and
+# every via that lands on M7 inside the outline goes with it.
+straps = 0
+vias = 0
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for wire in net.getSWires():
+        for box in list(wire.getWires()):
+            if box.isVia():
+                if "M7" in via_layers(box) and over_slice(box):
+                    odb.dbSBox.destroy(box)
+                    vias += 1
+                continue
+            layer = box.getTechLayer()
+            if layer.getName() != "M7" or not over_slice(box):
+                continue
+            kind = box.getWireShapeType()
+            if box.yMin() < bottom:
+                odb.dbSBox.create(wire, layer, box.xMin(), box.yMin(), box.xMax(), bottom, kind)
+            if box.yMax() > top:
+                odb.dbSBox.create(wire, layer, box.xMin(), top, box.xMax(), box.yMax(), kind)
+            odb.dbSBox.destroy(box)
+            straps += 1
+
+if straps == 0:
+    sys.exit(f"ir_engine_spoil: no M7 strap crosses {slice_name}")
+odb.write_db(db, target)
+print(f"ir_engine_spoil: {straps} M7 straps cut and {vias} vias removed over {slice_name}")
