@@ -48,6 +48,8 @@
       "+test=review",
       "+test=reset",
       "+test=reset +seed=3 +verilator+rand+reset+2",
+      "+test=reset_random +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_random +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=mapping"
     ],
     "timescale": "1ns/1ps"

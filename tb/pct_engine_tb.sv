@@ -173,6 +173,14 @@ module pct_engine_tb;
     logic         previous_valid      = 1'b0;
     logic         previous_ready      = 1'b0;
     logic [63:0]  previous_data       = '0;
+    logic [65:0]  start_outputs       = '0;
+
+    // Reset window, R + 2 to E + 3
+    bit           traffic_in_reset    = 0;
+    int           window_edges        = 0;
+    int           window_offers       = 0;
+    int           window_readies      = 0;
+    int           windows_checked     = 0;
 
     // Next values for the engine inputs
     logic         next_rst_n          = 1'b0;
@@ -691,8 +699,11 @@ module pct_engine_tb;
       bit in_fire;
       bit res_fire;
       int ready_mode_now;
+      bit in_window;
+      string window_edge;
 
       cycle++;
+      if (cycle == 1) start_outputs = {in_ready, res_valid, res_data};
       if (cycle >= cycle_limit) begin
         report_error("watchdog: run did not finish");
         stop = 1;
@@ -718,14 +729,37 @@ module pct_engine_tb;
         abort_pending = 0;
       end
 
+      // No transfer while the logic is in reset
+      // in_ready is cleared at R + 1 and res_valid at R + 3, and the logic
+      // runs again from E + 3, so both must be 0 at every edge in between.
+      in_window = (!rst_n && reset_low_edges >= 3) || (rst_n && reset_done && cycle - release_cycle <= 3);
+      if (in_window) begin
+        if (rst_n) window_edge = $sformatf("E + %0d", cycle - release_cycle);
+        else window_edge = $sformatf("R + %0d", reset_low_edges - 1);
+        if (in_ready !== 1'b0)
+          report_error($sformatf("in_ready %b at edge %s of reset, in_valid %b", in_ready, window_edge, in_valid));
+        if (reset_age >= RESET_EDGES && res_valid !== 1'b0)
+          report_error($sformatf("res_valid at edge %s of reset, res_ready %b, %s", window_edge, res_ready, describe(res_data)));
+        window_edges++;
+        if (in_valid) window_offers++;
+        if (res_ready) window_readies++;
+      end
+      if (rst_n && reset_done && cycle - release_cycle == 3) begin
+        if (traffic_in_reset && (window_offers != window_edges || window_readies != window_edges))
+          report_error($sformatf("reset released at cycle %0d: in_valid 1 at %0d and res_ready 1 at %0d of its %0d edges",
+                                 release_cycle, window_offers, window_readies, window_edges));
+        windows_checked++;
+        window_edges = 0;
+        window_offers = 0;
+        window_readies = 0;
+      end
+
       // Ports around reset and the clear sweep
       if (reset_age >= 2 && $isunknown(in_ready)) report_error("in_ready unknown");
       if (reset_age >= RESET_EDGES && $isunknown(res_valid)) report_error("res_valid unknown");
       if (res_valid === 1'b1 && $isunknown(res_data)) report_error("res_data unknown while res_valid");
-      if (!rst_n && reset_low_edges >= 3 && in_ready !== 1'b0)
-        report_error($sformatf("in_ready high on edge %0d of reset", reset_low_edges));
-      if (clear_pending && reset_age >= RESET_EDGES && res_valid !== 1'b0)
-        report_error($sformatf("res_valid during reset or the clear sweep, %s", describe(res_data)));
+      if (clear_pending && !in_window && reset_age >= RESET_EDGES && res_valid !== 1'b0)
+        report_error($sformatf("res_valid during the clear sweep, %s", describe(res_data)));
       if (clear_pending && rst_n && in_ready === 1'b1) begin
         if (cycle - release_cycle < WORDS)
           report_error($sformatf("in_ready rose %0d cycles after reset, before a clear sweep could end", cycle - release_cycle));
@@ -811,6 +845,9 @@ module pct_engine_tb;
       // Reset request
       next_rst_n = reset_countdown == 0;
       if (reset_countdown > 0) reset_countdown--;
+
+      // res_ready held at 1 from the reset request to E + 3
+      if (traffic_in_reset && (!next_rst_n || !rst_n || cycle - release_cycle < 3)) next_res_ready = 1'b1;
     endfunction
 
   endclass
@@ -893,6 +930,21 @@ module pct_engine_tb;
     end
     mark = bench.accepted_beats;
     while (bench.accepted_beats < mark + beats_into_pass && bench.model_pass == pass) @(negedge clk);
+  endtask
+
+  task automatic wait_records(int count);
+    longint mark;
+    int     waited;
+    mark = bench.accepted_records;
+    waited = 0;
+    while (bench.accepted_records < mark + count) begin
+      @(negedge clk);
+      waited++;
+      if (waited == DRAIN_LIMIT) begin
+        bench.report_error($sformatf("time-out waiting for %0d records", count));
+        finish_run();
+      end
+    end
   endtask
 
   task automatic reset_engine(int low_edges);
@@ -1279,6 +1331,58 @@ module pct_engine_tb;
   endtask
 
   // ==========================================================================
+  // Run: minimum-length resets at random cycles
+  // ==========================================================================
+
+  localparam int RANDOM_RESETS = 8;
+  localparam int RECORD_RESETS = 4;
+
+  // The batch queued behind the interrupted one keeps in_valid at 1 through
+  // each reset, and traffic_in_reset holds res_ready at 1.
+  task automatic run_reset_random();
+    int resets;
+    int span;
+
+    if (bench.start_outputs == '0)
+      bench.report_error("ports all 0 before the first reset, so the start state was not randomized");
+    bench.use_ready(READY_RANDOM, 70);
+    bench.gap_percent = 0;
+    bench.shuffle_passes = 1;
+    bench.fill_percent = 100;
+
+    // Batch staged behind the power-up reset
+    wait_drained();
+    resets = 1;
+
+    // At a random cycle of a batch
+    for (int round = 0; round < RANDOM_RESETS; round++) begin
+      bench.plan_good_batch(100 + bench.random_below(300));
+      span = bench.plan_keys.size() + 700;
+      bench.send_batch();
+      bench.plan_good_batch(100);
+      bench.send_batch();
+      wait_cycles(bench.random_below(span));
+      reset_then_batch(RESET_EDGES, 80);
+      resets++;
+    end
+
+    // While records stream out at one per cycle
+    bench.use_ready(READY_ALWAYS, 100);
+    for (int round = 0; round < RECORD_RESETS; round++) begin
+      bench.plan_good_batch(60 + bench.random_below(100));
+      bench.send_batch();
+      bench.plan_good_batch(100);
+      bench.send_batch();
+      wait_records(1 + bench.random_below(GROUPS - 8));
+      reset_then_batch(RESET_EDGES, 80);
+      resets++;
+    end
+
+    if (bench.windows_checked != resets)
+      bench.report_error($sformatf("%0d resets applied, %0d checked with traffic on both streams", resets, bench.windows_checked));
+  endtask
+
+  // ==========================================================================
   // Run: group mapping
   // ==========================================================================
 
@@ -1407,23 +1511,34 @@ module pct_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     bench.reseed(seed);
     bench.self_test();
+
+    // Traffic through the power-up reset
+    if (bench.test_name == "reset_random") begin
+      bench.traffic_in_reset = 1;
+      bench.send_garbage(8);
+      bench.staging = 1;
+      bench.plan_good_batch(120);
+      bench.send_batch();
+      bench.staging = 0;
+    end
     wait_cycles(RESET_EDGES + 1);
 
     case (bench.test_name)
-      "workload": run_workload();
-      "random":   run_random(seed);
-      "errors":   run_errors();
-      "review":   run_review();
-      "reset":    run_reset();
-      "mapping":  run_mapping();
-      "large":    run_large();
-      default:    bench.report_error($sformatf("unknown test %s", bench.test_name));
+      "workload":     run_workload();
+      "random":       run_random(seed);
+      "errors":       run_errors();
+      "review":       run_review();
+      "reset":        run_reset();
+      "reset_random": run_reset_random();
+      "mapping":      run_mapping();
+      "large":        run_large();
+      default:        bench.report_error($sformatf("unknown test %s", bench.test_name));
     endcase
 
     wait_drained();
     if (bench.model_phase != PHASE_IDLE) bench.report_error("run ended inside a batch");
-    $display("test %s: %0d beats, %0d records, %0d batches, %0d cycles", bench.test_name, bench.accepted_beats,
-             bench.accepted_records, bench.batches_done, bench.cycle);
+    $display("test %s: %0d beats, %0d records, %0d batches, %0d resets, %0d cycles", bench.test_name, bench.accepted_beats,
+             bench.accepted_records, bench.batches_done, bench.windows_checked, bench.cycle);
     finish_run();
   end
 
