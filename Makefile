@@ -12,8 +12,8 @@ PYTHON      ?= python3
 export TMPDIR ?= /tmp
 
 .PHONY: all ci model-test sim sim-large bench-signoff mutants coverage early check-floorplan signoff clean \
-        check-layout check-layout-selftest clock-report \
-        scan-sim scan-sim-slice scan-sim-engine scan-sim-broken reset-sim reset-sim-broken
+        check-layout check-layout-selftest clock-report fanout-report \
+        scan-sim scan-sim-slice scan-sim-engine scan-sim-broken reset-sim reset-sim-broken reset-runs-broken
 
 all: ci
 
@@ -49,6 +49,37 @@ sim-large: $(SIM_DIR)/Vpct_engine_tb
 	tail -3 $(SIM_DIR)/large.log
 	test "$$(tail -1 $(SIM_DIR)/large.log)" = "BENCH PASS"
 
+# Two copies of the RTL must fail every reset_random run: one without the
+# reset of the in_ready registers, one whose collector never sees reset.
+RESET_RUNS_DIR := $(BUILD)/reset_runs
+
+reset-runs-broken:
+	rm -rf $(RESET_RUNS_DIR)
+	mkdir -p $(RESET_RUNS_DIR)/ready $(RESET_RUNS_DIR)/collector
+	cp -r rtl $(RESET_RUNS_DIR)/ready/
+	cp -r rtl $(RESET_RUNS_DIR)/collector/
+	perl -pi -e 's/if \(!pin_rst_n\) begin/if (0) begin/' $(RESET_RUNS_DIR)/ready/rtl/pct_distributor.sv
+	perl -pi -e 's/reset_n <= band_rst_n;/reset_n <= 1;/' $(RESET_RUNS_DIR)/collector/rtl/pct_collector.sv
+	test "$$(grep -c 'if (0) begin' $(RESET_RUNS_DIR)/ready/rtl/pct_distributor.sv)" -eq 1
+	test "$$(grep -c 'reset_n <= 1;' $(RESET_RUNS_DIR)/collector/rtl/pct_collector.sv)" -eq 1
+	$(PYTHON) scripts/design_files.py designs/pct_engine.json plusargs | grep -F 'test=reset_random' >$(RESET_RUNS_DIR)/runs.txt
+	for breakage in ready collector; do \
+	  verilator --binary --timing -j $(CORES) --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module pct_engine_tb -Mdir $(RESET_RUNS_DIR)/$$breakage/obj -o Vpct_engine_tb \
+	    $(addprefix $(RESET_RUNS_DIR)/$$breakage/,$(RTL_FILES)) $(SIM_MODELS) $(BENCH_FILES) \
+	    >$(RESET_RUNS_DIR)/$$breakage/build.log 2>&1 || { tail -40 $(RESET_RUNS_DIR)/$$breakage/build.log; exit 1; }; \
+	  index=0; \
+	  while read -r args; do \
+	    index=$$((index + 1)); \
+	    log=$(RESET_RUNS_DIR)/$$breakage/run_$$index.log; \
+	    $(RESET_RUNS_DIR)/$$breakage/obj/Vpct_engine_tb $$args +period_ns=1 </dev/null >$$log 2>&1 || true; \
+	    if ! grep -q '^BENCH FAIL' $$log; then \
+	      echo "reset-runs-broken: $$breakage not detected by $$args"; exit 1; \
+	    fi; \
+	    echo "reset-runs-broken: $$breakage detected by $$args,$$(grep -m1 '^BENCH FAIL test' $$log | cut -d: -f2-)"; \
+	  done <$(RESET_RUNS_DIR)/runs.txt; \
+	done
+
 # ----------------------------------------------------------------------------
 # Sign-off command, function checks (each run in its own folder)
 # ----------------------------------------------------------------------------
@@ -69,6 +100,8 @@ coverage:
 # ----------------------------------------------------------------------------
 include flow/pct_slice.mk
 include flow/pct_engine.mk
+include flow/handoff.mk
+include flow/ir.mk
 include flow/flat.mk
 
 # The early engine check runs on a synthesis of its own (variant early) on
@@ -128,6 +161,28 @@ clock-report:
 	@status=0; \
 	$(call clock_report,slice,$(SLICE_CLOCK_DB),constraints/pct_slice.sdc,$(SLICE_CLOCK_LIBS),$(SLICE_CLOCK_SPEF)) \
 	$(call clock_report,engine,$(ENGINE_CLOCK_DB),constraints/pct_engine.sdc,$(ENGINE_CLOCK_LIBS),$(ENGINE_CLOCK_SPEF)) \
+	exit $$status
+
+# The ten largest-fanout nets of each level with their worst slew, at SS and FF
+SLICE_FANOUT_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+ENGINE_FANOUT_LIBS = $(ENGINE_SLICE_VIEWS)/pct_slice_$(1).lib
+
+define fanout_report
+	FANOUT_DB=$(2) FANOUT_SDC=$(3) FANOUT_SPEF=$(4) FANOUT_CORNER=$(5) FANOUT_LIBS="$(6)" \
+	SLICE_MODE=func ENGINE_MODE=func openroad -exit -no_init scripts/report_fanout.tcl \
+	    > $(CHECK_DIR)/fanout_$(1)_$(5).log 2>&1 || status=1; \
+	sed -n '/^Largest/,/^report_fanout/p' $(CHECK_DIR)/fanout_$(1)_$(5).log; \
+	grep -q '^report_fanout: done' $(CHECK_DIR)/fanout_$(1)_$(5).log \
+	    || { grep '^FAIL' $(CHECK_DIR)/fanout_$(1)_$(5).log || tail -5 $(CHECK_DIR)/fanout_$(1)_$(5).log; status=1; };
+endef
+
+fanout-report:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call fanout_report,slice,$(SLICE_FINAL_DB),constraints/pct_slice.sdc,$(SLICE_CLOCK_SPEF),SS,$(SLICE_FANOUT_LIBS)) \
+	$(call fanout_report,slice,$(SLICE_FINAL_DB),constraints/pct_slice.sdc,$(SLICE_CLOCK_SPEF),FF,$(SLICE_FANOUT_LIBS)) \
+	$(call fanout_report,engine,$(ENGINE_FINAL_DB),constraints/pct_engine.sdc,$(ENGINE_CLOCK_SPEF),SS,$(call ENGINE_FANOUT_LIBS,ss)) \
+	$(call fanout_report,engine,$(ENGINE_FINAL_DB),constraints/pct_engine.sdc,$(ENGINE_CLOCK_SPEF),FF,$(call ENGINE_FANOUT_LIBS,ff)) \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -706,16 +706,15 @@ collector requests only with room for the answer.
 10.1 Slice outline
 ------------------
 
-The slice core is sized from the cell area of the scan netlist. Utilization
-counts cells and macros over the core. The core area is the macro area plus
-the cell area after growth, divided by 0.54, and the core is cut at 1.5:1 and
-rounded up to the placement grid (0.054 um sites, 0.27 um rows). Growth from
-the scan netlist to the routed slice (hold buffers and repair) is expected to
-lie between 8% and 24%, and the outline script allows 16%
-(``SLICE_GROWTH``). The core must also be 14.04 um wider than the macro row
-of section 10.2, because a narrower strip of rows between the macro halves
-gets no well tap. The outline is fixed after the first synthesis from the
-measured cell area and is not changed afterwards.
+Utilization counts cells and macros over the core, without well taps, fill
+and decap cells. The slice core is fixed at 134.676 x 87.480 um, derived
+below from the routed cell area of run S5, so that the routed slice comes to
+54% at about 1.5:1 on the placement grid (0.054 um sites, 0.27 um rows). The
+outline script takes the core from ``SLICE_CORE_WIDTH`` and
+``SLICE_CORE_HEIGHT`` and only logs the utilization that the netlist's area
+gives. The core must also be 14.04 um wider than the macro row of section
+10.2, because a narrower strip of rows between the macro halves gets no well
+tap.
 
 ``BANKS`` is set to the count whose slice, at first synthesis, comes nearest
 the estimate of 26,000 cells. The counts at seven and eight banks are listed
@@ -730,40 +729,71 @@ Item                            Estimate  BANKS = 8 (P1)    BANKS = 7
 ``pct_slice`` cells and macros  26,000    27,982            25,594
 ``pct_slice`` macros            8         8                 7
 ``pct_slice`` flops             3,300     4,775             4,278
-``pct_engine`` top cells        17,000    31,742            not measured
-``pct_engine`` top flops                  6,579             not measured
+``pct_engine`` top cells        17,000    31,742            32,000
+``pct_engine`` top flops                  6,579             6,572
 Slice core (um)                 122 x 81  141.156 x 94.230  133.758 x 89.370
 ==============================  ========  ================  ================
 
 At seven banks the slice is 1.6% under the estimate and at eight it is 7.6%
 over, so ``BANKS`` is 7. The RTL and the testbench pass every run at each
-``BANKS`` from 6 to 12 (runs/B1.rst). The top level was 87% over its own
-estimate at eight banks, mainly in the slice queues and the band stations,
-and it has not been synthesized on its own at seven. This stands as an open
-item.
+``BANKS`` from 6 to 12 (runs/B1.rst).
 
-The derivation for seven banks is given below. Its areas are those that the
-outline script measured in a trial placement at ``BANKS`` = 7, made before
-the slice timing fixes of run P3.
+The top level comes to 32,000 cells at ``BANKS`` = 7, which is 88% over its
+estimate of 17,000 and within the ceiling of 34,000. The count by unit below
+is from the synthesis of run E4 (hierarchy kept). Its flop column counts every
+sequential cell, the 138 clock gates of the stations and the collector
+included, so the registers proper number 6,572.
 
-=================================================  ==========
-Item                                               um2
-=================================================  ==========
-macros, 7 x 8.36 x 33.6 um                         1,966.3
-cells of the scan netlist, 4,278 flops as SDFH     3,856.4
-cells after 16% growth                             4,473.4
-core at 54% utilization                            11,925.4
-core on the placement grid, 133.758 x 89.370 um    11,954.0
-=================================================  ==========
+=================================================  ======  =====
+Unit                                               Cells   Flops
+=================================================  ======  =====
+band stations, 8 (``u_distributor/g_station[*]``)  23,999  5,314
+packet decoder with CRC-32C (``u_decoder``)        3,541   392
+collector (``u_collector``)                        2,065   532
+distributor, own logic (``u_distributor``)         1,543   175
+band repeater (``u_distributor/u_repeater``)       623     262
+sequencer (``u_sequencer``)                        224     35
+top-level glue                                     5       0
+total                                              32,000  6,710
+=================================================  ======  =====
 
-At 1.5:1 the width is 133.746 um, rounded up to 2,477 sites (133.758 um),
-and the height is 89.157 um, rounded up to 331 rows (89.370 um). The macro
-row and its strip need 90.52 + 14.04 = 104.56 um, so the aspect ratio sets
-the width. On this core a growth of 8% gives a utilization of 51.3% and a
-growth of 24% gives 56.5%. The trial placement came out at this core
-and placed 25,145 standard cells of 3,878.5 um2, at 49.4% utilization and
-with no global-route overflow. Run P4 sizes the outline from the netlist with
-the timing fixes, and its core can differ slightly from this one.
+The stations take three quarters of the top. Each holds a queue of 16 rows
+of 36 bits (bank and key) written by up to four lanes a cycle and read by
+one, with its four-way write steering, a 16-to-1 read multiplexer, the lane
+delay registers that line up the columns and its stage of the chained result
+bus, about 3,000 cells and 664 sequential cells. The eight queues alone are
+larger than the whole estimate, and they account for most of the
+difference.
+
+The earlier outlines were sized from each netlist's cell area with an
+assumed growth of 16% from the scan netlist to the routed slice. Run S5
+routed on a core of 134.244 x 89.640 um (12,033.6 um2) and came to 53.0%,
+because the cells grew by 13.3%, not 16%. The core was therefore derived once
+more from the routed area of run S5, and it is not changed afterwards.
+
+=======================================================  ==========
+Item                                                     um2
+=======================================================  ==========
+macros, 7 x 8.36 x 33.6 um                               1,966.3
+cells of the scan netlist, 4,321 flops as SDFH           3,896.2
+cells routed in run S5, 13.3% more                       4,413.4
+cells and macros routed in run S5                        6,379.7
+core at 54% utilization                                  11,814.3
+core on the placement grid, 134.676 x 87.480 um          11,781.5
+die with 1.08 um margins, 136.836 x 89.640 um            12,266.0
+=======================================================  ==========
+
+At 1.5:1 the core would be 133.12 x 88.75 um. Its height is set by the
+register files' pins, which lie on M4 at the macros' side edges: the macros
+stand flush with the core's north edge, so their pins meet the M4 tracks
+(0.048 um pitch) in the same phase as in run S5 only when the core has 4
+rows more than a multiple of 8. A core of 328 rows (88.560 um) put every pin
+half a track off, and detailed routing stopped in the macro channels
+(DRT-0255, runs/S6.rst). The core is therefore 324 rows (87.480 um) high,
+and 2,494 sites (134.676 um) wide, a width that keeps the eastern macros in
+the same phase on M3 and M5 as in run S5 and the die within the 12,300 um2
+outline goal. With the cell area of run S5 the core comes to 54.2%, and the
+macro row and its strip need 90.52 + 14.04 = 104.56 um of the width.
 
 Before synthesis the outline was estimated at eight banks and 10% growth from
 the cell count below.
@@ -861,17 +891,21 @@ band from the crossing nets of the top netlist, which gave 42.93 um in run P2
 instead of the planned 35 um. Run P2 placed eight-bank slices by this rule on
 a die of 591.678 x 237.870 um.
 
-The die for seven-bank slices is derived below from the slice core of section
-10.1 with its 1.08 um margins (135.918 x 91.530 um) and the band of run P2.
-These figures are derived, not measured, because no engine has yet been
-placed on seven-bank slices.
+The die for the fixed slice outline of section 10.1 (136.836 x 89.640 um
+with its margins) is derived below with the band of run P2. The core width
+also holds four M5 track pitches (0.192 um), because each slice may move east
+by up to one pitch to put its pins on the engine's tracks, and it is rounded
+up to the site grid.
 
-=========  ======================================================  =====
+=========  ======================================================  =======
 Direction  Items                                                   um
-=========  ======================================================  =====
-width      4 x 135.918 slices, 3 x 5.4 channels, 2 x 1.08 margins  562
-height     2 x 91.530 slices, 42.93 band, 2 x 1.08 margins         228
-=========  ======================================================  =====
+=========  ======================================================  =======
+width      4 x 136.836 slices, 3 x 5.4 channels, 0.192 pin shift,  565.920
+           rounding to 10,440 sites, 2 x 1.08 margins
+height     2 x 89.640 slices, 42.93 band, 2 x 1.08 margins         224.370
+=========  ======================================================  =======
+
+The die is 126,975 um2, within the outline goal of 128,000 um2.
 
 10.5 Layers and power
 ---------------------
@@ -882,11 +916,14 @@ engine adds M8 and M9 over the whole die, with via stacks through M7 onto the
 slices' M6 pins, and its own supply pins are on M9.
 
 The static IR-drop limit of 3% per rail is divided between the levels, because
-their drops add. The slice is allowed 2.0% and the engine 1.0%, and each macro
-counts 3 mW. A slice therefore draws 21 mW for its seven macros plus its
-logic power from the workload activity. The engine's IR-drop run must draw
-each slice's full power at the slice's M6 supply pins, not only the top
-logic's.
+their drops add. The slice is allowed 2.0% and the engine 1.0%. The 3 mW of
+each macro is counted on top of the register file's own Liberty power: the
+slice's power run adds 3 mW to each of its seven register files (``[power]
+macro_mw`` of the slice's limits), and the slice's power figure is the sum of
+its logic and these register files (64.78 mW in run S5, 59.57 mW of it in the
+register files). The engine counts each slice with its own run's figure. The
+engine's IR-drop run must draw each slice's full power at the slice's M6
+supply pins, not only the top logic's.
 
 
 11. Clocking and Constraints
@@ -911,31 +948,70 @@ Mode       Period    ``dft_se``  ``dft_tm``  Use
 11.2 Port budgets
 -----------------
 
-Port budgets count from the mean clock arrival at the registers. The budgets
-below apply in ``func``. The last column is what the cycle leaves inside the
-level after the 30 ps setup uncertainty.
+Port budgets count from the mean clock arrival at the registers. The engine's
+budgets are listed below for ``func``. The last column is what the cycle
+leaves inside the engine after the 30 ps setup uncertainty.
 
-=================================  =====  =====  ==========  ===========
-Ports                              Level  Dir    Budget ps   Inside ps
-=================================  =====  =====  ==========  ===========
-``row_valid``, ``row_data``        slice  in     650         320
-``row_ready``                      slice  out    650         320
-other functional slice inputs      slice  in     600         370
-slice outputs other than ready     slice  out    600         370
-``in_valid``, ``in_data``          top    in     450         520
-``in_ready``                       top    out    450         520
-``res_valid``, ``res_data``        top    out    500         470
-``res_ready``                      top    in     500         470
-=================================  =====  =====  ==========  ===========
+====================================  =====  ==========  ===========
+Ports                                 Dir    Budget ps   Inside ps
+====================================  =====  ==========  ===========
+``in_valid``, ``in_data``             in     450         520
+``in_ready``                          out    450         520
+``res_valid``, ``res_data``           out    500         470
+``res_ready``                         in     500         470
+``rst_n``                             in     500         470
+``dft_se``, ``dft_tm``, ``dft_si``    in     250         720
+``dft_so``                            out    250         720
+====================================  =====  ==========  ===========
 
-The row port keeps 650 ps outside the slice in both directions, because the
-distributor arbitrates and drives in the same cycle in which ``row_ready``
-reaches it. The slice's first register therefore sits at the pins and
-``row_ready`` comes from a flop. The other slice budgets start at 600 ps,
-because those inputs also go straight to pin registers and the outputs come
-from flops, and they are rebudgeted once from flat timing of the assembled
-engine. One slice constraint set must hold in all eight placements. In
-``shift`` the scan data ports are budgeted at 60% of the period.
+The slice's ports are budgeted by group, with one constraint set for all
+eight placements (constraints/pct_slice_budgets.tcl). The row port keeps
+650 ps outside the slice in both directions, because the distributor
+arbitrates and drives in the same cycle in which ``row_ready`` reaches it.
+The slice's first register therefore sits at the pins and ``row_ready``
+comes from a flop. The other groups started at 600 ps outside and 0 ps on
+the hold side (set ``s5``, which closed run S5). They were rebudgeted once
+from the flat timing of runs S5 and E4 (set ``rebudget``), and the row port's
+hold side with them.
+
+Each rebudgeted value covers the worst of the eight placements, in both
+modes, setup at SS and hold at SS and FF, with a margin. The ``-max`` budget
+is the largest equivalent slice input or output delay plus 25 ps, and the
+``-min`` budget is the smallest minus 10 ps, each rounded outward to 5 ps.
+The flat figures are those of the rebudget table (Ashwell-PCT Engine Flat
+Timing, section 4.3) on runs S5 and E4, with the engine's budgets counted
+from the engine's own registers. The setup margin allows for the engine's
+placement moving when it is rebuilt on the new slice. The hold margin allows for hold inside a slice
+timing 4 to 6 ps worse in the flat design than alone. The table below gives
+the budgets in ps and the flat figure that set each.
+
+==========  =====  ======  ========  ===============================  =========
+Group       Side   Before  Flat      Instance, mode, corner            After
+==========  =====  ======  ========  ===============================  =========
+row_in      max    650     285.3     ``u_slice3``, func, SS           650
+row_in      min    0       -1.1      ``u_slice6``, shift, FF          -15
+row_out     max    650     499.2     ``u_slice4``, func, SS           650
+row_out     min    0       10.0      ``u_slice5``, func, FF           0
+control_in  max    600     707.1     ``u_slice3``, func, SS           735
+control_in  min    0       7.5       ``u_slice4``, shift, FF          -5
+result_in   max    600     473.4     ``u_slice7``, func, SS           500
+result_in   min    0       -3.1      ``u_slice6``, shift, FF          -15
+result_out  max    600     601.9     ``u_slice4``, func, SS           630
+result_out  min    0       -6.3      ``u_slice3``, func, FF           -20
+scan_in     max    600     726.3     ``u_slice7``, func, SS           755
+scan_in     min    0       -19.7     ``u_slice0``, shift, FF          -30
+scan_out    max    600     676.3     ``u_slice3``, func, SS           705
+scan_out    min    0       85.1      ``u_slice4``, func, FF           75
+==========  =====  ======  ========  ===============================  =========
+
+The groups are the row inputs (``row_valid``, ``row_data``), ``row_ready``,
+the control inputs (``rst_n``, ``cfg_*``, ``ctl_*``), the result requests
+(``res_req``, ``res_bank``), the result outputs (``res_valid``,
+``res_data``, ``sta_idle``), the scan inputs (``dft_se``, ``dft_tm``,
+``dft_si``) and ``dft_so``. In ``shift`` the ``-max`` budgets scale with the
+10 ns period and the ``-min`` budgets stay as they are. The budgets are set
+once. If a later flat run misses, the slice or engine implementation is
+fixed, not the budgets.
 
 11.3 Corners, derates and cells
 -------------------------------
@@ -998,8 +1074,13 @@ review        adjacent buckets of one word at distances 1, 2 and 3, beat in
               the cycle after PASS_END and after CFG_END, alternating
               ``res_ready``, the drain case of section 5.3, the codes of
               section 2.2
-reset         minimum length, mid-traffic on both streams, random start
-              state, access in the first cycle after reset
+reset         resets in ROWS, SCAN, RESULTS with ``res_ready`` at 0, the
+              clear sweep and garbage traffic, 4 to 20 edges long, counts
+              left in the banks, next batch offered in the first cycle after
+              reset
+reset_random  4-edge resets from a random start state, at random cycles of a
+              batch and while records leave at one per cycle, a beat offered
+              and ``res_ready`` at 1 at every edge from R + 2 to E + 3
 mapping       every group's slice and bank, configuration lanes, last
               bank's ranks changed between batches
 large         groups 48 and 55 with 9,437,184 rows each at 95% and 1.0, so
@@ -1008,6 +1089,33 @@ large         groups 48 and 55 with 9,437,184 rows each at 95% and 1.0, so
 
 The ``large`` run takes about 38 million cycles and is run by ``make
 sim-large``, not by the sign-off command, whose runs must stay short.
+
+The reset rules of section 6 are covered by the runs below. In every run,
+``in_ready`` must be 0 at each edge from R + 2 to E + 3 and ``res_valid`` at
+each edge from R + 4 to E + 3, and both must stay 0 until the clear sweep
+ends. Records transferred up to R + 3 are compared with the model, and the
+batch after each reset is checked in full.
+
+=========================================  ===================================
+Rule                                       Runs
+=========================================  ===================================
+reset in mid-traffic                       ``reset`` (one stream at a time),
+                                           ``reset_random`` (both streams)
+access in the first cycle after reset      ``reset_random`` (both streams),
+                                           ``reset`` (row stream)
+minimum length from a random start state   ``reset_random``
+no transfer while the logic is in reset    every run, ``reset_random`` with
+                                           traffic at every edge
+=========================================  ===================================
+
+The ``reset_random`` runs start from random register values, drawn by the
+Verilator build's ``--x-initial unique`` with ``+verilator+rand+reset+2`` and
+the seed given by ``+verilator+seed+N`` on the run line. Their power-up reset
+is the first reset of minimum length. A run fails when the ports read all
+zeros before that reset, or when any edge of a reset lacks a beat or
+``res_ready``. ``make reset-runs-broken`` passes only when every
+``reset_random`` run fails on two copies of the RTL, one without the reset of
+the ``in_ready`` registers and one whose collector never sees reset.
 
 The eight-edge bound of section 7.1 is checked by assertions in the RTL during
 every run. The testbench takes its sizes from ``pct_pkg``, and every run must
