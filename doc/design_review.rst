@@ -9,8 +9,9 @@ Ashwell-PCT Design Review
 The architecture was checked by working concrete cases through it and
 recomputing its budgets. The faults found are listed below with the fix and
 the testbench run (``+test=NAME``) or flow run that covers each. Rows S1 to
-S3 come from the review of the revised architecture, and row A1 from the
-change to seven banks per slice.
+S3 come from the review of the revised architecture, row A1 from the
+change to seven banks per slice, and rows F1 to F3 from the flat timing and
+the first engine runs to GDS.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +81,10 @@ change to seven banks per slice.
      - The ``in_ready`` register is cleared from reset stage 1. The
        specification names the discarded beat and sets the minimum length
        at four edges.
-     - ``reset`` (minimum length, mid-traffic on both streams, random start,
-       access in the first cycle after reset)
+     - ``reset`` (mid-pass, scan and result resets), ``reset_random``
+       (minimum length from a random start state, in mid-traffic on both
+       streams, access in the first cycle after reset), a check at every
+       edge of each reset that ``in_ready`` and ``res_valid`` stay low
    * - R8
      - medium
      - Pin registers on ``dft_se`` and ``dft_tm`` join the chains, load
@@ -110,10 +113,12 @@ change to seven banks per slice.
      - medium
      - 26,000 cells in 2,300 um2 leave 0.048 um2 per gate, below the
        smallest cell, and 113 x 76 um reaches 59 to 67% after growth.
-     - Outline from a flop-weighted estimate, about 122 x 81 um, fixed after
-       the first synthesis from the measured cell area. Die derived in the
-       specification, section 10.4.
-     - slice placement run (utilization against 54%)
+     - Outline from a flop-weighted estimate, about 122 x 81 um, then sized
+       from each netlist. Run S5 routed at 53.0%, since the cells grew by
+       13.3% and not the assumed 16%, so the core was fixed once more from
+       S5's routed area at 134.676 x 87.480 um (specification, section
+       10.1). Die derived in the specification, section 10.4.
+     - slice runs S5 and S6 (utilization against 54%, outline goal)
    * - R12
      - medium
      - The beat crosses about 500 um of band in one cycle, which closes
@@ -144,10 +149,15 @@ change to seven banks per slice.
      - medium
      - An engine IR-drop run with only the top logic leaves out the slices'
        current, which flows through the M7 stacks to their M6 pins.
-     - Open until the engine's power run exists. The run must draw each
-       slice's full power at its M6 supply pins, 7 x 3 mW for the SRAMs
-       plus the slice logic power from the workload.
-     - engine IR-drop run, not yet run
+     - The engine's run counts each slice with its own run's power, which
+       adds 3 mW to each register file's Liberty power (specification,
+       section 10.5). The sign-off command draws that power at one node tied
+       to the centres of the slice's M6 pins, which put 19.1 of 27.2 mV into
+       one M6 pin stub in run E4 (3.89%). The project's own IR check spreads
+       the power along the M6 pins and reads 0.70% (VDD) and 0.80% (VSS) on
+       run E4. The command's figure stays open as a fault of its model.
+     - ``make ir-engine`` and ``make ir-engine-broken`` (M7 straps over one
+       slice removed), runs E4 and E5
    * - A1
      - medium
      - With ``BANKS`` = 7 the slice floorplan script stops, because it
@@ -164,3 +174,32 @@ change to seven banks per slice.
      - floorplan check in CI, which accepts exactly one single bank, at the
        east edge with a free channel on its pin side, and only for an odd
        count. It passed on the trial placement at seven banks.
+   * - F1
+     - medium
+     - The slice budgets of 600 ps outside on the control, result and scan
+       groups and 0 ps on the hold side did not hold in every placement. In
+       the flat timing of runs S5 and E4 the eastern slices see their
+       control inputs 707 ps and scan inputs 726 ps after the mean clock, and
+       ``u_slice0`` a scan input 19.7 ps before it.
+     - Budgets set once per group from the worst of the eight placements,
+       25 ps beyond on the setup side and 10 ps on the hold side
+       (specification, section 11.2). The flat run then takes the engine's
+       budgets from the engine's own registers.
+     - slice run S6 on the rebudgeted set, flat timing on runs S6 and E5
+   * - F2
+     - medium
+     - Scan chains stitched by location before the clock tree join flops
+       on distant leaves. With 5% derates below the divergence point, 3,326
+       SI pins of the engine needed hold buffers in run E4.
+     - The engine's chains are stitched again in the order of the built
+       tree, before timing repair, keeping ports, members and lengths.
+     - engine tree trial (136 SI hold buffers at the tree stage against
+       3,896), run E5, scan shift simulation
+   * - F3
+     - medium
+     - One scan enable branch of 87 loads in run E4 routed to 0.334 ns
+       against the 0.320 ns limit, which a cell swap cannot mend.
+     - The repair at placement and after global route holds every net to 24
+       loads and 0.290 ns at both levels.
+     - runs S6 and E5 (sign-off ``electrical``, ten largest-fanout nets in
+       the run record)

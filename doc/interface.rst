@@ -232,9 +232,11 @@ patterns and the ``review`` run uses 0, 1, 0, 1, 1 and alternating patterns.
 4.6 Reset against traffic
 -------------------------
 
-The outcome of a reset on each stream is listed below. The ``reset`` run
-applies the minimum length of four edges, in mid-traffic on both streams, from
-a random start state, and offers a beat in the first cycle after reset.
+The outcome of a reset on each stream is listed below. The ``reset_random``
+run applies the minimum length of four edges from a random start state, in
+mid-traffic on both streams, and offers a beat and takes a record in the first
+cycle after reset. The ``reset`` run resets in mid-pass, in the scan and
+while records leave.
 
 ==================================  ===========================================
 Transfer                            Outcome
