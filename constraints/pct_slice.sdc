@@ -46,6 +46,17 @@ if {$slice_mode eq "flow"} {
     # free. Sign-off holds both constant instead.
     set_multicycle_path -setup 10 -from [get_ports {dft_se dft_tm}]
     set_multicycle_path -hold  9  -from [get_ports {dft_se dft_tm}]
+
+    # Scan data is taken only in shift, at 100 MHz, so its setup also gets
+    # ten cycles here while its hold is repaired at the edge it launches.
+    set_multicycle_path -setup 10 -from [get_ports dft_si[*]]
+    set_multicycle_path -hold  9  -from [get_ports dft_si[*]]
+}
+
+if {$slice_mode eq "func"} {
+    # With dft_se held at 0 every scan flop takes D, so the scan inputs
+    # change no register and their setup is not timed. Their hold is kept.
+    set_false_path -setup -from [get_ports dft_si[*]]
 }
 
 # ----------------------------------------------------------------------------

@@ -66,6 +66,7 @@ foreach entry $::macro_clock_pins {
 }
 
 set leaves_by_root {}
+set macro_branches {}
 dict for {inst_name pins} $pins_by_macro {
     set root_name [lindex $pins 0 1]
     if {![dict exists $leaves_by_root $root_name]} {
@@ -103,7 +104,49 @@ dict for {inst_name pins} $pins_by_macro {
     }
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
+    dict set macro_branches [$branch_net getName] 1
     utl::info FLW 921 [format "%s clocked by %s from %s" $inst_name $buffer_name [$branch_net getName]]
+}
+
+# A register that the tree left on a branch net now shares it with the long
+# wires to the macro buffers, and its clock slew reached 91 ps at TT (run
+# S6). Each such register moves to the nearest leaf below that branch.
+foreach branch_name [dict keys $macro_branches] {
+    set branch_net [$block findNet $branch_name]
+    set leaf_buffers {}
+    set registers {}
+    foreach iterm [$branch_net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match clkbuf_leaf_* $name]} {
+            lappend leaf_buffers $inst
+        } elseif {[string match {SDFH*} $master] || [string match {DFF*} $master]} {
+            lappend registers $iterm
+        }
+    }
+    foreach iterm $registers {
+        if {![llength $leaf_buffers]} {
+            error "clock: no leaf below $branch_name for [[$iterm getInst] getName]"
+        }
+        lassign [[$iterm getInst] getLocation] reg_x reg_y
+        set best ""
+        foreach leaf $leaf_buffers {
+            lassign [$leaf getLocation] x y
+            set distance [expr {abs($x - $reg_x) + abs($y - $reg_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set leaf_net [[$best findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $leaf_net
+        utl::info FLW 927 [format "%s moved from %s to %s" [[$iterm getInst] getName] $branch_name [$leaf_net getName]]
+    }
 }
 global_connect
 detailed_placement
@@ -117,6 +160,69 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early registers behind late inputs
+# ----------------------------------------------------------------------------
+# rst_n reaches row_ready and sta_idle through four AND levels and arrives
+# 735 ps after the mean, which leaves them 210 ps. A register that misses
+# setup from an input port is delayed one clock buffer at a time, as long as
+# it stays within 40 ps of the mean at every corner, inside the 50 ps that a
+# port register is allowed.
+proc skew_arrivals {pin} {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found clk]} {
+        return {}
+    }
+    return [dict get $found clk]
+}
+
+proc skew_room {pin means} {
+    set room 1.0
+    dict for {corner time} [skew_arrivals $pin] {
+        set room [expr {min($room, [dict get $means $corner] + 40e-12 - $time)}]
+    }
+    return $room
+}
+
+set skew_means [lindex [::clock_arrival::measure clk] 2]
+set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set skew_count 0
+# The path objects do not survive a netlist edit, so the endpoints are
+# listed first.
+set skew_endpoints {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max \
+        -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    lappend skew_endpoints [get_full_name [$path_end pin]]
+}
+foreach endpoint [lsort -unique $skew_endpoints] {
+    set data_pin [get_pins $endpoint]
+    set inst [sta::sta_to_db_inst [$data_pin instance]]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} {
+        continue
+    }
+    set clock_pin [get_pins [$clock_iterm getName /]]
+    set slack [get_property $data_pin slack_max]
+    for {set step 0} {$step < 4 && $slack < 0} {incr step} {
+        if {[skew_room $clock_pin $skew_means] < 20e-12} {
+            break
+        }
+        lassign [$clock_iterm getAvgXY] found x y
+        set name "clkskew_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$step"
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name ${name}_net
+        estimate_parasitics -placement
+        set gained [get_property $data_pin slack_max]
+        incr skew_count
+        utl::info FLW 925 [format "%s clock delayed by %s, setup slack %.1f to %.1f ps" \
+            [$inst getName] $name $slack $gained]
+        set slack $gained
+    }
+}
+utl::info FLW 926 "$skew_count clock delay buffers on registers behind late inputs"
+
 
 repair_timing_helper
 detailed_placement
