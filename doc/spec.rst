@@ -944,6 +944,13 @@ Mode       Period    ``dft_se``  ``dft_tm``  Use
 =========  ========  ==========  ==========  =========================
 
 ``dft_se`` and ``dft_tm`` are held constant by case analysis in each mode.
+In ``func`` every scan flop takes D, because ``dft_se`` is 0, so the scan
+inputs ``dft_si`` change no register. Their setup is not timed in ``func``
+at either level, and their hold is. The flow's own constraints leave
+``dft_se`` and ``dft_tm`` free, so that shift paths are repaired for hold,
+and give the paths from ``dft_se``, ``dft_tm`` and ``dft_si`` the ten cycles
+of a shift period for setup. The testbench stops on a change of ``dft_se``
+or ``dft_tm`` sooner than ten cycles after the last one.
 
 11.2 Port budgets
 -----------------

@@ -16,15 +16,15 @@ pct_engine,timed_endpoints,28312
 pct_engine,wire_length_um,351381
 pct_slice,bench_batch_cycles,2673
 pct_slice,bench_batch_rows,2048
-pct_slice,cell_area_um2,4347.55
-pct_slice,core_area_um2,12033.6
-pct_slice,die_area_um2,12521.9
+pct_slice,cell_area_um2,4463.29
+pct_slice,core_area_um2,11781.5
+pct_slice,die_area_um2,12266
 pct_slice,excepted_endpoints,0
 pct_slice,exceptions,2
-pct_slice,hold_slack_ns,0.004087
+pct_slice,hold_slack_ns,-0.020595
 pct_slice,period_ns,1
-pct_slice,power_mw,64.7843
-pct_slice,setup_slack_ns,0.030677
+pct_slice,power_mw,64.8222
+pct_slice,setup_slack_ns,-0.03156
 pct_slice,synth_cells,25924
 pct_slice,timed_endpoints,19398
-pct_slice,wire_length_um,143754
+pct_slice,wire_length_um,152309
