@@ -102,6 +102,7 @@ include flow/pct_slice.mk
 include flow/pct_engine.mk
 include flow/handoff.mk
 include flow/ir.mk
+include flow/pictures.mk
 include flow/flat.mk
 
 # The early engine check runs on a synthesis of its own (variant early) on

@@ -23,6 +23,10 @@ S4     pct_slice   sign-off   30.7      0.0        4.1        0          0      
 E2     pct_engine  sign-off   20.6      0.0        -0.9       0          0      5,514
 S5     pct_slice   sign-off   30.7      0.0        4.1        0          0      4,348
 E4     pct_engine  sign-off   5.2       0.0        3.8        0          0      5,790
+S6     pct_slice   sign-off   -31.6     -40.7      -20.6      0          0      4,463
+E5     pct_engine  global rt  -48.6     -108.0     5.8        0          n/a    5,478
+S7     pct_slice   sign-off   -3.8      -3.8       6.4        0          0      4,432
+E6     pct_engine  sign-off   8.2       0.0        4.8        0          0      5,466
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
@@ -50,3 +54,8 @@ checks and the clock report.
 * S5.rst: the slice's recorded sign-off run on its rebuilt final database.
 * E4.rst: the engine with the balanced band to GDS, its recorded sign-off
   run and flat timing (summaries in E4/).
+* S6.rst: the slice on the fixed outline and the rebudgeted constraints.
+* E5.rst: an engine trial on the S6 views, to global route.
+* S7.rst: the slice with the scan-input and late-input fixes.
+* E6.rst: the engine on the S7 slice to GDS, its sign-off run, flat timing
+  and own checks (summaries, fanout lists and pictures in E6/).

@@ -172,6 +172,34 @@ for {set round 0} {$round < 40 && ![eco_out_of_time]} {incr round} {
     }
 }
 
+# Late capture clocks: a register that still misses setup behind one of the
+# clock delay buffers of clock.tcl (clkskew_*) gets that buffer as RVT,
+# which clocks it a few picoseconds later, where hold allows.
+foreach names [eco_short_paths slow 0 max] {
+    set endpoint [[ord::get_db_block] findInst [lindex $names 0]]
+    set clock_iterm [$endpoint findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm getIoType] ne "OUTPUT" || ![string match clkskew_* [$inst getName]]
+            || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+            continue
+        }
+        set setup_before [sta::worst_slack -max -corner slow]
+        set hold_before [eco_hold_slack]
+        $inst swapMaster [$db findMaster $slower]
+        if {[sta::worst_slack -max -corner slow] <= $setup_before
+            || [eco_hold_slack] < min($margin, $hold_before)} {
+            $inst swapMaster [$db findMaster $master]
+            continue
+        }
+        lappend swapped [list [$inst getName] $master $slower]
+    }
+}
+
 # Extraction drops the router's patches from the database, so this session
 # writes only the list of swaps. eco_apply.tcl applies it to the routed
 # database in a session of its own.

@@ -2,40 +2,42 @@
 
 Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) of a data-warehouse accelerator, in ASAP7 at 1.0 GHz. Rows arrive on a 256-bit valid/ready stream, four per beat, each with a 32-bit order-normalized key and a 7-bit group index. A batch is one CRC-checked configuration packet and the same rows four times. The engine finds each group's key by radix selection on 8-bit digits, one digit a pass, and returns one 64-bit record per group. The top level `pct_engine` holds the packet decoder, the distributor, the pass sequencer and the collector, and eight placed copies `u_slice0` to `u_slice7` of one hardened slice `pct_slice`. Each slice owns seven groups (`BANKS` = 7), one `fakeregfile_128x64` histogram bank per group, so a batch holds 56 groups. The specification is doc/spec.rst, the ports and collision rules are in doc/interface.rst, and the design review table is doc/design_review.rst.
 
-![Engine final layout, run E4](runs/E4/pct_engine.png)
+![Engine final layout with its top units by colour, run E6](runs/E6/pct_engine_units.png)
 
-**Status: not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run S5, on the database of run S4 rebuilt). The engine has been taken to GDS in run E4, and its sign-off run ends SIGNOFF OPEN: it passes 27 checks, setup, hold, clocks, DRC, LVS, routing and the functional checks among them, and leaves open the slew limit on one scan enable net and the engine's share of the IR drop limit. Flat timing of the assembled design misses hold by 0.6 ps on one scan-in path. The RTL is frozen (doc/spec.rst section 13.1). Every open item is listed in signoff/pending.
+**Status: not signed off.** The slice on its fixed outline (run S7) passes 27 checks of the sign-off command and misses setup by 3.8 ps on one path, `rst_n` to `sta_idle`. The engine on that slice (run E6) passes setup, hold, clocks, electrical, DRC, LVS, routing, the outline goal and the functional checks, and fails the crossing check on its 32 scan inputs, whose setup is not timed in the functional mode, and the levels check, because the slice run failed. The command's IR figure for the engine (3.88%) stays open as a fault of its model, and the project's own IR check reads 0.66%. Flat timing of the assembled design meets every target in both modes. The RTL is frozen (doc/spec.rst section 13.1). Every open item is listed in signoff/pending.
 
 ## Targets and results
 
-The table gives each target against the latest measured figure, with the run that made it. The runs are recorded in runs/. S5 is the slice's recorded sign-off run, on the slice built by the flow of commit 7d9ee22, and E4 the engine's, on the engine built by the flow of commit 35fb89f. Each sign-off run used the configuration of the commit that added its record.
+The table gives each target against the latest measured figure, with the run that made it. The runs are recorded in runs/. S7 is the slice's recorded sign-off run and E6 the engine's, both built by the flow of commit 64ba751 with the specification change after it, on the RTL frozen since run S5.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup at SS, 1.0 GHz | 0 ps | +30.7 ps (shift mode +3,260 ps) | S5, sign-off, extracted |
-| Slice hold at FF and SS | 0 ps | +4.1 ps at FF, +12.2 ps at SS | S5, sign-off, extracted |
-| Engine setup at SS | 0 ps | +5.2 ps | E4, sign-off, extracted |
-| Engine hold at FF | 0 ps | +3.8 ps | E4, sign-off, extracted |
-| Flat timing, both levels | 0 ps | setup +5.2 ps at SS, hold -0.6 ps at FF (one scan-in endpoint, functional mode) | E4 with S5, `make flat-timing` |
-| Engine routing | no overflow, no violation | overflow 0, 0 detailed-route violations after 4 iterations, sign-off routing check passes | E4 |
-| Engine clock | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes; registers 575.9 to 625.7 ps at SS, port registers within 28.7 ps of the mean | E4, sign-off and `make clock-report` |
-| Engine slew | Liberty's 0.320 ns | 17 pins over at SS (0.334 ns), 23 at FF (0.353 ns), all on one scan enable net | E4, sign-off `electrical` |
-| Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S5 |
-| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E4 |
-| Slice utilization | 54% (53% to 58% allowed) | 53.0% routed | S5 and `check_layout.tcl` on the same database |
-| Placed setup at SS, 7 banks | within 50 ps | slice +26.1 ps, engine -43.3 ps | CI clean clone on commit 15d1031 (slice), E2 (engine) |
-| Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them | `check_layout.tcl` on the E4 final database |
-| SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the S5 and E4 final databases |
-| Static IR drop | 2.0% slice, 1.0% engine | slice 0.90%, engine 3.89% (VDD) and 3.74% (VSS) | S5, E4 |
-| Power, workload | none | slice 64.8 mW, 59.6 mW of it in the register files; engine 532.4 mW with its slices | S5, E4 |
-| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S5 and E4 bench |
-| Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S5 |
-| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 40,680 after routing with buffers | E4 |
-| Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S5, E4 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S5 and E4, survivors in section Mutant survivors |
-| DRC, LVS, routing | no class of error beyond a stock block's | pass at both levels | S5, E4 |
-| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops) | `make scan-sim` on the S5 and E4 final databases |
-| Reset from an all-X state | no unknown control output after release | passes, `in_ready` first 1 at E + 142 | `make reset-sim` |
+| Slice setup at SS, 1.0 GHz | 0 ps | -3.8 ps, one endpoint (`rst_n` to `sta_idle`) | S7, sign-off, extracted |
+| Slice hold at FF and SS | 0 ps | +6.4 ps at FF | S7, sign-off, extracted |
+| Engine setup at SS | 0 ps | +8.2 ps | E6, sign-off, extracted |
+| Engine hold at FF | 0 ps | +4.8 ps | E6, sign-off, extracted |
+| Flat timing, both levels | 0 ps | func setup +8.2 ps at SS, hold +17.7 ps at SS and +4.8 ps at FF; shift hold +5.0 ps at FF | S7 with E6, `make flat-timing` |
+| Slice budgets in all eight placements | within the rebudgeted set | every group within it, closest the scan-in hold side (-29.4 ps against -30 ps) | S7 with E6, rebudget table |
+| Engine routing | no overflow, no violation | overflow 0, sign-off routing check passes | E6 |
+| Engine clock | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes; registers 596.4 to 639.6 ps at SS, port registers within 19.9 ps of the mean | E6, sign-off and `make clock-report` |
+| Slew, both levels | Liberty's 0.320 ns, aim 0.29 ns | engine worst 0.237 ns at SS and 0.190 ns at FF; nets at most 24 loads after repair | E6, sign-off `electrical`, `make fanout-report` |
+| Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S7 |
+| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E6 |
+| Slice utilization | 54% (53% to 58% allowed) | 54.9% routed | S7 and `check_layout.tcl` on the same database |
+| Outline | slice at most 12,300 um2, engine at most 128,000 um2 | slice 12,266.0 um2, engine 126,975.5 um2 | S7, E6, sign-off `goals` |
+| Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them | `check_layout.tcl` on the E6 final database |
+| SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the S7 and E6 final databases |
+| Static IR drop | 2.0% slice, 1.0% engine | slice 1.09%; engine 0.66% (VDD) by `make ir-engine`, 3.88% by the sign-off command (its model, see signoff/pending) | S7, E6 |
+| Power, workload | none | slice 64.8 mW; engine 532.5 mW with its slices | S7, E6 |
+| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S7 and E6 bench |
+| Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S7 |
+| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 36,596 after routing with buffers (40,680 in E4) | E6 |
+| Engine hold buffers | none | 1,560 after the tree and global route, against 6,532 in E4 | E6 |
+| Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S7, E6 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S7 and E6, survivors in section Mutant survivors |
+| DRC, LVS, routing | no class of error beyond a stock block's | pass at both levels | S7, E6 |
+| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops) | `make scan-sim` on the S7 and E6 final databases |
+| Reset from an all-X state | no unknown control output after release | passes | `make reset-sim` |
 
 ## Building and testing
 
@@ -94,19 +96,21 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 
 ## Known weaknesses
 
-- One scan enable net of the engine (87 loads) exceeds the slew limit after routing (run E4), and the engine's IR drop as the sign-off command reports it is 3.9% against its 1% share, with a cause not found (runs/E4.rst).
-- The engine's tree holds 1,007 balance buffers and its flow about 6,500 hold buffers, 3,326 of them on scan inputs, because the chains are stitched by location before the tree and neighbours in a chain sit on different leaves (runs/E3.rst).
+- The slice misses setup by 3.8 ps on `rst_n` to `sta_idle` (run S7): `rst_n` enters the synthesized AND tree at its deepest gate, and only a clock delay of one buffer was applied.
+- The engine's crossing check fails on its 32 scan inputs, which keep no bound once their setup is untimed in the functional mode (run E6).
+- The sign-off command's IR figure for the engine (3.88%, run E6) comes from drawing each slice's power at one node. The project's own check (`make ir-engine`, scripts/ir_engine.tcl) spreads it along the slice's M6 pins and stands in for it. It has been seen to fail only on a slice cut off from the grid, not on a drop over the limit.
+- The band's chains are stitched again in tree order after the tree, which doubled their wire length (runs/E5.rst). About 230 SI pins still need hold buffers where a chain crosses from one leaf to the next.
 - The engine's band tree is long (597 ps mean at SS in run E4), because its registers must wait for the slices' internal latency. On-chip variation then costs every path whose clock paths part early.
 - The top units are not held in place: the placer rejects regions beside the fixed slices (GPL-0302, then GPL-0304), so the flow places them without regions (runs/P2.rst).
 - The top level is 88% over its cell estimate of 17,000, within the ceiling of 34,000.
 - The register file has a typical view only, so paths through it and its power are estimates, as the sign-off notes say.
-- The engine's IR check feeds the grid over all its M9 pins, the block's supply pins, not at bump positions.
+- Both IR checks feed the engine's grid over all its M9 pins, the block's supply pins, not at bump positions.
 - Flat timing leaves the tree builder's dummy loads (`clkload*`, 4,203 at the engine) out of its annotation count, since they drive no net.
 - The testbench sizes its key lists by the 7-bit group field instead of by `GROUPS`, because Verilator 5.046 loses `push_back` on an element of a queue array whose size is not a power of two. Its self-test fails if a push goes astray.
 - Nine mutants of the sign-off draws survive (section Mutant survivors). Seven change no output of the engine, and two need more rows than the sign-off runs can send in their 40 s, one of which the `large` run catches outside the sign-off command.
 - Two branches of the top level are never taken: the last `else` of `STATE_DRAIN` (rtl/pct_sequencer.sv), which the present latencies make unreachable, and the saturation of the dropped-row count (rtl/pct_distributor.sv), which needs 2^32 out-of-range rows.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
-- The outline script sizes the slice core from each new netlist, although the specification fixes the outline after the first synthesis.
-- In a flat session the engine SDC takes its mean clock arrival over every register it finds, those of the slices included. The engine port budgets are then counted from another mean than at the engine level.
+- The slice routed at 54.9% on its fixed outline, not at the 54% aimed at, because the cells grew by more than in run S5 (runs/S6.rst).
+- The engine's hand-off views (`make handoff`) were built and checked on runs S5 and E4 only, not on runs S7 and E6.
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1, for which the specification gives no value in shift.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
