@@ -370,8 +370,8 @@ Group           Slice ports                                  s5 max  s5 min  reb
 ``control_in``  ``rst_n``, ``cfg_*``, ``ctl_*``              600     0       735           -5
 ``result_in``   ``res_req``, ``res_bank``                    600     0       500           -15
 ``result_out``  ``res_valid``, ``res_data``, ``sta_idle``    600     0       630           -20
-``scan_in``     ``dft_se``, ``dft_tm``, ``dft_si``           600     0       755           -25
-``scan_out``    ``dft_so``                                   600     0       705           70
+``scan_in``     ``dft_se``, ``dft_tm``, ``dft_si``           600     0       755           -30
+``scan_out``    ``dft_so``                                   600     0       705           75
 ==============  ===========================================  ======  ======  ============  ============
 
 9.3 Flat timing
@@ -391,8 +391,12 @@ shift  FF                 +4.1
 =====  ======  =========  ========
 
 The one hold miss runs from ``dft_si[4]`` into a scan flop of ``u_slice0``
-(``u_group_state.code[84]``) in ``func`` at FF, where the engine SDC gives
-the port an input delay of 0. It is the only failing endpoint and is open.
+(``u_group_state.code[84]``) in ``func`` at FF. On the rebudgeted slice of
+run S7 and the engine of run E6, flat timing meets every target: setup
++8.2 ps at SS, hold +17.7 ps at SS and +4.8 ps at FF in ``func``, and hold
++5.0 ps at FF in ``shift``. Every slice port group of the eight placements
+then lies within the rebudgeted set (Ashwell-PCT Engine Flat Timing,
+section 4.3, runs/E6/flat_timing.txt).
 
 The margins against the s5 budgets show where that set promised less than
 the assembled engine needs. The table gives the worst margin of each group
