@@ -70,7 +70,7 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 
 ## Clocking
 
-The slice has one tree for its registers and its register files. The tree is built with the macros' clock pins taken off the net, and each macro then gets a BUFx12 at its pins, fed from the branch that drives the nearest register leaf (flow/pct_slice/clock.tcl). The engine's tree is built with the slices as plain sinks. The slices then move to a balanced trunk of their own along the band. Every branch of the band's tree whose registers all come early is delayed by a buffer at its input, round by round, until the registers meet a fixed target (runs/E3.rst). The band's tree root or the slice trunk is then delayed until the band registers and the slice registers are clocked together, the slice registers' internal latency coming from the slice's Liberty view (flow/pct_engine/clock.tcl, runs/E1.rst). Port budgets are read again after each tree, against the mean clock arrival.
+The slice has one tree for its registers and its register files. The tree is built with the macros' clock pins taken off the net, and each macro then gets a BUFx12 at its pins, fed from the branch that drives the nearest register leaf (flow/pct_slice/clock.tcl). The engine's tree is built with the slices as plain sinks. The slices then move to a balanced trunk of their own along the band. Every branch of the band's tree whose registers all come early is delayed by a buffer at its input, round by round, until the registers meet a fixed target (runs/E3.rst). The band's tree root or the slice trunk is then delayed until the band registers and the slice registers are clocked together, the slice registers' internal latency coming from the slice's Liberty view (flow/pct_engine/clock.tcl, runs/E1.rst). Port budgets are read again after each tree, against the mean clock arrival. At the slice, a register that misses setup from an input port after the tree gets one clock delay buffer, as long as it stays within 40 ps of the mean, and registers on branch nets that feed macro clock buffers move to the nearest leaf (flow/pct_slice/clock.tcl, runs/S6.rst). At the engine, the band's scan chains are stitched again in the order of the built tree before timing repair, which cut the hold buffers from 6,532 (run E4) to 1,560 (run E6).
 
 ## Own checks
 
