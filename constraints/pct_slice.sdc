@@ -55,8 +55,12 @@ if {$slice_mode eq "flow"} {
 
 if {$slice_mode eq "func"} {
     # With dft_se held at 0 every scan flop takes D, so the scan inputs
-    # change no register and their setup is not timed. Their hold is kept.
-    set_false_path -setup -from [get_ports dft_si[*]]
+    # change no register in this mode and any setup bound is safe. They get
+    # the ten cycles of one shift period, as in the flow, which keeps them
+    # bounded (a false path would make them asynchronous inputs); their hold
+    # is kept at the edge that launches them.
+    set_multicycle_path -setup 10 -from [get_ports dft_si[*]]
+    set_multicycle_path -hold  9  -from [get_ports dft_si[*]]
 }
 
 # ----------------------------------------------------------------------------

@@ -945,8 +945,14 @@ Mode       Period    ``dft_se``  ``dft_tm``  Use
 
 ``dft_se`` and ``dft_tm`` are held constant by case analysis in each mode.
 In ``func`` every scan flop takes D, because ``dft_se`` is 0, so the scan
-inputs ``dft_si`` change no register. Their setup is not timed in ``func``
-at either level, and their hold is. The flow's own constraints leave
+inputs ``dft_si`` change no register: an SDFH flop takes SI only while SE
+is 1, and every SE pin is ``dft_se`` through buffers. Any setup bound on
+them is therefore safe in ``func``, and both levels give them the ten cycles
+of a shift period (a multicycle of 10 for setup and 9 for hold, so that hold
+is checked at the edge that launches them). A false path in place of the
+multicycle would leave them without a bound, and the sign-off command would
+take them as asynchronous inputs (run E6, 32 crossings at the engine). The
+flow's own constraints leave
 ``dft_se`` and ``dft_tm`` free, so that shift paths are repaired for hold,
 and give the paths from ``dft_se``, ``dft_tm`` and ``dft_si`` the ten cycles
 of a shift period for setup. The testbench stops on a change of ``dft_se``

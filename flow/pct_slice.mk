@@ -33,7 +33,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ============================================================================
 # A stage reruns when the content of its inputs or settings changes, not
 # their dates. Each stamp holds a hash and is rewritten only when it differs.
-SLICE_COMMON_TCL   = $(addprefix $(SLICE_ROOT)/flow/common/, pins.tcl scan.tcl checks.tcl)
+SLICE_COMMON_TCL   = $(addprefix $(SLICE_ROOT)/flow/common/, pins.tcl scan.tcl checks.tcl late_inputs.tcl)
 SLICE_SYNTH_IN     = $(SLICE_RTL) $(addprefix $(SLICE_ROOT)/constraints/, pct_slice.sdc pct_slice_budgets.tcl) \
     $(SLICE_CONFIG)
 SLICE_FLOORPLAN_IN = $(SLICE_COMMON_TCL) $(addprefix $(SLICE_ROOT)/flow/pct_slice/, \

@@ -101,11 +101,6 @@ foreach {group direction patterns} $slice_port_groups {
                 set worst $row
             }
         }
-        # The scan inputs' setup is not timed in func (the SDCs' false path).
-        if {$worst eq "" && $group eq "scan_in" && $side eq "max" && $modes eq "func"} {
-            puts [format "%-11s %-4s %9s  %s" $group $side - "not timed in func"]
-            continue
-        }
         if {$worst eq ""} {
             fail "no timed pin of $group on the $side side in $modes at $corners"
         }

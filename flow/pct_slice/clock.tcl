@@ -164,11 +164,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Early registers behind late inputs
 # ----------------------------------------------------------------------------
-# rst_n reaches row_ready and sta_idle through four AND levels and arrives
-# 735 ps after the mean, which leaves them 210 ps. A register that misses
-# setup from an input port is delayed one clock buffer at a time, as long as
-# it stays within 40 ps of the mean at every corner, inside the 50 ps that a
-# port register is allowed.
+# The control inputs arrive 735 ps after the mean. rst_n enters the last
+# gate ahead of row_ready and sta_idle (late_inputs.tcl at the floorplan);
+# should a register still miss setup from an input port, it is delayed
+# one clock buffer at a time, as long as it stays within 40 ps of the mean
+# at every corner, inside the 50 ps that a port register is allowed.
 proc skew_arrivals {pin} {
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $found clk]} {
