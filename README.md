@@ -64,6 +64,13 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | `make reset-sim`, `make reset-sim-broken` | four-state reset simulation of the engine RTL, and of a copy without the `in_ready` reset, which must fail |
 | `make flat-inputs flat-timing`, `make flat-timing-fail` | flat timing of the engine with its eight slices (doc/flat_timing.rst), and the same with one broken input at a time, which must stop |
 
+The final database of each level, with its DEF, is built by make and is not committed:
+
+| Level | Target | Database and DEF |
+|---|---|---|
+| `pct_slice` | `make slice-final` | build/pct_slice/results/asap7/pct_slice/base/6_final.odb and 6_final.def |
+| `pct_engine` | `make engine-final` (builds the slice first) | build/pct_engine/results/asap7/pct_engine/base/6_final.odb and 6_final.def |
+
 Results go under build/, which is kept out of the repository. A stage reruns when the content of its inputs changes, not their dates. Each level's routed database is kept as `5_route_routed.odb`, and its ECO stage (flow/pct_slice/eco.tcl, flow/pct_engine/eco.tcl) swaps cells between LVT and RVT of the same footprint to close the last setup or hold misses, without touching a wire.
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3. It installs no other package.
