@@ -9,7 +9,7 @@ Ashwell-PCT Engine Integration Notes
 ``pct_engine`` is the grouped exact-percentile engine of the data-warehouse
 accelerator, a hard block in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 100 C). The chip places four engines beside its scan and decompression units.
-Each engine is 564.192 x 228.69 um. It takes rows and configuration on a
+Each engine is 565.92 x 224.37 um (E7). It takes rows and configuration on a
 256-bit valid/ready stream and returns one 64-bit record per group on a
 second stream. All 400 signal pins are on the west edge, and the supply pins
 are M9 straps. Inside, eight placed copies of the hardened slice
@@ -17,12 +17,15 @@ are M9 straps. Inside, eight placed copies of the hardened slice
 horizontal distributor band. The function is given in the Ashwell-PCT Engine
 Specification and the port protocols in Ashwell-PCT Engine Interfaces.
 
-Every figure names the run that made it. Run S5 is the slice's sign-off run
-and run E4 the engine's. Figures marked as views come from the hand-off set
-that ``make handoff`` wrote from the final databases of these two runs
-(section 8). The engine is not signed off. Run E4 leaves open the slew limit
-on one internal scan enable net and the engine's share of the IR-drop limit
-(section 6.3).
+Every figure names the run that made it. Runs S9 (slice) and E7 (engine)
+were built, signed off and handed off by one ``make signoff`` on a clean
+checkout of the release commit (run R1, runs/R1.rst). Figures marked as
+views come from the hand-off set that the same run wrote from the final
+databases (section 8). The slice is signed off (SIGNOFF PASS). The engine
+passes every check of the sign-off command but ``ir``, which stays open
+because the command's model draws each slice's power at one node; the
+project's own IR check reads 0.66% against the engine's 1.0% share (section
+6.3). Older figures name runs S5 and E4.
 
 
 2. Ports and Budgets
@@ -56,7 +59,7 @@ record kind uses them (Ashwell-PCT Engine Specification, section 4).
 A budget is the part of the cycle spent outside the engine, counted from the
 mean clock arrival at the engine registers (Ashwell-PCT Engine Specification,
 section 11.2). The budgets below, in ps, are those of
-constraints/pct_engine.sdc, with which run E4 was built and signed off. They
+constraints/pct_engine.sdc, with which run E7 was built and signed off. They
 scale with the period, which is 1,000 ps in ``func`` and 10,000 ps in
 ``shift``.
 
@@ -84,7 +87,9 @@ up to 550 um from the west edge.
 case analysis in each SDC. They may change only between shift and capture,
 with at least ten cycles of ``clk`` between two changes. The flow times both
 inputs with a ten-cycle multicycle path that holds only under this rule
-(Ashwell-PCT Engine Specification, section 13).
+(Ashwell-PCT Engine Specification, section 13). In ``func`` the scan data
+inputs ``dft_si`` get the same ten cycles for setup and are held for hold at
+the edge that launches them; no register takes them in that mode.
 
 
 3. Clock
@@ -100,30 +105,31 @@ latency, in ps, for the rising edge.
 ==========================================  ======================  ======================  ========
 Figure                                      SS                      FF                      Run
 ==========================================  ======================  ======================  ========
-engine registers, min to max (mean)         575.9 to 625.7 (597.0)  354.4 to 393.1 (371.8)  E4
-engine registers, spread                    49.8                    38.7                    E4
-port registers, farthest from the mean      28.7                    19.2                    E4
-slice ``clk`` pins in the engine            330.3 to 343.4          221.2 to 230.0          E4
-slice registers from the slice ``clk`` pin  229.8 to 285.7 (263.3)  134.2 to 172.7 (152.3)  S5
-slice port registers, farthest from mean    20.0                    18.9                    S5
-engine view, min and max clock tree path    303.9, 319.2            204.6, 215.2            E4 views
-slice view, min and max clock tree path     192.6, 277.7            115.8, 171.9            S5 views
+engine registers, min to max (mean)         588.6 to 641.7 (608.0)  361.4 to 403.3 (377.1)  E7
+engine registers, spread                    53.1                    41.9                    E7
+port registers, farthest from the mean      33.7                    26.1                    E7
+slice ``clk`` pins in the engine            331.9 to 360.9          223.3 to 245.6          E7
+slice registers from the slice ``clk`` pin  235.4 to 301.4 (261.4)  134.0 to 188.5 (151.8)  S9
+slice port registers, farthest from mean    23.4                    21.0                    S9
+engine view, min and max clock tree path    @@EVSS@@            @@EVFF@@            E7 views
+slice view, min and max clock tree path     195.6, 299.3            114.6, 190.9            S9 views
 ==========================================  ======================  ======================  ========
 
 The register figures are late arrivals with the SDC's 5% derate, from
 scripts/report_clock.tcl on each final database with its SPEF. The SS figures
-are those of ``make clock-report``. The FF figures come from the same script
-with the FF libraries in place of the SS ones. The views hold no derate,
+are those of ``make clock-report`` in run R1. The FF figures come from the
+same script with the FF libraries in place of the SS ones, run on the
+identical build described in runs/R1.rst, section 4. The views hold no derate,
 because ``write_timing_model`` sets the SDC's derates aside while it builds
 a model.
 
 The clock tree path of the engine view (``min_clock_tree_path`` and
 ``max_clock_tree_path`` at ``clk``) covers the tree from ``clk`` to the slice
-clock pins only. It leaves out the slices' own latency, up to 277.7 ps at SS,
+clock pins only. It leaves out the slices' own latency, up to 299.3 ps at SS,
 although every setup, hold and clock-to-output arc of the view includes it.
 A chip tree balanced on these attributes would clock the engine's registers
 that much too late, so the insertion delay must be taken from the register
-figures, 597.0 ps at SS and 371.8 ps at FF.
+figures, 608.0 ps at SS and 377.1 ps at FF.
 
 
 4. Reset
@@ -151,8 +157,8 @@ Every beat of an interrupted batch is discarded. The group configuration does
 not survive a reset, so the first batch after it must start with a
 configuration packet. No port accepts a transfer during reset or the clear
 sweep. The edge E + 142 was measured by the four-state reset simulation
-(``make reset-sim``) of the frozen RTL of runs S5 and E4, in which every
-register starts at X.
+(``make reset-sim``) of the frozen RTL, in which every register starts at X
+(runs S5 and E4, and again in run R1).
 
 
 5. Scan
@@ -164,7 +170,7 @@ bit order of ``dft_si`` and ``dft_so``. The register files are not on the
 chains. In ``shift``, ``dft_se`` and ``dft_tm`` are held at 1, which also
 opens every clock gate, and ``clk`` runs at 100 MHz.
 
-The chain lengths below were traced in the final netlists of runs S5 and E4
+The chain lengths below were traced in the final netlists of runs S9 and E7
 by the chain tracer of scripts/scan_sim.py.
 
 ================  ==================  ==========================  ======
@@ -177,7 +183,7 @@ all 36            engine                                          41,140
 
 The longest chain loads in 1,643 cycles, 16.43 us at 100 MHz. ``make
 scan-sim`` shifted every chain by exactly its length in the same netlists
-(run E4), with ``rst_n`` held at 1. Capture has not been simulated.
+(run R1), with ``rst_n`` held at 1. Capture has not been simulated.
 
 
 6. Power
@@ -187,22 +193,22 @@ scan-sim`` shifted every chain by exactly its length in the same netlists
 ---------------
 
 The supply pins are the M9 straps below, which run north-south over the core
-(E4 views). The engine grid runs M7, M8 and M9 over the whole die and lands
+(E7). The engine grid runs M7, M8 and M9 over the whole die and lands
 via stacks through M7 on the slices' M6 supply straps.
 
 ====  =====  ======  ==========  ==========  ===============  ================
 Net   Layer  Straps  Width (um)  Pitch (um)  First at x (um)  y (um)
 ====  =====  ======  ==========  ==========  ===============  ================
-VDD   M9     52      1.6         10.8        5.48             1.071 to 227.619
-VSS   M9     52      1.6         10.8        2.28             1.071 to 227.619
+VDD   M9     52      1.6         10.8        5.48             1.071 to 223.299
+VSS   M9     53      1.6         10.8        2.28             1.071 to 223.299
 ====  =====  ======  ==========  ==========  ===============  ================
 
 6.2 Workload power
 ------------------
 
 On the testbench's ``workload`` run (2,048 rows a pass, no idle cycles) the
-engine draws 532.4 mW with its slices (E4). The sign-off power check counts
-each slice with the 64.8 mW of its own run (S5), which leaves about 14 mW to
+engine draws 532.9 mW with its slices (E7). The sign-off power check counts
+each slice with the 64.8 mW of its own run (S9), which leaves about 14 mW to
 the top level's own cells. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -222,31 +228,39 @@ The shares and the measured drops are listed below.
 ==============  =====  ========================================  ========
 Level           Share  Measured                                  Run
 ==============  =====  ========================================  ========
-``pct_slice``   2.0%   within the share                          S5
-``pct_engine``  1.0%   VDD 3.89% (27.2 mV at ``u_slice3``),      E4, open
-                       VSS 3.74% (26.2 mV at ``u_slice7``)
+``pct_slice``   2.0%   1.16% (8.15 mV), sign-off command         S9
+``pct_engine``  1.0%   VDD 0.66% (4.61 mV at ``u_slice6``),      E7, own
+                       VSS 0.64% (4.51 mV at ``u_slice5``),      check
+                       ``make ir-engine``
+``pct_engine``  1.0%   VDD 3.88% (27.2 mV at ``u_slice7``),      E7, open
+                       VSS 3.79% (26.5 mV at ``u_slice2``),
+                       sign-off command
 ==============  =====  ========================================  ========
 
-The engine figure is open. The drop reported at the slice copies rises from
-16 mV in the west column to 27 mV in the east column, although every copy
-draws the same power, and the cause has not been found (run record E4). The
-band's own cells drop at most 3.4 mV.
+The sign-off command draws each slice copy's power at one node tied to the
+centres of its 17 M6 supply pins, so that most of its figure lies in the M6
+pin between that node and the nearest M7 strap (run record E4). Its engine
+figure therefore stays open as a fault of its model, listed in
+signoff/pending. The project's own check spreads each slice's power along
+its M6 pins and solves the engine grid with the same power and limit; it was
+run on the databases of the identical build described in runs/R1.rst,
+section 4. The band's own cells drop at most 3.53 mV (VDD) and 3.75 mV (VSS)
+there.
 
 
 7. Outline and Layers
 =====================
 
-The outline is 564.192 x 228.69 um (129,025 um2), and the core lies 1.08 um
-inside it on every side (E4). The 400 signal pins are on the west edge at
-x = 0, between y = 103.392 and 125.304 um, 229 of them on M4 and 171 on M6
-(E4 views).
+The outline is 565.92 x 224.37 um (126,975.5 um2), and the core lies 1.08 um
+inside it on every side (E7). The 400 signal pins are on the west edge at
+x = 0, between y = 101.264 and 123.152 um, 228 of them on M4 and 172 on M6
+(E7).
 
 In the kit M4 and M6 run east-west and M9 north-south. The engine can
 therefore be placed R0, MX, MY or R180, but not rotated by 90 degrees. R0 and
 MX keep the pins on the west edge, and MY and R180 put them on the east edge.
 
-The views set no halo. The LEF obstructs M1 to M9 over x = 0 to 563.112 um
-and y = 1.071 to 227.619 um, so the chip can route over the engine on Pad
+The views set no halo. The LEF obstructs M1 to M9 over @@LEFOBS@@ (E7 views), so the chip can route over the engine on Pad
 only. The obstruction also covers the pin shapes, as ``write_abstract_lef
 -bloat_occupied_layers`` writes it. A router that takes covered pins as
 blocked needs the obstruction cut back around them.
@@ -316,7 +330,7 @@ slice port goes to or comes from a pin flop, and the test controls reach only
 scan flops and clock gates, so no arc of the slice or engine views runs
 through a register file. The figures that rest on the typical view are
 therefore the slice's setup and hold on paths through the register files
-(S5), the register files' power, which sign-off counts at 3 mW each, and the
+(S9), the register files' power, which sign-off counts at 3 mW each, and the
 IR drop of both levels that follows from that power. These figures are
 estimates.
 
@@ -327,26 +341,26 @@ estimates.
 9.1 Placement
 -------------
 
-The slice is 136.404 x 91.8 um. Its 142 signal pins are on its south edge on
+The slice is 136.836 x 89.64 um (S9). Its 142 signal pins are on its south edge on
 M5, and its supply pins are M6 straps. The eight copies stand in two rows
-around the band as listed below (E4). Each origin is the lower left corner of
+around the band as listed below (E7). Each origin is the lower left corner of
 the placed outline.
 
 ============  ==================  ===========  =========
 Instance      Origin (um)         Orientation  Pins face
 ============  ==================  ===========  =========
-``u_slice0``  1.104, 135.810      R0           south
-``u_slice1``  142.896, 135.810    R0           south
-``u_slice2``  284.688, 135.810    R0           south
-``u_slice3``  426.528, 135.810    R0           south
+``u_slice0``  1.104, 133.650      R0           south
+``u_slice1``  143.328, 133.650    R0           south
+``u_slice2``  285.552, 133.650    R0           south
+``u_slice3``  427.824, 133.650    R0           south
 ``u_slice4``  1.104, 1.080        MX           north
-``u_slice5``  142.896, 1.080      MX           north
-``u_slice6``  284.688, 1.080      MX           north
-``u_slice7``  426.528, 1.080      MX           north
+``u_slice5``  143.328, 1.080      MX           north
+``u_slice6``  285.552, 1.080      MX           north
+``u_slice7``  427.824, 1.080      MX           north
 ============  ==================  ===========  =========
 
 The channels between neighbouring slices are 5.388 to 5.436 um wide and hold
-no cells, and the band between the rows is 42.93 um high (E4). Each slice
+no cells, and the band between the rows is 42.93 um high (E7). Each slice
 carries a placement keep-out of 2.7 um at its sides, which fills the
 channels, and of 1.08 um above and below.
 
@@ -358,7 +372,7 @@ from the mean clock arrival at the slice registers. Runs S5 and E4 were built
 with set s5 below. The rebudgeted set was derived from the flat timing of
 these runs (section 9.3) and covers the worst of the eight placements with a
 margin (Ashwell-PCT Engine Specification, section 11.2). It is the default of
-the slice SDC from the next runs on. The max values are for the 1,000 ps
+the slice SDC, with which runs S6 to S9 were built. The max values are for the 1,000 ps
 period and scale with it in ``shift``, and the min values hold in both modes.
 The table gives both sets in ps.
 
@@ -392,11 +406,25 @@ shift  FF                 +4.1
 
 The one hold miss runs from ``dft_si[4]`` into a scan flop of ``u_slice0``
 (``u_group_state.code[84]``) in ``func`` at FF. On the rebudgeted slice of
-run S7 and the engine of run E6, flat timing meets every target: setup
-+8.2 ps at SS, hold +17.7 ps at SS and +4.8 ps at FF in ``func``, and hold
-+5.0 ps at FF in ``shift``. Every slice port group of the eight placements
-then lies within the rebudgeted set (Ashwell-PCT Engine Flat Timing,
-section 4.3, runs/E6/flat_timing.txt).
+run S7 and the engine of run E6, flat timing met every target, and every
+slice port group of the eight placements lay within the rebudgeted set
+(runs/E6/flat_timing.txt).
+
+On the release run (slice S9, engine E7) flat timing again meets every slack
+target: setup +4.6 ps at SS, hold +19.0 ps at SS and +1.7 ps at FF in
+``func``, and hold +22.0 ps at SS and +6.5 ps at FF in ``shift``
+(runs/R1/flat_timing.txt). One group leaves the rebudgeted set: ``res_bank[2]``
+reaches ``u_slice3`` and ``u_slice7``, the two eastern slices, 545.3 and
+543.4 ps after their registers' mean clock, against the 500 ps budget of
+``result_in`` (margin -45.3 and -43.4 ps). Flat setup still holds, because
+the slice's own paths from ``res_bank`` have that much room. The cause is
+in the engine flow: at the engine level the path ends at the slice's
+Liberty setup arc, 44 ps after the slice's ``clk`` pin, which leaves it
+223.6 ps of slack, so repair leaves it as placed, an INVx4 driving 27.6 fF
+with a 136 ps slew on the way east from the repeater register. A flow
+constraint that holds the paths into the slice pins to the slice budgets is
+needed, and an engine rebuild; neither is done. Every other group keeps at
+least 3.1 ps of margin.
 
 The margins against the s5 budgets show where that set promised less than
 the assembled engine needs. The table gives the worst margin of each group

@@ -1026,6 +1026,18 @@ the control inputs (``rst_n``, ``cfg_*``, ``ctl_*``), the result requests
 once. If a later flat run misses, the slice or engine implementation is
 fixed, not the budgets.
 
+The control inputs' 735 ps leaves 235 ps inside the slice before the 30 ps
+uncertainty. Synthesis built the next state of ``sta_idle`` and
+``row_ready`` as AND trees with ``rst_n`` at the deepest gate, four and two
+levels from the flop (run S7 missed setup by 3.8 ps there). The slice flow
+therefore moves ``rst_n`` to the last gate of every AND chain that it
+enters on its way to a register (flow/common/late_inputs.tcl, at the
+floorplan). AND being associative, the function is unchanged, and the
+sign-off command's ``equiv`` check proves the final netlist against the
+synthesized one. On the floorplan database of run S8, whose synthesized
+netlist equals that of run S9, it took the slack estimated without wires of
+``sta_idle`` from +39 to +158 ps and of ``row_ready`` from +134 to +158 ps.
+
 11.3 Corners, derates and cells
 -------------------------------
 

@@ -27,6 +27,8 @@ S6     pct_slice   sign-off   -31.6     -40.7      -20.6      0          0      
 E5     pct_engine  global rt  -48.6     -108.0     5.8        0          n/a    5,478
 S7     pct_slice   sign-off   -3.8      -3.8       6.4        0          0      4,432
 E6     pct_engine  sign-off   8.2       0.0        4.8        0          0      5,466
+S9     pct_slice   sign-off   11.7      0.0        4.6        0          0      4,449
+E7     pct_engine  sign-off   4.6       0.0        1.7        0          0      5,476
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
@@ -59,3 +61,7 @@ checks and the clock report.
 * S7.rst: the slice with the scan-input and late-input fixes.
 * E6.rst: the engine on the S7 slice to GDS, its sign-off run, flat timing
   and own checks (summaries, fanout lists and pictures in E6/).
+* R1.rst: the release run, one ``make signoff`` on a clean checkout of
+  commit 7f927cc: slice run S9 (SIGNOFF PASS) and engine run E7 (SIGNOFF
+  OPEN on the command's IR model), hand-off views, flat timing and own
+  checks (summaries and pictures in R1/).

@@ -2,42 +2,48 @@
 
 Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) of a data-warehouse accelerator, in ASAP7 at 1.0 GHz. Rows arrive on a 256-bit valid/ready stream, four per beat, each with a 32-bit order-normalized key and a 7-bit group index. A batch is one CRC-checked configuration packet and the same rows four times. The engine finds each group's key by radix selection on 8-bit digits, one digit a pass, and returns one 64-bit record per group. The top level `pct_engine` holds the packet decoder, the distributor, the pass sequencer and the collector, and eight placed copies `u_slice0` to `u_slice7` of one hardened slice `pct_slice`. Each slice owns seven groups (`BANKS` = 7), one `fakeregfile_128x64` histogram bank per group, so a batch holds 56 groups. The specification is doc/spec.rst, the ports and collision rules are in doc/interface.rst, and the design review table is doc/design_review.rst.
 
-![Engine final layout with its top units by colour, run E6](runs/E6/pct_engine_units.png)
+![Engine final layout with its top units by colour, release run R1 (engine run E7)](runs/R1/pct_engine_units.png)
 
-**Status: not signed off.** The slice on its fixed outline (run S7) passes 27 checks of the sign-off command and misses setup by 3.8 ps on one path, `rst_n` to `sta_idle`. The engine on that slice (run E6) passes setup, hold, clocks, electrical, DRC, LVS, routing, the outline goal and the functional checks, and fails the crossing check on its 32 scan inputs, whose setup is not timed in the functional mode, and the levels check, because the slice run failed. The command's IR figure for the engine (3.88%) stays open as a fault of its model, and the project's own IR check reads 0.66%. Flat timing of the assembled design meets every target in both modes. The RTL is frozen (doc/spec.rst section 13.1). Every open item is listed in signoff/pending.
+**Release 1.0, commit 7f927cc.** One `make signoff` was run on a clean checkout of commit 7f927cc with an empty build/ (run R1, runs/R1.rst), and built both levels from the sources, the hand-off views of both levels, both sign-off runs (recorded in runs/signoff.csv) and the project's own checks. What it signs off and what it does not:
+
+- **`pct_slice` is signed off: SIGNOFF PASS** (slice run S9), its outline goal included.
+- **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E7). Every check passes, the outline goal and `levels` included, except `ir`: the command reads 3.88% (VDD) against the 1.0% limit because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which spreads that power along the pins, reads 0.66% (`make ir-engine`, run on the databases of an identical build, runs/R1.rst section 4).
+- Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes. Its boundary table shows one slice port group outside the rebudgeted slice set: `res_bank[2]` reaches the two eastern slices 45.3 ps later than the 500 ps `result_in` budget allows; the cause is in the engine flow, and the fix (an engine rebuild) is not done (Known weaknesses).
+
+The RTL is frozen (doc/spec.rst section 13.1). Every open item of the sign-off command is listed in signoff/pending.
 
 ## Targets and results
 
-The table gives each target against the latest measured figure, with the run that made it. The runs are recorded in runs/. S7 is the slice's recorded sign-off run and E6 the engine's, both built by the flow of commit 64ba751 with the specification change after it, on the RTL frozen since run S5.
+The table gives each target against the measured figure, with the run that made it. S9 and E7 are the slice and engine of the release run R1, both recorded; older runs are in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup at SS, 1.0 GHz | 0 ps | -3.8 ps, one endpoint (`rst_n` to `sta_idle`) | S7, sign-off, extracted |
-| Slice hold at FF and SS | 0 ps | +6.4 ps at FF | S7, sign-off, extracted |
-| Engine setup at SS | 0 ps | +8.2 ps | E6, sign-off, extracted |
-| Engine hold at FF | 0 ps | +4.8 ps | E6, sign-off, extracted |
-| Flat timing, both levels | 0 ps | func setup +8.2 ps at SS, hold +17.7 ps at SS and +4.8 ps at FF; shift hold +5.0 ps at FF | S7 with E6, `make flat-timing` |
-| Slice budgets in all eight placements | within the rebudgeted set | every group within it, closest the scan-in hold side (-29.4 ps against -30 ps) | S7 with E6, rebudget table |
-| Engine routing | no overflow, no violation | overflow 0, sign-off routing check passes | E6 |
-| Engine clock | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes; registers 596.4 to 639.6 ps at SS, port registers within 19.9 ps of the mean | E6, sign-off and `make clock-report` |
-| Slew, both levels | Liberty's 0.320 ns, aim 0.29 ns | engine worst 0.237 ns at SS and 0.190 ns at FF; nets at most 24 loads after repair | E6, sign-off `electrical`, `make fanout-report` |
-| Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S7 |
-| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E6 |
-| Slice utilization | 54% (53% to 58% allowed) | 54.9% routed | S7 and `check_layout.tcl` on the same database |
-| Outline | slice at most 12,300 um2, engine at most 128,000 um2 | slice 12,266.0 um2, engine 126,975.5 um2 | S7, E6, sign-off `goals` |
-| Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them | `check_layout.tcl` on the E6 final database |
-| SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the S7 and E6 final databases |
-| Static IR drop | 2.0% slice, 1.0% engine | slice 1.09%; engine 0.66% (VDD) by `make ir-engine`, 3.88% by the sign-off command (its model, see signoff/pending) | S7, E6 |
-| Power, workload | none | slice 64.8 mW; engine 532.5 mW with its slices | S7, E6 |
-| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S7 and E6 bench |
-| Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S7 |
-| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 36,596 after routing with buffers (40,680 in E4) | E6 |
-| Engine hold buffers | none | 1,560 after the tree and global route, against 6,532 in E4 | E6 |
-| Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S7, E6 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S7 and E6, survivors in section Mutant survivors |
-| DRC, LVS, routing | no class of error beyond a stock block's | pass at both levels | S7, E6 |
-| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops) | `make scan-sim` on the S7 and E6 final databases |
-| Reset from an all-X state | no unknown control output after release | passes | `make reset-sim` |
+| Slice setup at SS, 1.0 GHz | 0 ps | +11.7 ps | S9, sign-off, extracted |
+| Slice hold at FF and SS | 0 ps | +4.6 ps at FF, +19.0 ps at SS | S9, sign-off, extracted |
+| Engine setup at SS | 0 ps | +4.6 ps | E7, sign-off, extracted |
+| Engine hold at FF and SS | 0 ps | +1.7 ps at FF, +22.0 ps at SS | E7, sign-off, extracted |
+| Flat timing, both levels | 0 ps | func setup +4.6 ps at SS, hold +19.0 ps at SS and +1.7 ps at FF; shift hold +22.0 ps at SS and +6.5 ps at FF | R1, `make flat-timing` |
+| Slice budgets in all eight placements | within the rebudgeted set | all groups within it but `result_in` max: -45.3 ps at `u_slice3`, -43.4 ps at `u_slice7` (`res_bank[2]`) | R1, rebudget table |
+| Engine routing | no overflow, no violation | overflow 0, sign-off routing check passes | E7 |
+| Clocks | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes at both levels: slice 22.7 ps, engine 32.2 ps at SS; engine registers 588.6 to 641.7 ps at SS | S9, E7, sign-off and `make clock-report` |
+| Slew, both levels | Liberty's 0.320 ns, aim 0.29 ns | slice worst 0.274 ns at SS and 0.226 ns at FF; engine worst 0.256 ns at SS and 0.221 ns at FF | S9, E7, sign-off `electrical` |
+| Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S9 |
+| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E7 |
+| Slice utilization | 54% (53% to 58% allowed) | 55.0% routed | S9 and `check_layout.tcl` on the same database |
+| Outline | slice at most 12,300 um2, engine at most 128,000 um2 | slice 12,266.0 um2, engine 126,975.5 um2 | S9, E7, sign-off `goals` |
+| Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them | `check_layout.tcl` on the E7 final database |
+| SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the S9 and E7 final databases |
+| Static IR drop | 2.0% slice, 1.0% engine | slice 1.16%; engine 0.66% (VDD) by `make ir-engine`, 3.88% by the sign-off command (its model, see signoff/pending) | S9, E7 |
+| Power, workload | none | slice 64.8 mW; engine 532.9 mW with its slices | S9, E7 |
+| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S9 and E7 bench |
+| Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S9 |
+| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 36,718 after routing with buffers | E7 |
+| Engine hold buffers | none | 1,723 after the tree and global route (1,560 in E6, 6,532 in E4) | E7 |
+| Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S9, E7 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S9 and E7, survivors in section Mutant survivors |
+| DRC, LVS, routing | no class of error beyond a stock block's | pass at both levels | S9, E7 |
+| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops) | R1, `make scan-sim` on the final databases |
+| Reset from an all-X state | no unknown control output after release | passes | R1, `make reset-sim` |
 
 ## Building and testing
 
@@ -47,7 +53,7 @@ The test command, which CI runs from .ci/run, is:
 
 It runs the reference model's own test, the sign-off command's `lock`, `design` and `bench` checks at both levels, its mutant check at the engine level, its coverage check at both levels, the slice flow through placement with its gates (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check script, and `signoff run --early` on the placed slice and on an engine synthesis of its own (variant `early`) on the placed slice's views.
 
-`make signoff` rebuilds both levels from the sources to GDS, writes the slice's hand-off views, runs the sign-off command at both levels with `--record`, and then the project's own checks: the scan shift simulation on the final databases, the four-state reset simulation, the layout checks, the clock report and flat timing. It takes hours and runs outside CI. Other targets:
+`make signoff` rebuilds both levels from the sources to GDS, writes the slice's hand-off views, runs the sign-off command at both levels with `--record`, writes the engine's hand-off views, and then runs the project's own checks: the scan shift simulation on the final databases, the four-state reset simulation, the layout checks, the clock report and flat timing. It takes hours and runs outside CI. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -77,13 +83,13 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 
 ## Clocking
 
-The slice has one tree for its registers and its register files. The tree is built with the macros' clock pins taken off the net, and each macro then gets a BUFx12 at its pins, fed from the branch that drives the nearest register leaf (flow/pct_slice/clock.tcl). The engine's tree is built with the slices as plain sinks. The slices then move to a balanced trunk of their own along the band. Every branch of the band's tree whose registers all come early is delayed by a buffer at its input, round by round, until the registers meet a fixed target (runs/E3.rst). The band's tree root or the slice trunk is then delayed until the band registers and the slice registers are clocked together, the slice registers' internal latency coming from the slice's Liberty view (flow/pct_engine/clock.tcl, runs/E1.rst). Port budgets are read again after each tree, against the mean clock arrival. At the slice, a register that misses setup from an input port after the tree gets one clock delay buffer, as long as it stays within 40 ps of the mean, and registers on branch nets that feed macro clock buffers move to the nearest leaf (flow/pct_slice/clock.tcl, runs/S6.rst). At the engine, the band's scan chains are stitched again in the order of the built tree before timing repair, which cut the hold buffers from 6,532 (run E4) to 1,560 (run E6).
+The slice has one tree for its registers and its register files. The tree is built with the macros' clock pins taken off the net, and each macro then gets a BUFx12 at its pins, fed from the branch that drives the nearest register leaf (flow/pct_slice/clock.tcl). The engine's tree is built with the slices as plain sinks. The slices then move to a balanced trunk of their own along the band. Every branch of the band's tree whose registers all come early is delayed by a buffer at its input, round by round, until the registers meet a fixed target (runs/E3.rst). The band's tree root or the slice trunk is then delayed until the band registers and the slice registers are clocked together, the slice registers' internal latency coming from the slice's Liberty view (flow/pct_engine/clock.tcl, runs/E1.rst). Port budgets are read again after each tree, against the mean clock arrival. At the slice floorplan, `rst_n` is moved to the last gate of each AND chain that it takes to a register (flow/common/late_inputs.tcl), since it arrives 735 ps after the mean; after the tree, a register that still misses setup from an input port gets one clock delay buffer (none did in run S9), as long as it stays within 40 ps of the mean, and registers on branch nets that feed macro clock buffers move to the nearest leaf (flow/pct_slice/clock.tcl, runs/S6.rst). At the engine, the band's scan chains are stitched again in the order of the built tree before timing repair, which cut the hold buffers from 6,532 (run E4) to 1,560 (run E6).
 
 ## Own checks
 
-scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the final databases of runs S5 and E4 every check passes: the slice at 53.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6; the engine at 0.0% SLVT, six channels of 5.388 to 5.436 um with no cells in them, 400 pins on the west edge, the slices R0 above and MX below the band, signals at or below M7 and supplies at or below M9.
+scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the final databases of the release run R1 every check passes: the slice at 55.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6; the engine at 0.0% SLVT, six channels of 5.388 to 5.436 um with no cells in them, 400 pins on the west edge, the slices R0 above and MX below the band, signals at or below M7 and supplies at or below M9.
 
-scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S5) registers at 229.8 to 285.7 ps, the register-file clock pins at 297.9 to 309.5 ps and port registers within 20.0 ps of the mean, and for the engine (run E4) registers at 575.9 to 625.7 ps, the slice clock pins at 330.3 to 343.4 ps and port registers within 28.7 ps of the mean. scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/E4/flat_timing.txt).
+scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S9) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E7) registers at 588.6 to 641.7 ps, the slice clock pins at 331.9 to 360.9 ps and port registers within 33.7 ps of the mean (run R1). scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/R1/flat_timing.txt). The comparison is a table: a group outside the budgets is shown with a negative margin and does not fail the target.
 
 ## Mutant survivors
 
@@ -103,11 +109,9 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 
 ## Known weaknesses
 
-- The slice misses setup by 3.8 ps on `rst_n` to `sta_idle` (run S7): `rst_n` enters the synthesized AND tree at its deepest gate, and only a clock delay of one buffer was applied.
-- The engine's crossing check fails on its 32 scan inputs, which keep no bound once their setup is untimed in the functional mode (run E6).
-- The sign-off command's IR figure for the engine (3.88%, run E6) comes from drawing each slice's power at one node. The project's own check (`make ir-engine`, scripts/ir_engine.tcl) spreads it along the slice's M6 pins and stands in for it. It has been seen to fail only on a slice cut off from the grid, not on a drop over the limit.
+- The engine is not signed off: the sign-off command's IR figure for the engine (3.88%, run E7, tried again with version 1.6d) comes from drawing each slice's power at one node. The project's own check (`make ir-engine`, scripts/ir_engine.tcl) spreads it along the slice's M6 pins and stands in for it. It has been seen to fail only on a slice cut off from the grid, not on a drop over the limit.
 - The band's chains are stitched again in tree order after the tree, which doubled their wire length (runs/E5.rst). About 230 SI pins still need hold buffers where a chain crosses from one leaf to the next.
-- The engine's band tree is long (597 ps mean at SS in run E4), because its registers must wait for the slices' internal latency. On-chip variation then costs every path whose clock paths part early.
+- The engine's band tree is long (608.0 ps mean at SS in run E7), because its registers must wait for the slices' internal latency. On-chip variation then costs every path whose clock paths part early.
 - The top units are not held in place: the placer rejects regions beside the fixed slices (GPL-0302, then GPL-0304), so the flow places them without regions (runs/P2.rst).
 - The top level is 88% over its cell estimate of 17,000, within the ceiling of 34,000.
 - The register file has a typical view only, so paths through it and its power are estimates, as the sign-off notes say.
@@ -117,7 +121,10 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - Nine mutants of the sign-off draws survive (section Mutant survivors). Seven change no output of the engine, and two need more rows than the sign-off runs can send in their 40 s, one of which the `large` run catches outside the sign-off command.
 - Two branches of the top level are never taken: the last `else` of `STATE_DRAIN` (rtl/pct_sequencer.sv), which the present latencies make unreachable, and the saturation of the dropped-row count (rtl/pct_distributor.sv), which needs 2^32 out-of-range rows.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
-- The slice routed at 54.9% on its fixed outline, not at the 54% aimed at, because the cells grew by more than in run S5 (runs/S6.rst).
-- The engine's hand-off views (`make handoff`) were built and checked on runs S5 and E4 only, not on runs S7 and E6.
+- The slice routed at 55.0% on its fixed outline (run S9), not at the 54% aimed at, because the cells grew by more than in run S5 (runs/S6.rst).
+- The flat boundary table of run R1 puts `res_bank[2]` 45.3 ps (`u_slice3`) and 43.4 ps (`u_slice7`) beyond the slice's 500 ps `result_in` budget. The engine flow times that path only against the slice view's setup arc, which leaves it 223.6 ps of slack, so repair leaves a weak driver on the way east. A flow constraint that holds the paths into slice pins to the slice budgets, and an engine rebuild, are needed. Flat setup still meets (+4.6 ps) because the slice's own `res_bank` paths have room.
+- The flat rebudget table reports a group outside the budgets but does not fail `make flat-timing`.
+- Engine hold at FF is +1.7 ps at sign-off and +1.7 ps flat, less than the 4 to 6 ps by which flat hold inside a block can read worse than at the block alone.
+- `make ir-engine` and the FF clock figures were run on an identical build ahead of the release run, not by `make signoff` itself (runs/R1.rst).
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1, for which the specification gives no value in shift.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
