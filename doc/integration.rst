@@ -111,15 +111,15 @@ port registers, farthest from the mean      33.7                    26.1        
 slice ``clk`` pins in the engine            331.9 to 360.9          223.3 to 245.6          E7
 slice registers from the slice ``clk`` pin  235.4 to 301.4 (261.4)  134.0 to 188.5 (151.8)  S9
 slice port registers, farthest from mean    23.4                    21.0                    S9
-engine view, min and max clock tree path    @@EVSS@@            @@EVFF@@            E7 views
+engine view, min and max clock tree path    305.2, 336.0            206.7, 230.1            E7 views
 slice view, min and max clock tree path     195.6, 299.3            114.6, 190.9            S9 views
 ==========================================  ======================  ======================  ========
 
 The register figures are late arrivals with the SDC's 5% derate, from
 scripts/report_clock.tcl on each final database with its SPEF. The SS figures
 are those of ``make clock-report`` in run R1. The FF figures come from the
-same script with the FF libraries in place of the SS ones, run on the
-identical build described in runs/R1.rst, section 4. The views hold no derate,
+same script with the FF libraries in place of the SS ones, run on the same
+databases after ``make signoff`` (runs/R1/checks.txt). The views hold no derate,
 because ``write_timing_model`` sets the SDC's derates aside while it builds
 a model.
 
@@ -243,8 +243,7 @@ pin between that node and the nearest M7 strap (run record E4). Its engine
 figure therefore stays open as a fault of its model, listed in
 signoff/pending. The project's own check spreads each slice's power along
 its M6 pins and solves the engine grid with the same power and limit; it was
-run on the databases of the identical build described in runs/R1.rst,
-section 4. The band's own cells drop at most 3.53 mV (VDD) and 3.75 mV (VSS)
+run on the final databases of run R1 after ``make signoff``. The band's own cells drop at most 3.53 mV (VDD) and 3.75 mV (VSS)
 there.
 
 
@@ -260,7 +259,7 @@ In the kit M4 and M6 run east-west and M9 north-south. The engine can
 therefore be placed R0, MX, MY or R180, but not rotated by 90 degrees. R0 and
 MX keep the pins on the west edge, and MY and R180 put them on the east edge.
 
-The views set no halo. The LEF obstructs M1 to M9 over @@LEFOBS@@ (E7 views), so the chip can route over the engine on Pad
+The views set no halo. The LEF obstructs M1 to M9 over x = 0 to 565.48 um and y = 1.071 to 223.299 um (E7 views), so the chip can route over the engine on Pad
 only. The obstruction also covers the pin shapes, as ``write_abstract_lef
 -bloat_occupied_layers`` writes it. A router that takes covered pins as
 blocked needs the obstruction cut back around them.
@@ -413,7 +412,7 @@ slice port group of the eight placements lay within the rebudgeted set
 On the release run (slice S9, engine E7) flat timing again meets every slack
 target: setup +4.6 ps at SS, hold +19.0 ps at SS and +1.7 ps at FF in
 ``func``, and hold +22.0 ps at SS and +6.5 ps at FF in ``shift``
-(runs/R1/flat_timing.txt). One group leaves the rebudgeted set: ``res_bank[2]``
+(runs/R1/flat_summary.txt). One group leaves the rebudgeted set: ``res_bank[2]``
 reaches ``u_slice3`` and ``u_slice7``, the two eastern slices, 545.3 and
 543.4 ps after their registers' mean clock, against the 500 ps budget of
 ``result_in`` (margin -45.3 and -43.4 ps). Flat setup still holds, because

@@ -1,13 +1,13 @@
-=============================================================
+==============================================================
 R1: Release Run, ``make signoff`` on a Clean Checkout (S9, E7)
-=============================================================
+==============================================================
 
 1. What Was Run
 ===============
 
 Commit 7f927cc was cloned into an empty folder beside the working tree, with
 build/ an empty link to a folder of its own, and ``make signoff`` was run
-once in it (start 2026-12-24 16:23 UTC). That one command:
+once in it (2026-12-24, 16:23 to 19:58 UTC, exit status 0). That one command:
 
 * synthesized and built the slice to GDS (slice run S9), wrote its views in
   one session a corner and its hand-off set (``slice-handoff``);
@@ -18,12 +18,12 @@ once in it (start 2026-12-24 16:23 UTC). That one command:
 * ran ``make scan-sim`` on both final databases, ``make reset-sim``, ``make
   check-layout``, ``make clock-report`` and ``make flat-inputs flat-timing``.
 
-Summaries are in R1/: both sign-off consoles, the flat-timing excerpt, the
-own checks, and pictures of the final slice and of the engine with its top
+Summaries are in R1/: both sign-off consoles, the flat-timing excerpts
+(``make flat-excerpt``: summary, boundary tables, worst paths), the own checks, and pictures of the final slice and of the engine with its top
 units coloured.
 
 Not run by that command: ``make ir-engine`` and the FF clock report, which
-were run on the databases of an identical build (section 4); ``make
+were run after it on its final databases in the same checkout; ``make
 fanout-report``; ``make sim-large``; the mutant surveys of the README; CI,
 which ran separately on commit 855b28a, whose flow and constraints equal
 7f927cc's.
@@ -55,7 +55,7 @@ Sign-off (summaries in R1/signoff_pct_slice.txt and
 R1/signoff_pct_engine.txt)::
 
     SIGNOFF PASS pct_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    @@ENGINEVERDICT@@
+    SIGNOFF OPEN pct_engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 The engine's one open item is the IR check, whose pending row (a ``tool:``
 row) was tried again with version 1.6d of the command and reads as before::
@@ -88,9 +88,19 @@ IR drop, command (VDD)                1.09%         1.16%         3.88%         
   The band's tree delay rounds logged ``FLW-0953`` from 390.4 to 525.1 ps at
   the earliest register, against a target of 538.1 ps.
 
-Own checks of the same run (R1/checks.txt): @@OWNCHECKS@@
+Own checks of the same run (R1/checks.txt): the scan shift simulation
+passes on both final databases (slice 4 chains, engine 36 chains, 41,140
+flops); the reset simulation passes (``in_ready`` first 1 at E + 142, 1,247
+checks, 0 faults); every layout check passes at both levels (slice
+utilization 55.0%, channels 5.388 to 5.436 um, 0.0% SLVT); the clock report
+gives engine registers at 588.6 to 641.7 ps at SS with port registers within
+33.7 ps of the mean, and slice port registers within 23.4 ps. After ``make
+signoff``, on the same databases: ``make ir-engine`` reads VDD 0.66% (4.61 mV
+at ``u_slice6``) and VSS 0.64% (4.51 mV at ``u_slice5``), and the FF clock
+report engine registers at 361.4 to 403.3 ps. ``make handoff`` run after it
+found both hand-off sets current and rebuilt nothing.
 
-Flat timing on the final netlists and SPEF (R1/flat_timing.txt)::
+Flat timing on the final netlists and SPEF (R1/flat_summary.txt)::
 
     mode   cor clock         setup WNS    setup TNS     hold WNS
     func   ss  propagated          4.6          0.0         19.0
@@ -118,6 +128,6 @@ slice budgets, and an engine rebuild; neither was made.
 
 The same flow ran first on commit e5c335c, whose build inputs equal
 7f927cc's and whose pending list lacked the engine's IR row. Its slice
-netlist and DEF are byte for byte those of run S9. Its figures were read
-ahead of the release run and are not quoted here, except for ``make
-ir-engine`` and the FF clock report, which were run only on it.
+netlist and DEF and its engine netlist and DEF are byte for byte those of
+runs S9 and E7. Its figures were read ahead of the release run and are not quoted here. ``make ir-engine`` and
+the FF clock report gave the same figures on both builds.

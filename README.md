@@ -7,7 +7,7 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 **Release 1.0, commit 7f927cc.** One `make signoff` was run on a clean checkout of commit 7f927cc with an empty build/ (run R1, runs/R1.rst), and built both levels from the sources, the hand-off views of both levels, both sign-off runs (recorded in runs/signoff.csv) and the project's own checks. What it signs off and what it does not:
 
 - **`pct_slice` is signed off: SIGNOFF PASS** (slice run S9), its outline goal included.
-- **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E7). Every check passes, the outline goal and `levels` included, except `ir`: the command reads 3.88% (VDD) against the 1.0% limit because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which spreads that power along the pins, reads 0.66% (`make ir-engine`, run on the databases of an identical build, runs/R1.rst section 4).
+- **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E7). Every check passes, the outline goal and `levels` included, except `ir`: the command reads 3.88% (VDD) against the 1.0% limit because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which spreads that power along the pins, reads 0.66% (`make ir-engine` on the final databases of run R1).
 - Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes. Its boundary table shows one slice port group outside the rebudgeted slice set: `res_bank[2]` reaches the two eastern slices 45.3 ps later than the 500 ps `result_in` budget allows; the cause is in the engine flow, and the fix (an engine rebuild) is not done (Known weaknesses).
 
 The RTL is frozen (doc/spec.rst section 13.1). Every open item of the sign-off command is listed in signoff/pending.
@@ -89,7 +89,7 @@ The slice has one tree for its registers and its register files. The tree is bui
 
 scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the final databases of the release run R1 every check passes: the slice at 55.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6; the engine at 0.0% SLVT, six channels of 5.388 to 5.436 um with no cells in them, 400 pins on the west edge, the slices R0 above and MX below the band, signals at or below M7 and supplies at or below M9.
 
-scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S9) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E7) registers at 588.6 to 641.7 ps, the slice clock pins at 331.9 to 360.9 ps and port registers within 33.7 ps of the mean (run R1). scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/R1/flat_timing.txt). The comparison is a table: a group outside the budgets is shown with a negative margin and does not fail the target.
+scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S9) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E7) registers at 588.6 to 641.7 ps, the slice clock pins at 331.9 to 360.9 ps and port registers within 33.7 ps of the mean (run R1). scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/R1/flat_summary.txt). The comparison is a table: a group outside the budgets is shown with a negative margin and does not fail the target.
 
 ## Mutant survivors
 
@@ -125,6 +125,6 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - The flat boundary table of run R1 puts `res_bank[2]` 45.3 ps (`u_slice3`) and 43.4 ps (`u_slice7`) beyond the slice's 500 ps `result_in` budget. The engine flow times that path only against the slice view's setup arc, which leaves it 223.6 ps of slack, so repair leaves a weak driver on the way east. A flow constraint that holds the paths into slice pins to the slice budgets, and an engine rebuild, are needed. Flat setup still meets (+4.6 ps) because the slice's own `res_bank` paths have room.
 - The flat rebudget table reports a group outside the budgets but does not fail `make flat-timing`.
 - Engine hold at FF is +1.7 ps at sign-off and +1.7 ps flat, less than the 4 to 6 ps by which flat hold inside a block can read worse than at the block alone.
-- `make ir-engine` and the FF clock figures were run on an identical build ahead of the release run, not by `make signoff` itself (runs/R1.rst).
+- `make ir-engine` and the FF clock figures are not part of `make signoff`; they were run after it on the same databases (runs/R1/checks.txt).
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1, for which the specification gives no value in shift.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
