@@ -25,13 +25,22 @@ ENGINE_RTL      ?= $(addprefix $(ENGINE_ROOT)/rtl/, \
 ENGINE_DEFAULT_VIEWS := $(ENGINE_ROOT)/build/pct_slice/views
 ENGINE_SLICE_VIEWS   ?= $(ENGINE_DEFAULT_VIEWS)
 ENGINE_SLICE_LEF     := $(ENGINE_SLICE_VIEWS)/pct_slice.lef
-ENGINE_SLICE_LIBS    := $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib $(ENGINE_SLICE_VIEWS)/pct_slice_ff.lib
+ENGINE_SLICE_LIBS    := $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib $(ENGINE_SLICE_VIEWS)/pct_slice_ff.lib \
+    $(ENGINE_SLICE_VIEWS)/pct_slice_ss.mean $(ENGINE_SLICE_VIEWS)/pct_slice_ff.mean
 ENGINE_SLICE_GDS     ?= $(ENGINE_ROOT)/build/pct_slice/results/asap7/pct_slice/base/6_final.gds
+
+# The flow times the slices against copies of their views whose input
+# setup and hold constraints are raised to the slice port budgets, so that
+# repair holds every path into a slice to its budget in each placement
+# (scripts/budget_views.py). Sign-off and flat timing read the real views.
+ENGINE_BUDGET_SET   ?= rebudget
+ENGINE_BUDGET_VIEWS := $(ENGINE_WORK)/views_budget/$(ENGINE_VARIANT)
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
     FLOW_VARIANT=$(ENGINE_VARIANT) NUM_CORES=4 \
     ENGINE_RTL="$(ENGINE_RTL)" ENGINE_SLICE_VIEWS=$(ENGINE_SLICE_VIEWS) \
+    ENGINE_TIMING_VIEWS=$(ENGINE_BUDGET_VIEWS) \
     ENGINE_SLICE_GDS=$(ENGINE_SLICE_GDS) \
     DONT_USE_CELLS="$(ENGINE_DONT_USE)"
 
@@ -42,7 +51,8 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # their dates. Each stamp holds a hash and is rewritten only when it differs.
 ENGINE_TCL          = $(ENGINE_ROOT)/flow/pct_engine
 ENGINE_SYNTH_IN     = $(ENGINE_RTL) $(ENGINE_ROOT)/constraints/pct_engine.sdc $(ENGINE_CONFIG) \
-    $(ENGINE_SLICE_LIBS)
+    $(ENGINE_SLICE_LIBS) $(ENGINE_ROOT)/constraints/pct_slice_budgets.tcl \
+    $(ENGINE_ROOT)/scripts/budget_views.py
 ENGINE_FLOORPLAN_IN = $(ENGINE_SLICE_LEF) $(addprefix $(ENGINE_TCL)/, band.tcl outline.tcl \
     floorplan.tcl post_floorplan.tcl keepouts.tcl pdn.tcl post_pdn.tcl) \
     $(ENGINE_ROOT)/flow/common/scan.tcl $(ENGINE_ROOT)/flow/common/checks.tcl
@@ -60,7 +70,7 @@ define engine_hash
 	@for file in $(1); do \
 	    test -f $$file || { echo "$(notdir $@): missing input $$file" >&2; exit 1; }; \
 	done
-	@{ sha256sum $(sort $(1)) | sed 's| .*/| |'; echo '$(ENGINE_DONT_USE)'; } | sha256sum > $@.new
+	@{ sha256sum $(sort $(1)) | sed 's| .*/| |'; echo '$(ENGINE_DONT_USE) $(ENGINE_BUDGET_SET)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -100,6 +110,10 @@ $(ENGINE_STAMPS)/synth.hash: | $$(ENGINE_SLICE_DEPS)
 # content changes, which synth.hash (Liberty), floorplan.hash (LEF) and
 # final.hash (GDS) follow.
 $(ENGINE_STAMPS)/synth.done: $(ENGINE_STAMPS)/synth.hash | $$(ENGINE_SLICE_DEPS)
+	$(PYTHON) $(ENGINE_ROOT)/scripts/budget_views.py \
+	    --budgets $(ENGINE_ROOT)/constraints/pct_slice_budgets.tcl --set $(ENGINE_BUDGET_SET) \
+	    --sdc $(ENGINE_ROOT)/constraints/pct_engine.sdc --views $(ENGINE_SLICE_VIEWS) \
+	    --out $(ENGINE_BUDGET_VIEWS) ss ff
 	$(ENGINE_ORFS) clean_synth
 	$(ENGINE_ORFS) synth
 	touch $@
@@ -136,7 +150,7 @@ ENGINE_PLAIN_VIEWS = $(ENGINE_WORK)/views_plain/$(ENGINE_VARIANT)
 $(ENGINE_STAMPS)/cts.done: $(ENGINE_STAMPS)/place.done $(ENGINE_STAMPS)/cts.hash
 	mkdir -p $(ENGINE_PLAIN_VIEWS)
 	for corner in ss ff; do \
-	    $(PYTHON) $(ENGINE_ROOT)/scripts/strip_tree_paths.py $(ENGINE_SLICE_VIEWS)/pct_slice_$$corner.lib \
+	    $(PYTHON) $(ENGINE_ROOT)/scripts/strip_tree_paths.py $(ENGINE_BUDGET_VIEWS)/pct_slice_$$corner.lib \
 	        $(ENGINE_PLAIN_VIEWS)/pct_slice_$$corner.lib; \
 	done
 	$(ENGINE_LATE_ORFS) clean_cts

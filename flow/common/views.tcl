@@ -38,6 +38,28 @@ if {[info exists ::env(VIEW_SDC_OUT)]} {
     write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
 }
 
+# Mean clock latency at the block's registers, from the clock port, the
+# reference from which the block's port budgets count (the slice SDC's
+# at_mean_arrival). It goes beside the Liberty view as NAME.mean, in ps,
+# so that a top can hold its paths into the block to those budgets. An
+# ideal clock has a mean of zero, as in the SDC.
+if {[info exists ::env(VIEW_LIB)]} {
+    set mean_ps 0.0
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+        if {[dict size $clock_means] != 1} {
+            error "views: [dict size $clock_means] corners of mean clock arrival, expected 1"
+        }
+        set mean_ps [expr {[lindex [dict values $clock_means] 0] * 1e12}]
+    }
+    set mean_file [file rootname $::env(VIEW_LIB)].mean
+    set stream [open $mean_file w]
+    puts $stream "# Mean clock arrival at the registers of $::env(DESIGN_NAME), corner $::env(CORNER), in ps from the clk pin."
+    puts $stream "# Written by flow/common/views.tcl with the Liberty view beside it."
+    puts $stream [format %.2f $mean_ps]
+    close $stream
+}
+
 # Timing model
 if {[info exists ::env(VIEW_LIB)]} {
     set_clock_latency -source 0 [all_clocks]

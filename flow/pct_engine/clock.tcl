@@ -307,15 +307,20 @@ proc clock_means {slice_pins} {
                  [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]]
 }
 
-# The slice's internal latency at the slow corner is the mean of the clock
-# tree paths in its view.
-set view [open $::env(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib]
-set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $view]]
-close $view
-if {[llength $paths] != 4} {
-    error "clock: no clock tree paths in the slice view"
+# The slice's internal latency at the slow corner is the mean clock arrival
+# at its registers from its clk pin, written with its view (NAME.mean).
+set view [open $::env(ENGINE_SLICE_VIEWS)/pct_slice_ss.mean]
+set values {}
+foreach line [split [read $view] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} continue
+    lappend values $line
 }
-set internal [expr {([lindex $paths 1] + [lindex $paths 3]) / 2 * 1e-12}]
+close $view
+if {[llength $values] != 1 || ![string is double -strict [lindex $values 0]] || [lindex $values 0] <= 0} {
+    error "clock: no mean clock latency in the slice view ($values)"
+}
+set internal [expr {[lindex $values 0] * 1e-12}]
 
 set slice_pins {}
 foreach entry $::slice_clock_pins {

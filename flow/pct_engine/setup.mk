@@ -29,9 +29,14 @@ export SYNTH_HDL_FRONTEND = slang
 export ENGINE_SDC         = $(PROJECT_ROOT)/constraints/pct_engine.sdc
 export SDC_FILE           = $(ENGINE_SDC)
 
+# The flow times the slices against ENGINE_TIMING_VIEWS: flow/pct_engine.mk
+# gives it copies of the views whose input constraints are held to the
+# slice port budgets (scripts/budget_views.py). Other users of this file
+# (the hand-off views) read the slice views as they are.
 export ENGINE_SLICE_VIEWS
+ENGINE_TIMING_VIEWS ?= $(ENGINE_SLICE_VIEWS)
 export ADDITIONAL_LEFS = $(ENGINE_SLICE_VIEWS)/pct_slice.lef
-export ADDITIONAL_LIBS = $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
+export ADDITIONAL_LIBS = $(ENGINE_TIMING_VIEWS)/pct_slice_ss.lib
 export ADDITIONAL_GDS  = $(ENGINE_SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -100,7 +105,7 @@ export PRE_RESIZE_TCL        = $(FLOW_COMMON)/repair_limits.tcl
 # The tree step reads copies of the slice views without their clock tree
 # paths (ENGINE_CORNER_VIEWS), so that the builder balances the slices as
 # plain sinks. clock.tcl then gives them a trunk of their own.
-ENGINE_CORNER_VIEWS ?= $(ENGINE_SLICE_VIEWS)
+ENGINE_CORNER_VIEWS ?= $(ENGINE_TIMING_VIEWS)
 ifeq ($(ENGINE_CORNERS),slow_fast)
   export CORNERS        = slow fast
   export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_CORNER_VIEWS)/pct_slice_ss.lib
