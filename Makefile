@@ -253,7 +253,7 @@ reset-sim-broken:
 # Coverage runs from the RTL freeze on.
 ci:
 	$(MAKE) --no-print-directory -j 4 model-test bench-signoff mutants coverage slice-place
-	$(MAKE) --no-print-directory early check-floorplan
+	$(MAKE) --no-print-directory early check-floorplan flat-rebudget-fail
 
 # ----------------------------------------------------------------------------
 # Sign-off

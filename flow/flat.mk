@@ -82,10 +82,15 @@ flat_table  = echo; echo "$(1)"; cat $(FLAT_OUT)/$(2)
 # from which the slice budgets are set
 FLAT_REBUDGET ?= $(FLAT_OUT)/rebudget.txt
 
+# A group outside its budget fails the target, after the summary is written.
 define flat_rebudget
+	rm -f $(FLAT_REBUDGET).failed
 	SLICE_BUDGET_SET=$(SLICE_BUDGET_SET) tclsh $(FLAT_ROOT)/scripts/flat_rebudget.tcl \
-	    $(FLAT_SLICE_BUDGETS) $(FLAT_OUT) > $(FLAT_REBUDGET).new
+	    $(FLAT_SLICE_BUDGETS) $(FLAT_OUT) > $(FLAT_REBUDGET).new || touch $(FLAT_REBUDGET).failed
 	mv $(FLAT_REBUDGET).new $(FLAT_REBUDGET)
+endef
+define flat_rebudget_verdict
+	@test ! -e $(FLAT_REBUDGET).failed || { echo "flat timing: the slice boundary table fails ($(FLAT_REBUDGET))" >&2; exit 1; }
 endef
 
 .PHONY: flat-timing flat-rebudget
@@ -110,10 +115,38 @@ flat-timing: $(addprefix $(FLAT_OUT)/,$(addsuffix /slack.txt,$(FLAT_SESSIONS)))
 	  cat $(FLAT_REBUDGET); \
 	} > $(FLAT_OUT)/summary.txt
 	cat $(FLAT_OUT)/summary.txt
+	$(flat_rebudget_verdict)
 
 flat-rebudget:
 	$(flat_rebudget)
 	cat $(FLAT_REBUDGET)
+	$(flat_rebudget_verdict)
+
+# The boundary table on made-up delays: every group at its budget passes,
+# and one result input 1 ps over its -max budget, or one row input 1 ps
+# under its -min budget, must fail.
+FLAT_REBUDGET_CASES ?= $(FLAT_WORK)/rebudget_cases
+.PHONY: flat-rebudget-fail
+flat-rebudget-fail:
+	rm -rf $(FLAT_REBUDGET_CASES)
+	for case in at_budget over_max under_min; do \
+	    SLICE_BUDGET_SET=rebudget tclsh $(FLAT_ROOT)/scripts/flat_rebudget_cases.tcl $(FLAT_SLICE_BUDGETS) $$case \
+	        $(FLAT_REBUDGET_CASES)/$$case || exit 1; \
+	done
+	SLICE_BUDGET_SET=rebudget tclsh $(FLAT_ROOT)/scripts/flat_rebudget.tcl $(FLAT_SLICE_BUDGETS) $(FLAT_REBUDGET_CASES)/at_budget \
+	    > $(FLAT_REBUDGET_CASES)/at_budget.log 2>&1 \
+	    || { echo "flat-rebudget-fail: groups at their budgets failed" >&2; tail -3 $(FLAT_REBUDGET_CASES)/at_budget.log; exit 1; }
+	@for case in over_max:"result_in max (u_slice3, func at ss): margin -1.0" \
+	             under_min:"row_in min (u_slice5, shift at ff): margin -1.0"; do \
+	    name=$${case%%:*}; text=$${case#*:}; \
+	    if SLICE_BUDGET_SET=rebudget tclsh $(FLAT_ROOT)/scripts/flat_rebudget.tcl $(FLAT_SLICE_BUDGETS) $(FLAT_REBUDGET_CASES)/$$name \
+	        > $(FLAT_REBUDGET_CASES)/$$name.log 2>&1; then \
+	        echo "flat-rebudget-fail: $$name passed, but must fail" >&2; exit 1; fi; \
+	    grep -qF "FLAT FAIL: 1 slice port group sides outside the budget set rebudget: $$text" $(FLAT_REBUDGET_CASES)/$$name.log \
+	        || { echo "flat-rebudget-fail: $$name failed for another reason" >&2; tail -3 $(FLAT_REBUDGET_CASES)/$$name.log; exit 1; }; \
+	    echo "$$name: $$(grep -h 'FLAT FAIL' $(FLAT_REBUDGET_CASES)/$$name.log)"; \
+	done
+	@echo "flat-rebudget-fail: groups at their budgets pass, one over or under fails"
 
 # ============================================================================
 # Excerpts

@@ -90,6 +90,7 @@ puts "Margin is budget - delay on the max side and delay - budget on the min sid
 puts ""
 puts [format "%-11s %-4s %9s  %-9s %-6s %-3s %9s %9s  %s" \
     group side delay instance mode cor budget margin "worst pin"]
+set misses {}
 foreach {group direction patterns} $slice_port_groups {
     lassign [dict get $slice_budget_sets $budget_set $group] max_ps min_ps
     foreach {side modes corners} $scopes {
@@ -114,5 +115,24 @@ foreach {group direction patterns} $slice_port_groups {
         }
         puts [format "%-11s %-4s %9.1f  %-9s %-6s %-3s %9.1f %9.1f  %s" \
             $group $side $delay $instance $mode $corner $budget $margin $pin]
+        if {$margin < 0} {
+            lappend misses [format "%s %s (%s, %s at %s): margin %.1f ps" $group $side $instance $mode $corner $margin]
+        }
     }
 }
+
+# ============================================================================
+# Verdict
+# ============================================================================
+# The slice is closed on these budgets, so a placement that takes more than
+# its budget, or gives less than its -min, is a miss of the assembled design.
+puts ""
+if {[llength $misses]} {
+    puts "Outside the budget set $budget_set: [llength $misses] group sides"
+    foreach miss $misses {
+        puts "  $miss"
+    }
+    flush stdout
+    fail "[llength $misses] slice port group sides outside the budget set $budget_set: [join $misses {; }]"
+}
+puts "Every slice port group is within the budget set $budget_set in all eight placements."
