@@ -214,6 +214,17 @@ built by scripts/flat_rebudget.tcl from the delays.txt of each session, and
 with ``FLAT FAIL`` if a session file is missing, has a line it can't parse,
 or lacks an instance, group or side.
 
+A row with a negative margin fails the step too, once the table and the
+summary are written: ``make flat-timing`` and ``make flat-rebudget`` then end
+with ``FLAT FAIL`` and list each group side outside the chosen set. The
+slice is closed on these budgets, so such a row is a miss of the assembled
+design, not a figure to note. ``make flat-rebudget-fail`` (part of
+``make ci``) runs the table on made-up delays from
+scripts/flat_rebudget_cases.tcl: every group at its budget passes, and one
+``result_in`` delay 1 ps over its ``-max`` budget, or one ``row_in`` delay
+1 ps under its ``-min`` budget, must fail with its own line. Run R1's flat
+delays fail it on ``result_in`` (-45.3 ps at ``u_slice3``).
+
 4.4 Excerpts
 ------------
 

@@ -276,8 +276,8 @@ for {set round 0} {$round < 16} {incr round} {
 # Band tree delay
 # ----------------------------------------------------------------------------
 # A slice register is clocked at the trunk's arrival plus the slice's
-# internal latency, which its Liberty view gives as the mean of its clock
-# tree paths. The band's own tree, or else the slice trunk, is delayed at
+# internal latency, the mean clock arrival at its registers that is written
+# beside its Liberty view. The band's own tree, or else the slice trunk, is delayed at
 # its root by buffers until both come within 10 ps, so that both levels
 # share one edge.
 set ::clock_tree_built 1

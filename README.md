@@ -89,7 +89,7 @@ The slice has one tree for its registers and its register files. The tree is bui
 
 scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the final databases of the release run R1 every check passes: the slice at 55.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6; the engine at 0.0% SLVT, six channels of 5.388 to 5.436 um with no cells in them, 400 pins on the west edge, the slices R0 above and MX below the band, signals at or below M7 and supplies at or below M9.
 
-scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S9) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E7) registers at 588.6 to 641.7 ps, the slice clock pins at 331.9 to 360.9 ps and port registers within 33.7 ps of the mean (run R1). scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/R1/flat_summary.txt). The comparison is a table: a group outside the budgets is shown with a negative margin and does not fail the target.
+scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S9) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E7) registers at 588.6 to 641.7 ps, the slice clock pins at 331.9 to 360.9 ps and port registers within 33.7 ps of the mean (run R1). scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/R1/flat_summary.txt). The comparison is a table, and a group outside the budgets in any placement fails the target once the table is written; `make flat-rebudget-fail` shows that on made-up delays.
 
 ## Mutant survivors
 
