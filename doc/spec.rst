@@ -1038,6 +1038,40 @@ synthesized one. On the floorplan database of run S8, whose synthesized
 netlist equals that of run S9, it took the slack estimated without wires of
 ``sta_idle`` from +39 to +158 ps and of ``row_ready`` from +134 to +158 ps.
 
+The engine flow holds its paths into every slice to these budgets. Its
+timing view of the routed slice gives each input pin the real setup and
+hold constraint, which is usually looser than the budget: run E7 timed
+``res_bank[2]`` into ``u_slice3`` against the view alone, with 223.6 ps of
+slack, and flat timing then put it 45.3 ps beyond the 500 ps
+``result_in`` budget. The flow (not sign-off, not flat timing) therefore
+reads copies of the slice views in which every input pin's constraints
+are raised to what its group's budgets allow (scripts/budget_views.py,
+from constraints/pct_slice_budgets.tcl and the engine SDC):
+
+==========  ============================================  ===============
+Constraint  Floor                                         Corners
+==========  ============================================  ===============
+setup       T - Us - L - MAX                              SS
+hold        L + MIN - Uh                                  SS and FF
+==========  ============================================  ===============
+
+T is the functional period, Us and Uh the engine's setup and hold
+uncertainty, MAX and MIN the group's budgets, and L the mean clock arrival
+at the slice's registers from its ``clk`` pin at that corner, which the
+view session writes beside each view (pct_slice_CORNER.mean; run S9:
+226.65 ps at SS, 134.57 ps at FF). The top's checks at the pin then read
+arrival <= clk + L + MAX and arrival >= clk + L + MIN, where clk is the
+arrival at the slice's ``clk`` pin, which is the flat table's own rule up to
+the clock derate on the way to that pin (early for setup, late for hold, so
+the flow's check is the stricter one) and the wire inside the slice from
+its pin to its input buffer. ``dft_se`` and ``dft_tm`` have no arc in the
+``func`` view and are left as they are; the output groups are not
+covered, since one Liberty arc can't carry a later delay for setup and an
+earlier one for hold. The same mean L is the slice's internal latency to
+which the engine's slice trunk is balanced (flow/pct_engine/clock.tcl);
+it replaces the midpoint of the view's clock tree paths (247.4 ps at SS in
+run S9).
+
 11.3 Corners, derates and cells
 -------------------------------
 
