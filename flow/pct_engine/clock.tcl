@@ -682,6 +682,17 @@ if {$stitched != $scan_flops} {
 # tree is built. The constraints are therefore read again here, ahead of the
 # repair that the tree step was told to skip.
 read_sdc $::env(ENGINE_SDC)
+
+# Paths from the band into the eastern slices (columns 3) are the longest
+# of the engine, and their slack falls most from this estimate to routing:
+# the band registers' clock grows later and the long wires slower. On run
+# E8's tree, request_bank_out[3] into u_slice3 read +27.4 ps here and -38.1
+# ps on the global routes (-65.5 ps), against the slice budget held by the
+# flow's views. The repair from here to routing therefore keeps an extra
+# setup margin on those slices' clock pins. The flow's stage SDCs carry it
+# on; the sign-off, ECO and report sessions read the engine SDC without it.
+# The 30 ps is the engine SDC's setup uncertainty, to which 60 ps is added.
+set_clock_uncertainty -setup [expr {30 + 60}] [get_pins {u_slice3/clk u_slice7/clk}]
 estimate_parasitics -placement
 
 repair_timing_helper -max_buffer_percent 40
