@@ -1072,6 +1072,22 @@ which the engine's slice trunk is balanced (flow/pct_engine/clock.tcl);
 it replaces the midpoint of the view's clock tree paths (247.4 ps at SS in
 run S9).
 
+The paths from the band into the eastern slices (``u_slice3``,
+``u_slice7``) are the longest at this level: ``u_slice3`` and ``u_slice7``
+take ``res_req`` and ``res_bank`` straight from the repeater register
+(``DELAY`` = 0), about 250 um west of their pins. Their slack falls most
+between the tree's placement estimate and the routes, since the band
+registers' clock arrives later and the long wires are slower once routed.
+In the first trial of run E8 (views held to the budgets, no extra margin),
+``request_bank_out[3]`` into ``u_slice3`` read +27.4 ps at the tree's repair
+and -38.1 ps on the global routes (flow/common/report_stage.tcl). The tree
+step's repair therefore adds 60 ps to the setup uncertainty at the clock
+pins of those two slices (flow/pct_engine/clock.tcl). The flow's stage SDCs
+carry it on to global routing and routing; the sign-off command, the
+engine's ECO and the stage reports read constraints/pct_engine.sdc, which
+does not hold it. With it, the same trial's global-route report read
+-0.2 ps worst (``in_ready``), and no path into a slice among the five worst.
+
 11.3 Corners, derates and cells
 -------------------------------
 
