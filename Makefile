@@ -259,7 +259,8 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from its sources to GDS, the hand-off views of both levels,
-# the sign-off command at both levels and the project's own checks. It takes
+# the sign-off command at both levels, the engine's own IR analysis (which
+# reads both sign-off runs' power) and the project's own checks. It takes
 # hours and runs outside CI. Each step runs even when an earlier check
 # fails, and the target fails if any of them did.
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -271,6 +272,7 @@ signoff:
 	signoff run signoff/pct_slice.toml -j 8 --record --out $(SIGNOFF_OUT)/pct_slice || status=1; \
 	signoff run signoff/pct_engine.toml -j 8 --record --out $(SIGNOFF_OUT)/pct_engine || status=1; \
 	$(MAKE) --no-print-directory engine-handoff || status=1; \
+	$(MAKE) --no-print-directory ir-engine || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SCAN_ENGINE_ODB=$(ENGINE_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
