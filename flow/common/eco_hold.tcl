@@ -95,6 +95,16 @@ foreach entry $left {
 # ----------------------------------------------------------------------------
 set inserted 0
 if {[llength $edits]} {
+    # The filler and decap cells (FILL_CELLS) cover every free site; they
+    # are taken out here and placed again after routing.
+    set fillers 0
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+            odb::dbInst_destroy $inst
+            incr fillers
+        }
+    }
+    utl::info FLW 985 "Removed $fillers filler and decap cells."
     # Every instance but the new buffers is locked while they are legalized.
     set locked {}
     foreach inst [$block getInsts] {
@@ -103,7 +113,6 @@ if {[llength $edits]} {
             lappend locked $inst
         }
     }
-    remove_fillers
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
     foreach edit $edits {
