@@ -143,9 +143,8 @@ if {[llength $edits]} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_hold_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    # The routing layers are those that FASTROUTE_TCL set.
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_hold_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
