@@ -63,7 +63,6 @@ ENGINE_CTS_IN       = $(addprefix $(ENGINE_TCL)/, pre_clock.tcl clock.tcl) \
     $(ENGINE_ROOT)/scripts/strip_tree_paths.py
 ENGINE_GRT_IN       = $(ENGINE_TCL)/pre_route.tcl $(ENGINE_ROOT)/flow/common/repair_limits.tcl
 ENGINE_ECO_IN       = $(ENGINE_TCL)/eco.tcl $(ENGINE_ROOT)/flow/common/eco_swap.tcl $(ENGINE_ROOT)/flow/common/eco_apply.tcl
-ENGINE_ECO_HOLD_IN  = $(ENGINE_ROOT)/flow/common/eco_hold.tcl
 ENGINE_FINAL_IN     = $(ENGINE_TCL)/final.tcl $(ENGINE_ROOT)/flow/common/report_stage.tcl $(ENGINE_SLICE_GDS)
 
 define engine_hash
@@ -92,8 +91,6 @@ $(ENGINE_STAMPS)/grt.hash: engine-hash-force
 	$(call engine_hash,$(ENGINE_GRT_IN))
 $(ENGINE_STAMPS)/eco.hash: engine-hash-force
 	$(call engine_hash,$(ENGINE_ECO_IN))
-$(ENGINE_STAMPS)/eco_hold.hash: engine-hash-force
-	$(call engine_hash,$(ENGINE_ECO_HOLD_IN))
 $(ENGINE_STAMPS)/final.hash: engine-hash-force
 	$(call engine_hash,$(ENGINE_FINAL_IN))
 
@@ -180,25 +177,11 @@ $(ENGINE_STAMPS)/eco.done: $(ENGINE_STAMPS)/route.done $(ENGINE_STAMPS)/eco.hash
 	    ECO_SDC=$(ENGINE_ROOT)/constraints/pct_engine.sdc
 	$(ENGINE_LATE_ORFS) run RUN_SCRIPT=$(ENGINE_ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
 	    ECO_IN_ODB=$(ENGINE_RESULTS)/5_route_routed.odb ECO_SWAPS=$(ENGINE_RESULTS)/eco_swaps.txt \
-	    ECO_OUT_ODB=$(ENGINE_RESULTS)/5_route_swapped.odb
+	    ECO_OUT_ODB=$(ENGINE_RESULTS)/5_route.odb
 	grep -E "FLW-097[023]" $(ENGINE_WORK)/logs/asap7/pct_engine/$(ENGINE_VARIANT)/5_4_eco.log $(ENGINE_WORK)/logs/asap7/pct_engine/$(ENGINE_VARIANT)/5_5_eco_apply.log
 	touch $@
 
-# Hold misses that the swaps leave get delay buffers in front of their
-# endpoints, and only those nets are routed again. The session holds both
-# corners, whose compromise reference register for the port budgets makes
-# the input ports' hold read up to about 12 ps worse at FF than the sign-off
-# command's one-corner sessions do (run E8); the margin is therefore met in
-# the stricter view.
-$(ENGINE_STAMPS)/eco_hold.done: $(ENGINE_STAMPS)/eco.done $(ENGINE_STAMPS)/eco_hold.hash
-	$(ENGINE_LATE_ORFS) NUM_CORES=10 run RUN_SCRIPT=$(ENGINE_ROOT)/flow/common/eco_hold.tcl \
-	    RUN_LOG_NAME_STEM=5_6_eco_hold ECO_IN_ODB=$(ENGINE_RESULTS)/5_route_swapped.odb \
-	    ECO_OUT_ODB=$(ENGINE_RESULTS)/5_route.odb ECO_SDC=$(ENGINE_ROOT)/constraints/pct_engine.sdc \
-	    ECO_HOLD_MARGIN=4 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_STEP=10 ECO_SETUP_STEP=35
-	grep -E "FLW-098[0134]" $(ENGINE_WORK)/logs/asap7/pct_engine/$(ENGINE_VARIANT)/5_6_eco_hold.log
-	touch $@
-
-$(ENGINE_STAMPS)/final.done: $(ENGINE_STAMPS)/eco_hold.done $(ENGINE_STAMPS)/final.hash
+$(ENGINE_STAMPS)/final.done: $(ENGINE_STAMPS)/eco.done $(ENGINE_STAMPS)/final.hash
 	$(ENGINE_LATE_ORFS) do-finish
 	$(ENGINE_LATE_ORFS) do-gds
 	test -s $(ENGINE_RESULTS)/6_final.gds
