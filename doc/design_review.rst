@@ -184,8 +184,15 @@ the first engine runs to GDS.
      - Budgets set once per group from the worst of the eight placements,
        25 ps beyond on the setup side and 10 ps on the hold side
        (specification, section 11.2). The flat run then takes the engine's
-       budgets from the engine's own registers.
-     - slice run S6 on the rebudgeted set, flat timing on runs S6 and E5
+       budgets from the engine's own registers. Run R1 still left
+       ``result_in`` 45.3 ps outside at ``u_slice3``, since the engine flow
+       timed the slices only against their views; the flow now reads views
+       whose input constraints are held to the budgets, and flat timing
+       fails on a group outside them. Run E8 put ``result_in`` 116.4 ps
+       inside, and ``result_out``, which those views don't cover, 32.3 ps
+       outside at ``u_slice4``: open.
+     - slice run S6 on the rebudgeted set, flat timing on runs S6 and E5;
+       flat timing of runs R1 and E8 (runs/E8.rst)
    * - F2
      - medium
      - Scan chains stitched by location before the clock tree join flops

@@ -113,6 +113,7 @@ slice registers from the slice ``clk`` pin  235.4 to 301.4 (261.4)  134.0 to 188
 slice port registers, farthest from mean    23.4                    21.0                    S9
 engine view, min and max clock tree path    305.2, 336.0            206.7, 230.1            E7 views
 slice view, min and max clock tree path     195.6, 299.3            114.6, 190.9            S9 views
+slice view, mean clock latency (``.mean``)   226.65                  134.57                  S9 views
 ==========================================  ======================  ======================  ========
 
 The register figures are late arrivals with the SDC's 5% derate, from
@@ -130,6 +131,14 @@ although every setup, hold and clock-to-output arc of the view includes it.
 A chip tree balanced on these attributes would clock the engine's registers
 that much too late, so the insertion delay must be taken from the register
 figures, 608.0 ps at SS and 377.1 ps at FF.
+
+From commit 09c0a41 on, each slice view comes with a file
+pct_slice_CORNER.mean beside it: the mean clock arrival at the slice's
+registers from its ``clk`` pin, midway between early and late at each
+register, as the slice SDC counts its port budgets from it. The figures in
+the table were read again from the views of run S9 written with that
+commit (2026-12-24, after run R1); the Liberty views of that session are
+not part of release 1.0.
 
 
 4. Reset

@@ -29,11 +29,14 @@ S7     pct_slice   sign-off   -3.8      -3.8       6.4        0          0      
 E6     pct_engine  sign-off   8.2       0.0        4.8        0          0      5,466
 S9     pct_slice   sign-off   11.7      0.0        4.6        0          0      4,449
 E7     pct_engine  sign-off   4.6       0.0        1.7        0          0      5,476
+E8a    pct_engine  global rt  -38.1     -105.2     -3.8       0          n/a    5,456
+E8     pct_engine  sign-off   6.5       0.0        -1.2       0          0      5,457
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
 FF, extracted parasitics). E2's sign-off run was not recorded, and run E3
-(the tree balance trial) stopped at global route. Run C1 built both clock trees
+(the tree balance trial) stopped at global route, as did trial E8a, whose
+figures are the global-route report's (setup at SS, hold at FF). Run C1 built both clock trees
 and tried the slice's routing outside the make rules, only to try the layout
 checks and the clock report.
 
@@ -65,3 +68,7 @@ checks and the clock report.
   commit 7f927cc: slice run S9 (SIGNOFF PASS) and engine run E7 (SIGNOFF
   OPEN on the command's IR model), hand-off views, flat timing and own
   checks (summaries and pictures in R1/).
+* E8.rst: the engine held to the slice port budgets, on the slice of run
+  S9: trial E8a (no extra margin, global route) and run E8 (sign-off FAIL
+  on hold at FF, flat timing failing on ``result_out``), with a stopped
+  hold ECO trial (summaries and picture in E8/).

@@ -8,7 +8,9 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 
 - **`pct_slice` is signed off: SIGNOFF PASS** (slice run S9), its outline goal included.
 - **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E7). Every check passes, the outline goal and `levels` included, except `ir`: the command reads 3.88% (VDD) against the 1.0% limit because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which spreads that power along the pins, reads 0.66% (`make ir-engine` on the final databases of run R1).
-- Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes. Its boundary table shows one slice port group outside the rebudgeted slice set: `res_bank[2]` reaches the two eastern slices 45.3 ps later than the 500 ps `result_in` budget allows; the cause is in the engine flow, and the fix (an engine rebuild) is not done (Known weaknesses).
+- Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes. Its boundary table shows one slice port group outside the rebudgeted slice set: `res_bank[2]` reaches the two eastern slices 45.3 ps later than the 500 ps `result_in` budget allows (Known weaknesses).
+
+**After the release (HEAD, engine run E8, runs/E8.rst).** The engine flow now times the slices against views held to the slice port budgets, and flat timing fails on a group outside them. Run E8, built with this flow on the slice of run S9, takes `result_in` from -45.3 to +116.4 ps of margin, but is not a release: the engine fails the sign-off command's `slack` check (hold at FF -1.2 ps on two `in_data` paths into the decoder), and flat timing fails on `result_out` (-32.3 ps at `u_slice4`, -20.4 ps at `u_slice0`). Both are open (signoff/pending, Known weaknesses). The figures below are the release's unless a row names run E8.
 
 The RTL is frozen (doc/spec.rst section 13.1). Every open item of the sign-off command is listed in signoff/pending.
 
@@ -21,9 +23,9 @@ The table gives each target against the measured figure, with the run that made 
 | Slice setup at SS, 1.0 GHz | 0 ps | +11.7 ps | S9, sign-off, extracted |
 | Slice hold at FF and SS | 0 ps | +4.6 ps at FF, +19.0 ps at SS | S9, sign-off, extracted |
 | Engine setup at SS | 0 ps | +4.6 ps | E7, sign-off, extracted |
-| Engine hold at FF and SS | 0 ps | +1.7 ps at FF, +22.0 ps at SS | E7, sign-off, extracted |
+| Engine hold at FF and SS | 0 ps | +1.7 ps at FF, +22.0 ps at SS; run E8: -1.2 ps at FF (two endpoints), +10.3 ps at SS | E7 and E8, sign-off, extracted |
 | Flat timing, both levels | 0 ps | func setup +4.6 ps at SS, hold +19.0 ps at SS and +1.7 ps at FF; shift hold +22.0 ps at SS and +6.5 ps at FF | R1, `make flat-timing` |
-| Slice budgets in all eight placements | within the rebudgeted set | all groups within it but `result_in` max: -45.3 ps at `u_slice3`, -43.4 ps at `u_slice7` (`res_bank[2]`) | R1, rebudget table |
+| Slice budgets in all eight placements | within the rebudgeted set | all groups within it but `result_in` max: -45.3 ps at `u_slice3`, -43.4 ps at `u_slice7` (`res_bank[2]`); run E8: `result_in` +116.4 ps, all groups within it but `result_out` max: -32.3 ps at `u_slice4`, -20.4 ps at `u_slice0` (`res_valid`) | R1 and E8, rebudget table |
 | Engine routing | no overflow, no violation | overflow 0, sign-off routing check passes | E7 |
 | Clocks | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes at both levels: slice 22.7 ps, engine 32.2 ps at SS; engine registers 588.6 to 641.7 ps at SS | S9, E7, sign-off and `make clock-report` |
 | Slew, both levels | Liberty's 0.320 ns, aim 0.29 ns | slice worst 0.274 ns at SS and 0.226 ns at FF; engine worst 0.256 ns at SS and 0.221 ns at FF | S9, E7, sign-off `electrical` |
@@ -122,9 +124,9 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - Two branches of the top level are never taken: the last `else` of `STATE_DRAIN` (rtl/pct_sequencer.sv), which the present latencies make unreachable, and the saturation of the dropped-row count (rtl/pct_distributor.sv), which needs 2^32 out-of-range rows.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
 - The slice routed at 55.0% on its fixed outline (run S9), not at the 54% aimed at, because the cells grew by more than in run S5 (runs/S6.rst).
-- The flat boundary table of run R1 puts `res_bank[2]` 45.3 ps (`u_slice3`) and 43.4 ps (`u_slice7`) beyond the slice's 500 ps `result_in` budget. The engine flow times that path only against the slice view's setup arc, which leaves it 223.6 ps of slack, so repair leaves a weak driver on the way east. A flow constraint that holds the paths into slice pins to the slice budgets, and an engine rebuild, are needed. Flat setup still meets (+4.6 ps) because the slice's own `res_bank` paths have room.
-- The flat rebudget table reports a group outside the budgets but does not fail `make flat-timing`.
-- Engine hold at FF is +1.7 ps at sign-off and +1.7 ps flat, less than the 4 to 6 ps by which flat hold inside a block can read worse than at the block alone.
-- `make ir-engine` and the FF clock figures are not part of `make signoff`; they were run after it on the same databases (runs/R1/checks.txt).
+- The flat boundary table of run R1 puts `res_bank[2]` 45.3 ps (`u_slice3`) and 43.4 ps (`u_slice7`) beyond the slice's 500 ps `result_in` budget: the engine flow timed that path only against the slice view's setup arc. The flow now reads views whose input constraints are held to the budgets, with 60 ps of extra setup margin at the eastern slices' clock pins from the tree's repair to routing (doc/spec.rst section 11.2); run E8 gives `result_in` +116.4 ps.
+- The budget views cover the slices' input groups only. In run E8, `res_valid` of `u_slice4` and `u_slice0` leaves the 630 ps `result_out` budget by 32.3 and 20.4 ps, and flat timing fails. The band registers also came out about 20 ps earlier than the slices after routing (mean 550.7 ps against 567.3 to 576.3 ps at SS), once the slice trunk was balanced to the measured mean clock latency of the slice (226.65 ps) instead of the midpoint of its clock tree paths (247.4 ps); run R1 had them 7 ps the other way on average (runs/E8.rst).
+- Run E8 misses hold at FF by 1.2 ps on `in_data[46]` and `in_data[48]` into the decoder's beat registers, whose paths hold only RVT cells, so the swap ECO can't mend them. A hold ECO with new buffers was tried on the routed database and stopped: its detailed route started every net afresh (runs/E8.rst). The release's engine (E7) is +1.7 ps at FF, less than the 4 to 6 ps by which flat hold inside a block can read worse than at the block alone.
+- The FF clock figures are not part of `make signoff`; they were run after it on the same databases (runs/R1/checks.txt). `make ir-engine` is part of `make signoff` from commit 69e6465 on.
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1, for which the specification gives no value in shift.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
