@@ -159,8 +159,11 @@ same tables:
   the trunk to the measured mean (226.65 ps) in place of the midpoint of the
   clock tree paths (247.4 ps) left the band about 20 ps earlier than the
   slices after routing, which takes that time from every path out of a
-  slice into the band. The tree step's own estimate had the band 9 ps
-  earlier (557.6 against 566.8 ps).
+  slice into the band. The tree step's own estimate had the band 9.2 ps
+  earlier (557.6 against 566.8 ps, ``FLW-0952``): its loop stops within
+  10 ps, and one more delay buffer (about 24 ps) would have put the band
+  about 15 ps later. Run E7's tree step had ended 2.7 ps apart (584.9
+  against 587.6 ps).
 * The budget views cover the input groups only. ``res_valid`` of the two
   western slices had 65.1 and 14.4 ps in run R1, and nothing in the flow
   holds it to its budget.

@@ -53,9 +53,9 @@ The test command, which CI runs from .ci/run, is:
 
     make ci
 
-It runs the reference model's own test, the sign-off command's `lock`, `design` and `bench` checks at both levels, its mutant check at the engine level, its coverage check at both levels, the slice flow through placement with its gates (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check script, and `signoff run --early` on the placed slice and on an engine synthesis of its own (variant `early`) on the placed slice's views.
+It runs the reference model's own test, the sign-off command's `lock`, `design` and `bench` checks at both levels, its mutant check at the engine level, its coverage check at both levels, the slice flow through placement with its gates (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check script, `signoff run --early` on the placed slice and on an engine synthesis of its own (variant `early`) on the placed slice's views, and the flat boundary table's own test (`make flat-rebudget-fail`).
 
-`make signoff` rebuilds both levels from the sources to GDS, writes the slice's hand-off views, runs the sign-off command at both levels with `--record`, writes the engine's hand-off views, and then runs the project's own checks: the scan shift simulation on the final databases, the four-state reset simulation, the layout checks, the clock report and flat timing. It takes hours and runs outside CI. Other targets:
+`make signoff` rebuilds both levels from the sources to GDS, writes the slice's hand-off views, runs the sign-off command at both levels with `--record`, writes the engine's hand-off views, runs the engine's own IR analysis (`make ir-engine`, from commit 69e6465 on), and then runs the project's own checks: the scan shift simulation on the final databases, the four-state reset simulation, the layout checks, the clock report and flat timing. It takes hours and runs outside CI. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -70,7 +70,8 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | `make clock-report` | clock insertion delay and skew of both levels at SS |
 | `make scan-sim`, `make scan-sim-broken` | scan shift simulation of the slice and engine netlists, and of two broken slice copies, which must fail |
 | `make reset-sim`, `make reset-sim-broken` | four-state reset simulation of the engine RTL, and of a copy without the `in_ready` reset, which must fail |
-| `make flat-inputs flat-timing`, `make flat-timing-fail` | flat timing of the engine with its eight slices (doc/flat_timing.rst), and the same with one broken input at a time, which must stop |
+| `make flat-inputs flat-timing`, `make flat-timing-fail`, `make flat-rebudget-fail` | flat timing of the engine with its eight slices (doc/flat_timing.rst), which fails on a slice group outside its budget; the same with one broken input at a time, which must stop; and the boundary table on made-up delays, which must pass at the budgets and fail 1 ps outside |
+| `make ir-engine`, `make ir-engine-broken` | the engine's own static IR analysis with each slice's power spread along its M6 pins, and the same on a copy without the M7 straps over one slice, which must fail |
 
 The final database of each level, with its DEF, is built by make and is not committed:
 
@@ -85,7 +86,7 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 
 ## Clocking
 
-The slice has one tree for its registers and its register files. The tree is built with the macros' clock pins taken off the net, and each macro then gets a BUFx12 at its pins, fed from the branch that drives the nearest register leaf (flow/pct_slice/clock.tcl). The engine's tree is built with the slices as plain sinks. The slices then move to a balanced trunk of their own along the band. Every branch of the band's tree whose registers all come early is delayed by a buffer at its input, round by round, until the registers meet a fixed target (runs/E3.rst). The band's tree root or the slice trunk is then delayed until the band registers and the slice registers are clocked together, the slice registers' internal latency coming from the slice's Liberty view (flow/pct_engine/clock.tcl, runs/E1.rst). Port budgets are read again after each tree, against the mean clock arrival. At the slice floorplan, `rst_n` is moved to the last gate of each AND chain that it takes to a register (flow/common/late_inputs.tcl), since it arrives 735 ps after the mean; after the tree, a register that still misses setup from an input port gets one clock delay buffer (none did in run S9), as long as it stays within 40 ps of the mean, and registers on branch nets that feed macro clock buffers move to the nearest leaf (flow/pct_slice/clock.tcl, runs/S6.rst). At the engine, the band's scan chains are stitched again in the order of the built tree before timing repair, which cut the hold buffers from 6,532 (run E4) to 1,560 (run E6).
+The slice has one tree for its registers and its register files. The tree is built with the macros' clock pins taken off the net, and each macro then gets a BUFx12 at its pins, fed from the branch that drives the nearest register leaf (flow/pct_slice/clock.tcl). The engine's tree is built with the slices as plain sinks. The slices then move to a balanced trunk of their own along the band. Every branch of the band's tree whose registers all come early is delayed by a buffer at its input, round by round, until the registers meet a fixed target (runs/E3.rst). The band's tree root or the slice trunk is then delayed until the band registers and the slice registers are clocked together, the slice registers' internal latency coming from the slice's view: the midpoint of its clock tree paths up to run E7, the mean clock latency written beside it from commit 09c0a41 on (flow/pct_engine/clock.tcl, runs/E1.rst, runs/E8.rst). Port budgets are read again after each tree, against the mean clock arrival. At the slice floorplan, `rst_n` is moved to the last gate of each AND chain that it takes to a register (flow/common/late_inputs.tcl), since it arrives 735 ps after the mean; after the tree, a register that still misses setup from an input port gets one clock delay buffer (none did in run S9), as long as it stays within 40 ps of the mean, and registers on branch nets that feed macro clock buffers move to the nearest leaf (flow/pct_slice/clock.tcl, runs/S6.rst). At the engine, the band's scan chains are stitched again in the order of the built tree before timing repair, which cut the hold buffers from 6,532 (run E4) to 1,560 (run E6).
 
 ## Own checks
 
