@@ -168,6 +168,17 @@ same tables:
   western slices had 65.1 and 14.4 ps in run R1, and nothing in the flow
   holds it to its budget.
 
+Own checks (E8/checks.txt): the scan shift simulation passes on both final
+netlists (slice 4 chains, engine 36 chains, 41,140 flops), the reset
+simulation passes (``in_ready`` at E+142), both layout checks are clean
+(engine 0.0% SLVT, channels 5.388 to 5.436 um), and ``make ir-engine``
+reads 0.66% (VDD) and 0.64% (VSS). The clock report at SS puts the engine
+registers at 556.8 to 621.8 ps (mean 587.5 ps, run E7: 608.0 ps) and the
+slice clock pins at 352.0 to 360.4 ps (run E7: 331.9 to 360.9 ps), with
+port registers at most 34.2 ps from the mean; its figures are late
+arrivals with the 5% derate, so they stand above the flat table's
+midpoints.
+
 5. Still Open
 =============
 
