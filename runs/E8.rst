@@ -32,7 +32,8 @@ Run in that clone, in this order (2026-12-24 and 25):
 * ``signoff run signoff/pct_engine.toml -j 8 --record`` once more on the
   same database, so that its figures are recorded in runs/signoff.csv
   (the first run's rows were lost when the clone's copy of that file was
-  reset), ``make engine-handoff``, ``make ir-engine``, ``make scan-sim`` on
+  reset; its figures equal the first run's), ``make engine-handoff``,
+  ``make ir-engine``, ``make scan-sim`` on
   both final databases, ``make reset-sim``, ``make check-layout`` and
   ``make clock-report``.
 

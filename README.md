@@ -4,7 +4,7 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 
 ![Engine final layout with its top units by colour, release run R1 (engine run E7)](runs/R1/pct_engine_units.png)
 
-**Release 1.0, commit 7f927cc.** One `make signoff` was run on a clean checkout of commit 7f927cc with an empty build/ (run R1, runs/R1.rst), and built both levels from the sources, the hand-off views of both levels, both sign-off runs (recorded in runs/signoff.csv) and the project's own checks. What it signs off and what it does not:
+**Release 1.0, commit 7f927cc.** One `make signoff` was run on a clean checkout of commit 7f927cc with an empty build/ (run R1, runs/R1.rst), and built both levels from the sources, the hand-off views of both levels, both sign-off runs and the project's own checks. runs/signoff.csv holds the slice's figures from that run and, since run E8 was recorded, the engine's figures of run E8 (runs/E8.rst). What it signs off and what it does not:
 
 - **`pct_slice` is signed off: SIGNOFF PASS** (slice run S9), its outline goal included.
 - **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E7). Every check passes, the outline goal and `levels` included, except `ir`: the command reads 3.88% (VDD) against the 1.0% limit because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which spreads that power along the pins, reads 0.66% (`make ir-engine` on the final databases of run R1).
