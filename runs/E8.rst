@@ -19,8 +19,9 @@ also runs ``make ir-engine``). The flow at HEAD equals 69e6465's.
 
 Run in that clone, in this order (2026-12-24 and 25):
 
-* ``make engine-grt`` without the extra margin (trial E8a, stopped after
-  global route and about 25 minutes of detailed routing);
+* ``make engine-grt`` without the extra margin (trial E8a, commit 09c0a41,
+  in the checkout of run R1 itself, on the same slice results; stopped
+  after global route and about 25 minutes of detailed routing);
 * ``make engine-grt`` with it, then ``make engine-final`` (route with 10
   threads in 77.5 minutes, 0 violations; swap ECO; GDS);
 * ``make signoff``, stopped by hand after both sign-off runs (slice and
