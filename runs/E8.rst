@@ -96,7 +96,9 @@ Sign-off of the engine (E8/signoff_pct_engine.txt)::
     fail hold/func/FF: -0.001187 ns (at least 0), in_data[46] to u_decoder/beat[46]$_DFF_P_/D; 2 of 14074 endpoints miss, by 0.001337 ns in all
 
 The slice, signed off again in the same ``make signoff``, passed as in run
-S9 (``SIGNOFF PASS pct_slice: 28 passed``). The engine's IR row reads as
+S9 (``SIGNOFF PASS pct_slice: 28 passed``), and its 15 recorded figures
+equal those of run S9 that runs/signoff.csv already held (compared from
+that run's report.json). The engine's IR row reads as
 before (3.88% VDD, 3.79% VSS).
 
 ====================================  ============  ============
