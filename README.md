@@ -10,7 +10,7 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 - **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E7). Every check passes, the outline goal and `levels` included, except `ir`: the command reads 3.88% (VDD) against the 1.0% limit because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which spreads that power along the pins, reads 0.66% (`make ir-engine` on the final databases of run R1).
 - Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes. Its boundary table shows one slice port group outside the rebudgeted slice set: `res_bank[2]` reaches the two eastern slices 45.3 ps later than the 500 ps `result_in` budget allows (Known weaknesses).
 
-**After the release (HEAD, engine run E8, runs/E8.rst).** The engine flow now times the slices against views held to the slice port budgets, and flat timing fails on a group outside them. Run E8, built with this flow on the slice of run S9, takes `result_in` from -45.3 to +116.4 ps of margin, but is not a release: the engine fails the sign-off command's `slack` check (hold at FF -1.2 ps on two `in_data` paths into the decoder), and flat timing fails on `result_out` (-32.3 ps at `u_slice4`, -20.4 ps at `u_slice0`). Both are open (signoff/pending, Known weaknesses). The figures below are the release's unless a row names run E8.
+**After the release (HEAD, engine run E8, runs/E8.rst).** The engine flow now times the slices against views held to the slice port budgets, and flat timing fails on a group outside them. Run E8, built with this flow on the slice of run S9, takes `result_in` from -45.3 to +116.4 ps of margin, but is not a release: the engine fails the sign-off command's `slack` check (hold at FF -1.2 ps on two `in_data` paths into the decoder), and flat timing fails on `result_out` (-32.3 ps at `u_slice4`, -20.4 ps at `u_slice0`). Both are open (the hold miss in signoff/pending, both under Known weaknesses), so `make signoff` at HEAD, which builds the engine as run E8 was built, fails. The figures below are the release's unless a row names run E8.
 
 The RTL is frozen (doc/spec.rst section 13.1). Every open item of the sign-off command is listed in signoff/pending.
 
