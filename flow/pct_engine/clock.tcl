@@ -27,11 +27,19 @@ proc clock_buffer {name master input_net x y} {
 # one column. A balanced trunk runs from the clock port along the band: a
 # root and a middle buffer, one buffer for each half, and one buffer for each
 # column that drives the two slices of that column.
-set root_name [lindex $::slice_clock_pins 0 1]
-set root_net [$block findNet $root_name]
-set port_xy [[lindex [$root_net getBTerms] 0] getFirstPinLocation]
-lassign $port_xy found port_x port_y
-
+#
+# Between these buffers the trunk is repeated every clock_trunk_segment um
+# at most. In run E9 its segments were 71 to 143 um long, and after detailed
+# routing the western branch came about 47 ps later than the estimates
+# (runs/E9.rst, section 3.3): the detailed router put the trunk on M6 among
+# the band's long horizontal signal wires, where 75% of each trunk net's
+# extracted capacitance was coupling (clkbuf_slice_repeat_net 24.9 of 32.5
+# fF at FF), and the wire delay of a segment grows with the square of its
+# length, so that a 143 um segment carried about 30 ps of wire delay and
+# its share of the added capacitance. At 48 um a segment's wire delay is a
+# few picoseconds, and the same share of added capacitance moves it by
+# about one.
+set ::clock_trunk_segment 48
 # Each slice pin leaves its leaf of the tree, and buffers left without a
 # load are removed.
 foreach entry $::slice_clock_pins {
@@ -73,27 +81,50 @@ foreach column [lsort -integer [dict keys $columns]] {
     set band_y [expr {$y / [llength $pins]}]
 }
 
+# A chain of trunk buffers from the driver at x0 to the buffer named last
+# at x1, with repeaters between them so that no segment is longer than the
+# limit; returns the last buffer's output net.
+proc clock_trunk_chain {prefix master input_net x0 x1 y last} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count [expr {max(1, int(ceil(abs($x1 - $x0) / ($::clock_trunk_segment * double($dbu)))))}]
+    set net $input_net
+    for {set k 1} {$k < $count} {incr k} {
+        set net [clock_buffer ${prefix}_$k $master $net \
+            [expr {$x0 + ($x1 - $x0) * $k / double($count)}] $y]
+    }
+    return [clock_buffer $last $master $net $x1 $y]
+}
+
 set middle_x [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}]
 set root_x   [expr {$port_x + 2 * $dbu}]
 set trunk_root   [clock_buffer clkbuf_slice_root $trunk_master $root_net $root_x $port_y]
-set trunk_repeat [clock_buffer clkbuf_slice_repeat $trunk_master $trunk_root \
-    [expr {($root_x + $middle_x) / 2}] $band_y]
-set trunk_middle [clock_buffer clkbuf_slice_middle $trunk_master $trunk_repeat $middle_x $band_y]
+set trunk_middle [clock_trunk_chain clkbuf_slice_repeat $trunk_master $trunk_root \
+    $root_x $middle_x $band_y clkbuf_slice_middle]
+set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
 set halves [list \
-    [clock_buffer clkbuf_slice_west $trunk_master $trunk_middle \
-        [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] $band_y] \
-    [clock_buffer clkbuf_slice_east $trunk_master $trunk_middle \
-        [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}] $band_y]]
+    [clock_trunk_chain clkbuf_slice_repeat_west $trunk_master $trunk_middle \
+        $middle_x $west_x $band_y clkbuf_slice_west] \
+    [clock_trunk_chain clkbuf_slice_repeat_east $trunk_master $trunk_middle \
+        $middle_x $east_x $band_y clkbuf_slice_east]]
 
 foreach column [lsort -integer [dict keys $columns]] x $column_x {
     set half [lindex $halves [expr {$column / 2}]]
-    set column_net [clock_buffer clkbuf_slice_column$column $trunk_master $half $x $band_y]
+    set half_x [expr {$column / 2 ? $east_x : $west_x}]
+    set column_net [clock_trunk_chain clkbuf_slice_repeat_column$column $trunk_master $half \
+        $half_x $x $band_y clkbuf_slice_column$column]
     foreach pin [dict get $columns $column] {
         [lindex $pin 0] connect $column_net
     }
 }
 global_connect
-utl::info FLW 951 "Slice clock trunk built for [llength $::slice_clock_pins] slices."
+set trunk_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_slice_* [$inst getName]]} {
+        incr trunk_buffers
+    }
+}
+utl::info FLW 951 "Slice clock trunk built for [llength $::slice_clock_pins] slices, $trunk_buffers buffers, segments of at most $::clock_trunk_segment um."
 
 # ----------------------------------------------------------------------------
 # Register balance
@@ -369,7 +400,12 @@ foreach iterm [$root_net getITerms] {
 }
 set tree_net $root_net
 set slice_net $trunk_root
-set slice_loads [list [[ord::get_db_block] findInst clkbuf_slice_repeat]]
+set slice_loads {}
+foreach iterm [$trunk_root getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend slice_loads [$iterm getInst]
+    }
+}
 set added 0
 set last ""
 set error [clock_band_error $slice_pins $internal $clock_band_lead]
