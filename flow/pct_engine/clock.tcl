@@ -40,6 +40,11 @@ proc clock_buffer {name master input_net x y} {
 # few picoseconds, and the same share of added capacitance moves it by
 # about one.
 set ::clock_trunk_segment 48
+
+set root_name [lindex $::slice_clock_pins 0 1]
+set root_net [$block findNet $root_name]
+set port_xy [[lindex [$root_net getBTerms] 0] getFirstPinLocation]
+lassign $port_xy found port_x port_y
 # Each slice pin leaves its leaf of the tree, and buffers left without a
 # load are removed.
 foreach entry $::slice_clock_pins {
