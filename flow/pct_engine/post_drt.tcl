@@ -51,8 +51,12 @@ proc post_drt_summary {when} {
         [sta::worst_slack -min -corner fast] $misses]
 }
 
-proc post_drt_cells {} {
-    return [llength [[ord::get_db_block] getInsts]]
+proc post_drt_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] [[$inst getMaster] getName]
+    }
+    return $names
 }
 
 # Signal nets with more than one pin and no wire
@@ -77,12 +81,29 @@ set ::env(ENGINE_MODE) func
 read_sdc $::env(ENGINE_SDC)
 post_drt_summary "Before the hold repair on the routes"
 
-set post_drt_before [post_drt_cells]
+set post_drt_before [post_drt_names]
 repair_timing -hold -hold_margin $::env(POST_DRT_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
-set post_drt_added [expr {[post_drt_cells] - $post_drt_before}]
-utl::info FLW 961 "Hold repair on the routes: $post_drt_added cells added."
+# The repairer leaves hold misses at output ports (port_hold.tcl).
+source $::env(ENGINE_FLOW)/port_hold.tcl
+port_hold_buffers $::env(POST_DRT_HOLD_MARGIN) 12 18 BUFx2_ASAP7_75t_R
+set post_drt_masters [dict create]
+set post_drt_added 0
+dict for {name master} [post_drt_names] {
+    if {![dict exists $post_drt_before $name]} {
+        dict incr post_drt_masters $master
+        incr post_drt_added
+    }
+}
+set post_drt_removed 0
+set post_drt_now [post_drt_names]
+dict for {name master} $post_drt_before {
+    if {![dict exists $post_drt_now $name]} {
+        incr post_drt_removed
+    }
+}
+utl::info FLW 961 "Hold repair on the routes: $post_drt_added cells added ($post_drt_masters), $post_drt_removed removed."
 
-if {$post_drt_added > 0} {
+if {$post_drt_added > 0 || $post_drt_removed > 0} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
