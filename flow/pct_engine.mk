@@ -168,8 +168,10 @@ $(ENGINE_STAMPS)/grt.done: $(ENGINE_STAMPS)/cts.done $(ENGINE_STAMPS)/grt.hash
 	touch $@
 
 # Detailed routing is most of the engine's run time and takes ten threads.
+# Its session ends with a hold repair on the extracted routes (post_drt.tcl).
 $(ENGINE_STAMPS)/route.done: $(ENGINE_STAMPS)/grt.done
-	$(ENGINE_LATE_ORFS) NUM_CORES=10 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ENGINE_LATE_ORFS) NUM_CORES=10 POST_DETAIL_ROUTE_TCL=$(ENGINE_TCL)/post_drt.tcl POST_DRT_HOLD_MARGIN=5 \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route_routed.odb
 	touch $@
 
