@@ -19,8 +19,8 @@
 # either corner; they are placed, globally routed and routed like the
 # antenna diodes before them. The database as routed is saved first.
 
+# The routed database before the repair is kept as 5_2_route_drt.odb.
 utl::info FLW 962 "Saving the routed database before the hold repair."
-write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
 # The stage constraints' own margins are taken off before the engine SDC
 # is read: the pin uncertainties and the second output delays.
@@ -31,11 +31,25 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
-define_process_corner -ext_model_index 0 X
-proc post_drt_extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_2_route_hold.spef
-    write_spef $spef
+# The extractor drops the router's patch wires from the database it works
+# on: run in this session (variant d of run E11), it left 32,850 violations
+# for the sign-off routing check and 7 wires missing from the GDS. The
+# routes are therefore written out and extracted in a session of their own
+# (extract.tcl), and only the SPEF is read back here.
+proc post_drt_extract {stem} {
+    set odb $::env(RESULTS_DIR)/${stem}.odb
+    set spef $::env(RESULTS_DIR)/${stem}.spef
+    set log $::env(LOG_DIR)/${stem}_extract.log
+    write_db $odb
+    file delete -force $spef
+    if {[catch {exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef \
+                    $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads 4 \
+                    $::env(ENGINE_FLOW)/extract.tcl > $log 2>@1} message]} {
+        error "post_drt: the extraction of $odb failed ($message), see $log"
+    }
+    if {![file exists $spef] || [file size $spef] == 0} {
+        error "post_drt: the extraction of $odb wrote no SPEF, see $log"
+    }
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
@@ -72,7 +86,7 @@ proc post_drt_unrouted {} {
     return $count
 }
 
-post_drt_extract
+post_drt_extract 5_2_route_drt
 set ::clock_tree_built 1
 # The functional mode: shift differs only in its period, and every hold
 # check of it is one of the functional mode's.
@@ -112,6 +126,6 @@ if {$post_drt_added > 0 || $post_drt_removed > 0} {
     if {$unrouted} {
         error "post_drt: $unrouted nets left unrouted after the incremental route"
     }
-    post_drt_extract
+    post_drt_extract 5_2_route_hold
     post_drt_summary "After the hold repair on the routes"
 }
