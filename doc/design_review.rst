@@ -193,9 +193,13 @@ the first engine runs to GDS.
        outside at ``u_slice4``. The views now hold the output groups too:
        run E9 puts every setup side inside (``result_out`` +31.6 ps), but
        its slice clock trunk routed about 47 ps slower to the western
-       slices, and four hold sides fall outside there: open.
+       slices, and four hold sides fall outside there. With the trunk
+       repeated every 48 um and a hold repair on the extracted routes,
+       run E11 puts every group inside in all eight placements (closest
+       ``control_in`` min +9.3 ps): closed for run E11.
      - slice run S6 on the rebudgeted set, flat timing on runs S6 and E5;
-       flat timing of runs R1, E8 and E9 (runs/E8.rst, runs/E9.rst)
+       flat timing of runs R1, E8, E9 and E11 (runs/E8.rst, runs/E9.rst,
+       runs/E11.rst)
    * - F2
      - medium
      - Scan chains stitched by location before the clock tree join flops

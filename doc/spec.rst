@@ -1086,9 +1086,19 @@ view's clock tree paths (247.4 ps at SS in run S9). The band's mean clock
 arrival is set 13 ps after the slices' in the tree step's estimate (within
 4 ps, the last delay buffer sized to fit), since the routes moved the band
 earlier against the slices by 14.6 ps in run R1 and 11.4 ps in run E8.
-On run E9's route the trunk's western branch came out about 47 ps slower
-than estimated instead, and flat timing missed hold at the western slices
-(runs/E9.rst, section 3.3); the lead is open.
+On run E9's route, whose trunk had segments of 71 to 143 um along the
+band, the western branch came out about 47 ps slower than estimated
+instead, and flat timing missed hold at the western slices (runs/E9.rst,
+section 3.3). The trunk is therefore repeated so that no segment is
+longer than 48 um (21 BUFx12), which keeps each segment's wire delay, and
+what coupling to the band's wires adds to it, to a few picoseconds; it
+also puts the slices' registers at 653.3 ps at SS in the tree step's
+estimate (run E9: 574.2 ps), and the band's root takes six delay buffers
+to follow. On run E11's routes the slices' mean register clock spreads
+over 29.1 ps (run E9: 51.2 ps). What the routes still move is left to the
+route stage's hold repair on the extracted routes (flow/pct_engine/
+post_drt.tcl, runs/E11.rst, section 3.2), since the flow's last hold
+repair before it runs on the global routes. The lead stays at 13 ps.
 
 The paths from the band into the eastern slices (``u_slice3``,
 ``u_slice7``) are the longest at this level: ``u_slice3`` and ``u_slice7``

@@ -35,6 +35,7 @@ E9a    pct_engine  tree       -17.9     -123.5     -7.9       n/a        n/a    
 E9b    pct_engine  global rt  -15.9     -175.8     -6.8       0          n/a    5,556
 E9     pct_engine  sign-off   8.2       0.0        3.0        0          0      5,555
 E10    pct_engine  global rt  4.0       0.0        0.5        0          n/a    5,524
+E11e   pct_engine  sign-off   4.0       0.0        5.4        0          0      5,559
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
@@ -46,7 +47,9 @@ E9b's are its global-route report. Both reports picked the reference
 register of the port budgets before any parasitics were loaded, which
 made their port paths read 10 to 20 ps worse (runs/E9.rst, section 3.2).
 Trial E10 was stopped in detailed routing; its figures are the
-global-route report's, with the SDC read on the routes. Run C1 built both clock trees
+global-route report's, with the SDC read on the routes. Variant ``d`` of
+run E11 has no row: its sign-off run was stopped once ``routing`` and
+``lvs`` had failed (runs/E11.rst, section 3.2). Run C1 built both clock trees
 and tried the slice's routing outside the make rules, only to try the layout
 checks and the clock report.
 
@@ -92,3 +95,9 @@ checks and the clock report.
 * E10.rst: trial E10, the slice trunk at double width and spacing, on run
   E9's placement: tree and global route, detailed route stopped at 24
   violations after 89 minutes.
+* E11.rst: the slice trunk repeated every 48 um and the route stage's hold
+  repair on the extracted routes, on run E9's placement: variant ``d``
+  (extraction in the router's session, routing check failed), trial E11e
+  (the routes before the repair: sign-off OPEN on the command's IR model,
+  one boundary group side outside) and run E11; summaries and picture in
+  E11/.

@@ -4,13 +4,13 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 
 ![Engine final layout with its top units by colour, release run R1 (engine run E7)](runs/R1/pct_engine_units.png)
 
-**Release 1.0, commit 7f927cc.** One `make signoff` was run on a clean checkout of commit 7f927cc with an empty build/ (run R1, runs/R1.rst), and built both levels from the sources, the hand-off views of both levels, both sign-off runs and the project's own checks. runs/signoff.csv holds the slice's figures from that run and, since run E9 was recorded, the engine's figures of run E9 (runs/E9.rst). What it signs off and what it does not:
+**Release 1.0, commit 7f927cc.** One `make signoff` was run on a clean checkout of commit 7f927cc with an empty build/ (run R1, runs/R1.rst), and built both levels from the sources, the hand-off views of both levels, both sign-off runs and the project's own checks. runs/signoff.csv holds the slice's figures from that run and, since run E11 was recorded, the engine's figures of run E11 (runs/E11.rst). What it signs off and what it does not:
 
 - **`pct_slice` is signed off: SIGNOFF PASS** (slice run S9), its outline goal included.
 - **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E7). Every check passes, the outline goal and `levels` included, except `ir`: the command reads 3.88% (VDD) against the 1.0% limit because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which spreads that power along the pins, reads 0.66% (`make ir-engine` on the final databases of run R1).
 - Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes. Its boundary table shows one slice port group outside the rebudgeted slice set: `res_bank[2]` reaches the two eastern slices 45.3 ps later than the 500 ps `result_in` budget allows (Known weaknesses).
 
-**After the release (HEAD, engine run E9, runs/E9.rst).** The engine flow times the slices against views held to the slice port budgets on both input and output groups, keeps 15 ps more on the port paths up to routing, and reads the SDC of its ECO and stage reports only once the wires have parasitics. Run E9, built with this flow on the slice of run S9, is where the release's engine stood in sign-off (SIGNOFF OPEN on `ir` only, setup +8.2 ps, hold +3.0 ps at FF) and takes `result_out` from -32.3 ps (run E8) to +31.6 ps of margin, but flat timing fails on hold: after detailed routing the slice clock trunk's western branch came out about 47 ps slower than every estimate, and flat timing misses hold at FF by 12.0 ps into `u_slice0`, with four hold-side groups of the western slices outside the rebudgeted set (Known weaknesses). Trial E10 (runs/E10.rst) gave the trunk's nets double width and spacing; its global routes read well, but its detailed route had not converged after 89 minutes and was stopped, and the rule was taken out again. So `make signoff` at HEAD, which builds the engine as run E9 was built, fails on flat timing. The figures below are the release's unless a row names run E9.
+**After the release (HEAD, engine run E11, runs/E11.rst).** The engine flow times the slices against views held to the slice port budgets on both input and output groups, keeps 15 ps more on the port paths up to routing, repeats the slice clock trunk every 48 um at most, and ends its route stage with a hold repair on the extracted routes. Run E11, built with this flow on the slice of run S9 and run E9's placement, is where the release's engine stood in sign-off (SIGNOFF OPEN on `ir` only; setup +4.0 ps at SS, hold +6.1 ps at FF), and its flat timing meets every target: setup at SS and hold at SS and FF in both modes, with every slice port group within the rebudgeted set in all eight placements. In run E9 the trunk's long segments had come out about 47 ps slower on the western branch after detailed routing, and flat timing had missed hold at the western slices (runs/E9.rst); trial E10's wire rule for the trunk had not routed (runs/E10.rst). The figures below are the release's unless a row names run E11. The engine is not signed off until the sign-off command's `ir` row is closed.
 
 The RTL is frozen (doc/spec.rst section 13.1). Every open item of the sign-off command is listed in signoff/pending.
 
@@ -22,12 +22,12 @@ The table gives each target against the measured figure, with the run that made 
 |---|---|---|---|
 | Slice setup at SS, 1.0 GHz | 0 ps | +11.7 ps | S9, sign-off, extracted |
 | Slice hold at FF and SS | 0 ps | +4.6 ps at FF, +19.0 ps at SS | S9, sign-off, extracted |
-| Engine setup at SS | 0 ps | +4.6 ps; run E9: +8.2 ps | E7 and E9, sign-off, extracted |
-| Engine hold at FF and SS | 0 ps | +1.7 ps at FF, +22.0 ps at SS; run E9: +3.0 ps at FF, +20.3 ps at SS | E7 and E9, sign-off, extracted |
-| Flat timing, both levels | 0 ps | func setup +4.6 ps at SS, hold +19.0 ps at SS and +1.7 ps at FF; shift hold +22.0 ps at SS and +6.5 ps at FF; run E9: func setup +8.2 ps, hold +19.0 ps at SS and -12.0 ps at FF (`dft_si[4]` into `u_slice0`), shift hold +24.6 ps at SS and -8.0 ps at FF | R1 and E9, `make flat-timing` |
-| Slice budgets in all eight placements | within the rebudgeted set | all groups within it but `result_in` max: -45.3 ps at `u_slice3`, -43.4 ps at `u_slice7` (`res_bank[2]`); run E9: every setup side within it (`result_in` +153.2 ps, `result_out` +31.6 ps), four hold sides outside at the western slices (`scan_in` -33.0 ps at `u_slice0`, `row_in` -23.4 ps at `u_slice1`, `result_in` -22.8 ps at `u_slice0`, `control_in` -16.1 ps at `u_slice4`) | R1 and E9, rebudget table |
+| Engine setup at SS | 0 ps | +4.6 ps; run E11: +4.0 ps | E7 and E11, sign-off, extracted |
+| Engine hold at FF and SS | 0 ps | +1.7 ps at FF, +22.0 ps at SS; run E11: +6.1 ps at FF, +23.2 ps at SS | E7 and E11, sign-off, extracted |
+| Flat timing, both levels | 0 ps | func setup +4.6 ps at SS, hold +19.0 ps at SS and +1.7 ps at FF; shift hold +22.0 ps at SS and +6.5 ps at FF; run E11: func setup +4.0 ps, hold +19.0 ps at SS and +3.9 ps at FF; shift hold +26.4 ps at SS and +6.5 ps at FF | R1 and E11, `make flat-timing` |
+| Slice budgets in all eight placements | within the rebudgeted set | all groups within it but `result_in` max: -45.3 ps at `u_slice3`, -43.4 ps at `u_slice7` (`res_bank[2]`); run E11: every group within it in all eight placements, the closest `control_in` min +9.3 ps (`u_slice1`, shift at FF) and `result_in` min +10.1 ps (`u_slice5`, shift at FF) on the hold side, `result_out` +46.0 ps and `row_out` +47.5 ps on the setup side | R1 and E11, rebudget table |
 | Engine routing | no overflow, no violation | overflow 0, sign-off routing check passes | E7 |
-| Clocks | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes at both levels: slice 22.7 ps, engine 32.2 ps at SS; engine registers 588.6 to 641.7 ps at SS; run E9: engine 27.3 ps, engine registers 581.5 to 629.7 ps and slice clock pins 348.9 to 400.2 ps at SS | S9, E7, E9, sign-off and `make clock-report` |
+| Clocks | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes at both levels: slice 22.7 ps, engine 32.2 ps at SS; engine registers 588.6 to 641.7 ps at SS; run E11: engine 28.6 ps, engine registers 686.8 to 738.9 ps (mean 709.1 ps), slice clock pins 456.7 to 485.4 ps and port registers within 29.4 ps of the mean at SS | S9, E7, E11, sign-off and `make clock-report` |
 | Slew, both levels | Liberty's 0.320 ns, aim 0.29 ns | slice worst 0.274 ns at SS and 0.226 ns at FF; engine worst 0.256 ns at SS and 0.221 ns at FF | S9, E7, sign-off `electrical` |
 | Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S9 |
 | Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E7 |
@@ -35,17 +35,17 @@ The table gives each target against the measured figure, with the run that made 
 | Outline | slice at most 12,300 um2, engine at most 128,000 um2 | slice 12,266.0 um2, engine 126,975.5 um2 | S9, E7, sign-off `goals` |
 | Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them | `check_layout.tcl` on the E7 final database |
 | SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the S9 and E7 final databases |
-| Static IR drop | 2.0% slice, 1.0% engine | slice 1.16%; engine 0.66% (VDD) by `make ir-engine`, 3.88% by the sign-off command (its model, see signoff/pending); the same on run E9 | S9, E7, E9 |
+| Static IR drop | 2.0% slice, 1.0% engine | slice 1.16%; engine 0.66% (VDD) by `make ir-engine`, 3.88% by the sign-off command (its model, see signoff/pending); the same on runs E9 and E11 | S9, E7, E9, E11 |
 | Power, workload | none | slice 64.8 mW; engine 532.9 mW with its slices | S9, E7 |
 | Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S9 and E7 bench |
 | Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S9 |
-| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 36,718 after routing with buffers (run E9: 37,850) | E7 and E9 |
-| Engine hold buffers | none | 1,723 after the tree and global route (1,560 in E6, 6,532 in E4; 2,462 in E9, with the port margins) | E7 and E9 |
+| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 36,718 after routing with buffers (run E11: 37,884) | E7 and E11 |
+| Engine hold buffers | none | 1,723 after the tree and global route (1,560 in E6, 6,532 in E4; 2,462 in E9, with the port margins); run E11: 2,545 cells named `hold*` in the final database (run E9's by the same count: 2,505), 22 of them from the hold repair on the routes | E7, E9 and E11 |
 | Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S9, E7 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S9 and E7, survivors in section Mutant survivors |
 | DRC, LVS, routing | no class of error beyond a stock block's | pass at both levels | S9, E7 |
-| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops) | R1, `make scan-sim` on the final databases |
-| Reset from an all-X state | no unknown control output after release | passes | R1, `make reset-sim` |
+| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops); the same on run E11 | R1 and E11, `make scan-sim` on the final databases |
+| Reset from an all-X state | no unknown control output after release | passes | R1 and E11, `make reset-sim` |
 
 ## Building and testing
 
@@ -86,7 +86,7 @@ The project needs the `signoff` command (the project's sign-off), OpenROAD and O
 
 ## Clocking
 
-The slice has one tree for its registers and its register files. The tree is built with the macros' clock pins taken off the net, and each macro then gets a BUFx12 at its pins, fed from the branch that drives the nearest register leaf (flow/pct_slice/clock.tcl). The engine's tree is built with the slices as plain sinks. The slices then move to a balanced trunk of their own along the band. Every branch of the band's tree whose registers all come early is delayed by a buffer at its input, round by round, until the registers meet a fixed target (runs/E3.rst). The band's tree root or the slice trunk is then delayed until the band registers and the slice registers are clocked together, the slice registers' internal latency coming from the slice's view: the midpoint of its clock tree paths up to run E7, the mean clock latency written beside it from commit 09c0a41 on, with the band set 13 ps after the slices from commit ecc1f55 on (flow/pct_engine/clock.tcl, runs/E1.rst, runs/E8.rst, runs/E9.rst). Port budgets are read again after each tree, against the mean clock arrival. At the slice floorplan, `rst_n` is moved to the last gate of each AND chain that it takes to a register (flow/common/late_inputs.tcl), since it arrives 735 ps after the mean; after the tree, a register that still misses setup from an input port gets one clock delay buffer (none did in run S9), as long as it stays within 40 ps of the mean, and registers on branch nets that feed macro clock buffers move to the nearest leaf (flow/pct_slice/clock.tcl, runs/S6.rst). At the engine, the band's scan chains are stitched again in the order of the built tree before timing repair, which cut the hold buffers from 6,532 (run E4) to 1,560 (run E6).
+The slice has one tree for its registers and its register files. The tree is built with the macros' clock pins taken off the net, and each macro then gets a BUFx12 at its pins, fed from the branch that drives the nearest register leaf (flow/pct_slice/clock.tcl). The engine's tree is built with the slices as plain sinks. The slices then move to a balanced trunk of their own along the band. Every branch of the band's tree whose registers all come early is delayed by a buffer at its input, round by round, until the registers meet a fixed target (runs/E3.rst). The band's tree root or the slice trunk is then delayed until the band registers and the slice registers are clocked together, the slice registers' internal latency coming from the slice's view: the midpoint of its clock tree paths up to run E7, the mean clock latency written beside it from commit 09c0a41 on, with the band set 13 ps after the slices from commit ecc1f55 on (flow/pct_engine/clock.tcl, runs/E1.rst, runs/E8.rst, runs/E9.rst). The slice trunk is repeated every 48 um at most (run E11, runs/E11.rst). Port budgets are read again after each tree, against the mean clock arrival. The route stage ends with a hold repair on the extracted routes, against the engine SDC and the budget-held slice views, whose buffers are routed incrementally in the router's session (flow/pct_engine/post_drt.tcl). At the slice floorplan, `rst_n` is moved to the last gate of each AND chain that it takes to a register (flow/common/late_inputs.tcl), since it arrives 735 ps after the mean; after the tree, a register that still misses setup from an input port gets one clock delay buffer (none did in run S9), as long as it stays within 40 ps of the mean, and registers on branch nets that feed macro clock buffers move to the nearest leaf (flow/pct_slice/clock.tcl, runs/S6.rst). At the engine, the band's scan chains are stitched again in the order of the built tree before timing repair, which cut the hold buffers from 6,532 (run E4) to 1,560 (run E6).
 
 ## Own checks
 
@@ -125,12 +125,13 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - Two branches of the top level are never taken: the last `else` of `STATE_DRAIN` (rtl/pct_sequencer.sv), which the present latencies make unreachable, and the saturation of the dropped-row count (rtl/pct_distributor.sv), which needs 2^32 out-of-range rows.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
 - The slice routed at 55.0% on its fixed outline (run S9), not at the 54% aimed at, because the cells grew by more than in run S5 (runs/S6.rst).
-- The flat boundary table of run R1 puts `res_bank[2]` 45.3 ps (`u_slice3`) and 43.4 ps (`u_slice7`) beyond the slice's 500 ps `result_in` budget: the engine flow timed that path only against the slice view's setup arc. The flow now reads views whose input constraints and output delays are held to the budgets, with 60 ps of extra setup margin at the eastern slices' clock pins from the tree's repair to routing (doc/spec.rst section 11.2); run E9 gives `result_in` +153.2 ps and `result_out` +31.6 ps (run E8, with the inputs alone held: `result_out` -32.3 ps).
-- Run E9's slice clock trunk came out much slower after detailed routing than on the global routes, on its western branch most: the slice clock pins at 348.9 to 400.2 ps at SS (run E8: 352.0 to 360.4 ps), the western slices' registers about 47 ps after the eastern ones and the band. Flat timing then misses hold at FF (-12.0 ps, `dft_si[4]` into `u_slice0`) and four hold-side groups of the western slices leave the rebudgeted set. The routed trunk runs both ways on M6 where run E8's split between M4 and M6, and its extracted capacitance rose by up to 42%; the trunk nets have no non-default rule, and the cause was not isolated (runs/E9.rst, section 3.3). Trial E10, with the trunk at double width and spacing, was stopped in detailed routing at 24 violations after 89 minutes (runs/E10.rst). The 13 ps band lead, taken from runs R1 and E8, went the wrong way on this route.
+- The flat boundary table of run R1 puts `res_bank[2]` 45.3 ps (`u_slice3`) and 43.4 ps (`u_slice7`) beyond the slice's 500 ps `result_in` budget: the engine flow timed that path only against the slice view's setup arc. The flow now reads views whose input constraints and output delays are held to the budgets, with 60 ps of extra setup margin at the eastern slices' clock pins from the tree's repair to routing (doc/spec.rst section 11.2); run E11 gives `result_in` +165.7 ps and `result_out` +46.0 ps (run E8, with the inputs alone held: `result_out` -32.3 ps).
+- The slice clock trunk is repeated every 48 um (21 BUFx12, flow/pct_engine/clock.tcl) because run E9's trunk, with segments of 71 to 143 um, came out about 47 ps later on its western branch after detailed routing than on its global routes, and flat timing missed hold at the western slices (runs/E9.rst, section 3.3). The repeated trunk still comes out a few picoseconds per stage slower than its global routes (`u_slice0/clk` 298.4 ps at FF on trial E11e's routes against 264.2 ps at `u_slice4/clk` on the global routes), and the slice clock pins spread over 28.7 ps at SS in run E11 (E9: 51.3 ps), the western columns latest. What remains is left to the route stage's hold repair (runs/E11.rst).
+- The repeated trunk is slower, so the band's root takes six delay buffers to follow it and the engine's registers are clocked at 686.8 to 738.9 ps at SS in run E11 (run E9: 581.5 to 629.7 ps). On-chip variation costs every path between the band and a slice, whose clock paths part at the clock port, about 5% of that latency on each side. The band lead of 13 ps, taken from runs R1 and E8, ended 18.6 ps in the tree step's estimate (the nearest delay master, outside its 4 ps tolerance).
 - One Liberty table serves both checks of a corner, so the flow's SS slice view, whose clock-to-output delays are raised to the `-max` budgets, makes the flow's hold at SS optimistic on paths out of a slice (hold binds at FF, whose view holds them early).
 - On run E9's global routes the port hold stage read every output port at or over its 8 ps margin, while the stage report, which routes the design afresh, read -6.3 ps from `u_slice1`'s scan-out to `dft_so[11]` against the budget-held view. The difference was not found. Flat timing gives that group (`scan_out` min) +109.1 ps.
 - The slice's ECO (flow/common/eco_swap.tcl) and both levels' stage reports (flow/common/report_stage.tcl) read the SDC before their parasitics, so their port paths count from a reference register picked on bare cells; only the engine's sessions read it late (flow/pct_engine/late_sdc.tcl). The slice was signed off (S9) with the ECO as it is, and changing the common scripts would change the slice's build.
-- Run E9 was routed in flow variant `base` and finished in variant `c`, whose global-route stage (commit 8d3beb2) added nothing and gave a database equal to `base`'s in instances, locations, nets and route guides (compared by script, runs/E9.rst); flow/pct_engine/clock.tcl at HEAD differs from the one that built it in comments and one message. A post-route hold ECO with buffers was tried on run E8 and stopped, since its detailed route started every net afresh (runs/E8.rst).
+- Run E11 was built in flow variant `f` from the tree and global route of variant `d` (the same flow), and both start from run E9's placement, copied from its variant `c`; the flow at HEAD builds placement afresh. The hold repair at the end of the route stage writes the routes out and extracts them in a session of its own (flow/pct_engine/extract.tcl): extracted in the router's session (variant `d`), the router's patch wires were dropped and the sign-off routing check failed (runs/E11.rst, section 3.2). The repair's incremental detailed route took 34.6 minutes on 22 added buffers. Run E8's trial of a hold ECO with buffers in a session of its own routed every net afresh and was stopped (runs/E8.rst).
 - The FF clock figures are not part of `make signoff`; they were run after it on the same databases (runs/R1/checks.txt). `make ir-engine` is part of `make signoff` from commit 69e6465 on.
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1, for which the specification gives no value in shift.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
