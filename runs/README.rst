@@ -36,6 +36,7 @@ E9b    pct_engine  global rt  -15.9     -175.8     -6.8       0          n/a    
 E9     pct_engine  sign-off   8.2       0.0        3.0        0          0      5,555
 E10    pct_engine  global rt  4.0       0.0        0.5        0          n/a    5,524
 E11e   pct_engine  sign-off   4.0       0.0        5.4        0          0      5,559
+E11    pct_engine  sign-off   4.0       0.0        6.1        0          0      5,560
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
