@@ -196,10 +196,11 @@ the first engine runs to GDS.
        slices, and four hold sides fall outside there. With the trunk
        repeated every 48 um and a hold repair on the extracted routes,
        run E11 puts every group inside in all eight placements (closest
-       ``control_in`` min +9.3 ps): closed for run E11.
+       ``control_in`` min +9.3 ps), and the release run R2, built from a
+       clean checkout, repeats it: closed for runs E11 and R2.
      - slice run S6 on the rebudgeted set, flat timing on runs S6 and E5;
-       flat timing of runs R1, E8, E9 and E11 (runs/E8.rst, runs/E9.rst,
-       runs/E11.rst)
+       flat timing of runs R1, E8, E9, E11 and R2 (runs/E8.rst,
+       runs/E9.rst, runs/E11.rst, runs/R2.rst)
    * - F2
      - medium
      - Scan chains stitched by location before the clock tree join flops

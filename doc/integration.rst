@@ -9,7 +9,7 @@ Ashwell-PCT Engine Integration Notes
 ``pct_engine`` is the grouped exact-percentile engine of the data-warehouse
 accelerator, a hard block in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 100 C). The chip places four engines beside its scan and decompression units.
-Each engine is 565.92 x 224.37 um (E7). It takes rows and configuration on a
+Each engine is 565.92 x 224.37 um (E12). It takes rows and configuration on a
 256-bit valid/ready stream and returns one 64-bit record per group on a
 second stream. All 400 signal pins are on the west edge, and the supply pins
 are M9 straps. Inside, eight placed copies of the hardened slice
@@ -17,10 +17,12 @@ are M9 straps. Inside, eight placed copies of the hardened slice
 horizontal distributor band. The function is given in the Ashwell-PCT Engine
 Specification and the port protocols in Ashwell-PCT Engine Interfaces.
 
-Every figure names the run that made it. Runs S9 (slice) and E7 (engine)
+Every figure names the run that made it. Runs S10 (slice) and E12 (engine)
 were built, signed off and handed off by one ``make signoff`` on a clean
-checkout of the release commit (run R1, runs/R1.rst). Figures marked as
-views come from the hand-off set that the same run wrote from the final
+checkout of the release commit (run R2, runs/R2.rst, release 1.1). The
+slice of run S10 is byte for byte that of run S9 (release 1.0, run R1), and
+the engine of run E12 byte for byte that of run E11, so figures that name
+S9 hold for S10. Figures marked as views come from the hand-off set that the same run wrote from the final
 databases (section 8). The slice is signed off (SIGNOFF PASS). The engine
 passes every check of the sign-off command but ``ir``, which stays open
 because the command's model draws each slice's power at one node; the
@@ -59,7 +61,7 @@ record kind uses them (Ashwell-PCT Engine Specification, section 4).
 A budget is the part of the cycle spent outside the engine, counted from the
 mean clock arrival at the engine registers (Ashwell-PCT Engine Specification,
 section 11.2). The budgets below, in ps, are those of
-constraints/pct_engine.sdc, with which run E7 was built and signed off. They
+constraints/pct_engine.sdc, with which run E12 was built and signed off. They
 scale with the period, which is 1,000 ps in ``func`` and 10,000 ps in
 ``shift``.
 
@@ -105,22 +107,25 @@ latency, in ps, for the rising edge.
 ==========================================  ======================  ======================  ========
 Figure                                      SS                      FF                      Run
 ==========================================  ======================  ======================  ========
-engine registers, min to max (mean)         588.6 to 641.7 (608.0)  361.4 to 403.3 (377.1)  E7
-engine registers, spread                    53.1                    41.9                    E7
-port registers, farthest from the mean      33.7                    26.1                    E7
-slice ``clk`` pins in the engine            331.9 to 360.9          223.3 to 245.6          E7
-slice registers from the slice ``clk`` pin  235.4 to 301.4 (261.4)  134.0 to 188.5 (151.8)  S9
-slice port registers, farthest from mean    23.4                    21.0                    S9
-engine view, min and max clock tree path    305.2, 336.0            206.7, 230.1            E7 views
-slice view, min and max clock tree path     195.6, 299.3            114.6, 190.9            S9 views
-slice view, mean clock latency (``.mean``)   226.65                  134.57                  S9 views
+engine registers, min to max (mean)         686.8 to 738.9 (709.1)  424.1 to 465.7 (440.6)  E12
+engine registers, spread                    52.2                    41.6                    E12
+port registers, farthest from the mean      29.4                    25.1                    E12
+slice ``clk`` pins in the engine            456.7 to 485.4          282.8 to 302.8          E12
+slice registers from the slice ``clk`` pin  235.4 to 301.4 (261.4)  134.0 to 188.5 (151.8)  S10
+slice port registers, farthest from mean    23.4                    21.0                    S10
+engine view, min and max clock tree path    421.1, 454.1            261.8, 284.4            E12 views
+engine view, mean clock latency (``.mean``)  657.72                  410.15                  E12 views
+slice view, min and max clock tree path     195.6, 299.3            114.6, 190.9            S10 views
+slice view, mean clock latency (``.mean``)   226.65                  134.57                  S10 views
 ==========================================  ======================  ======================  ========
 
 The register figures are late arrivals with the SDC's 5% derate, from
 scripts/report_clock.tcl on each final database with its SPEF. The SS figures
-are those of ``make clock-report`` in run R1. The FF figures come from the
-same script with the FF libraries in place of the SS ones, run on the same
-databases after ``make signoff`` (runs/R1/checks.txt). The views hold no derate,
+are those of ``make clock-report`` in run R2. The FF figures come from a
+copy of the same script, made outside the project, with the FF libraries in
+place of the SS ones, run on the same databases after ``make signoff``
+(runs/R2/checks.txt). The clock tree paths are the rising-edge values of the
+views. The views hold no derate,
 because ``write_timing_model`` sets the SDC's derates aside while it builds
 a model.
 
@@ -130,15 +135,15 @@ clock pins only. It leaves out the slices' own latency, up to 299.3 ps at SS,
 although every setup, hold and clock-to-output arc of the view includes it.
 A chip tree balanced on these attributes would clock the engine's registers
 that much too late, so the insertion delay must be taken from the register
-figures, 608.0 ps at SS and 377.1 ps at FF.
+figures, 709.1 ps at SS and 440.6 ps at FF (run E12).
 
 From commit 09c0a41 on, each slice view comes with a file
 pct_slice_CORNER.mean beside it: the mean clock arrival at the slice's
 registers from its ``clk`` pin, midway between early and late at each
-register, as the slice SDC counts its port budgets from it. The figures in
-the table were read again from the views of run S9 written with that
-commit (2026-12-24, after run R1); the Liberty views of that session are
-not part of release 1.0.
+register, as the slice SDC counts its port budgets from it, and the engine
+views carry the same file for the engine's registers. Both are part of
+release 1.1, written by run R2 into its hand-off sets; release 1.0 had
+neither.
 
 
 4. Reset
@@ -167,7 +172,7 @@ not survive a reset, so the first batch after it must start with a
 configuration packet. No port accepts a transfer during reset or the clear
 sweep. The edge E + 142 was measured by the four-state reset simulation
 (``make reset-sim``) of the frozen RTL, in which every register starts at X
-(runs S5 and E4, and again in run R1).
+(runs S5 and E4, and again in runs R1 and R2).
 
 
 5. Scan
@@ -179,7 +184,7 @@ bit order of ``dft_si`` and ``dft_so``. The register files are not on the
 chains. In ``shift``, ``dft_se`` and ``dft_tm`` are held at 1, which also
 opens every clock gate, and ``clk`` runs at 100 MHz.
 
-The chain lengths below were traced in the final netlists of runs S9 and E7
+The chain lengths below were traced in the final netlists of runs S10 and E12
 by the chain tracer of scripts/scan_sim.py.
 
 ================  ==================  ==========================  ======
@@ -192,7 +197,7 @@ all 36            engine                                          41,140
 
 The longest chain loads in 1,643 cycles, 16.43 us at 100 MHz. ``make
 scan-sim`` shifted every chain by exactly its length in the same netlists
-(run R1), with ``rst_n`` held at 1. Capture has not been simulated.
+(run R2), with ``rst_n`` held at 1. Capture has not been simulated.
 
 
 6. Power
@@ -202,7 +207,7 @@ scan-sim`` shifted every chain by exactly its length in the same netlists
 ---------------
 
 The supply pins are the M9 straps below, which run north-south over the core
-(E7). The engine grid runs M7, M8 and M9 over the whole die and lands
+(E12). The engine grid runs M7, M8 and M9 over the whole die and lands
 via stacks through M7 on the slices' M6 supply straps.
 
 ====  =====  ======  ==========  ==========  ===============  ================
@@ -216,8 +221,8 @@ VSS   M9     53      1.6         10.8        2.28             1.071 to 223.299
 ------------------
 
 On the testbench's ``workload`` run (2,048 rows a pass, no idle cycles) the
-engine draws 532.9 mW with its slices (E7). The sign-off power check counts
-each slice with the 64.8 mW of its own run (S9), which leaves about 14 mW to
+engine draws 533.3 mW with its slices (E12). The sign-off power check counts
+each slice with the 64.8 mW of its own run (S10), which leaves about 15 mW to
 the top level's own cells. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -237,11 +242,11 @@ The shares and the measured drops are listed below.
 ==============  =====  ========================================  ========
 Level           Share  Measured                                  Run
 ==============  =====  ========================================  ========
-``pct_slice``   2.0%   1.16% (8.15 mV), sign-off command         S9
-``pct_engine``  1.0%   VDD 0.66% (4.61 mV at ``u_slice6``),      E7, own
+``pct_slice``   2.0%   1.16% (8.15 mV), sign-off command         S10
+``pct_engine``  1.0%   VDD 0.66% (4.61 mV at ``u_slice6``),      E12, own
                        VSS 0.64% (4.51 mV at ``u_slice5``),      check
                        ``make ir-engine``
-``pct_engine``  1.0%   VDD 3.88% (27.2 mV at ``u_slice7``),      E7, open
+``pct_engine``  1.0%   VDD 3.88% (27.2 mV at ``u_slice7``),      E12, open
                        VSS 3.79% (26.5 mV at ``u_slice2``),
                        sign-off command
 ==============  =====  ========================================  ========
@@ -252,23 +257,23 @@ pin between that node and the nearest M7 strap (run record E4). Its engine
 figure therefore stays open as a fault of its model, listed in
 signoff/pending. The project's own check spreads each slice's power along
 its M6 pins and solves the engine grid with the same power and limit; it was
-run on the final databases of run R1 after ``make signoff``. The band's own cells drop at most 3.53 mV (VDD) and 3.75 mV (VSS)
-there.
+run by ``make signoff`` on the final databases of run R2. The band's own
+cells drop at most 3.36 mV (VDD) and 3.33 mV (VSS) there.
 
 
 7. Outline and Layers
 =====================
 
 The outline is 565.92 x 224.37 um (126,975.5 um2), and the core lies 1.08 um
-inside it on every side (E7). The 400 signal pins are on the west edge at
+inside it on every side (E12). The 400 signal pins are on the west edge at
 x = 0, between y = 101.264 and 123.152 um, 228 of them on M4 and 172 on M6
-(E7).
+(E12).
 
 In the kit M4 and M6 run east-west and M9 north-south. The engine can
 therefore be placed R0, MX, MY or R180, but not rotated by 90 degrees. R0 and
 MX keep the pins on the west edge, and MY and R180 put them on the east edge.
 
-The views set no halo. The LEF obstructs M1 to M9 over x = 0 to 565.48 um and y = 1.071 to 223.299 um (E7 views), so the chip can route over the engine on Pad
+The views set no halo. The LEF obstructs M1 to M9 over x = 0 to 565.48 um and y = 1.071 to 223.299 um (E12 views), so the chip can route over the engine on Pad
 only. The obstruction also covers the pin shapes, as ``write_abstract_lef
 -bloat_occupied_layers`` writes it. A router that takes covered pins as
 blocked needs the obstruction cut back around them.
@@ -338,7 +343,7 @@ slice port goes to or comes from a pin flop, and the test controls reach only
 scan flops and clock gates, so no arc of the slice or engine views runs
 through a register file. The figures that rest on the typical view are
 therefore the slice's setup and hold on paths through the register files
-(S9), the register files' power, which sign-off counts at 3 mW each, and the
+(S10), the register files' power, which sign-off counts at 3 mW each, and the
 IR drop of both levels that follows from that power. These figures are
 estimates.
 
@@ -349,9 +354,9 @@ estimates.
 9.1 Placement
 -------------
 
-The slice is 136.836 x 89.64 um (S9). Its 142 signal pins are on its south edge on
+The slice is 136.836 x 89.64 um (S10). Its 142 signal pins are on its south edge on
 M5, and its supply pins are M6 straps. The eight copies stand in two rows
-around the band as listed below (E7). Each origin is the lower left corner of
+around the band as listed below (E12). Each origin is the lower left corner of
 the placed outline.
 
 ============  ==================  ===========  =========
@@ -368,7 +373,7 @@ Instance      Origin (um)         Orientation  Pins face
 ============  ==================  ===========  =========
 
 The channels between neighbouring slices are 5.388 to 5.436 um wide and hold
-no cells, and the band between the rows is 42.93 um high (E7). Each slice
+no cells, and the band between the rows is 42.93 um high (E12). Each slice
 carries a placement keep-out of 2.7 um at its sides, which fills the
 channels, and of 1.08 um above and below.
 
@@ -380,7 +385,7 @@ from the mean clock arrival at the slice registers. Runs S5 and E4 were built
 with set s5 below. The rebudgeted set was derived from the flat timing of
 these runs (section 9.3) and covers the worst of the eight placements with a
 margin (Ashwell-PCT Engine Specification, section 11.2). It is the default of
-the slice SDC, with which runs S6 to S9 were built. The max values are for the 1,000 ps
+the slice SDC, with which runs S6 to S10 were built. The max values are for the 1,000 ps
 period and scale with it in ``shift``, and the min values hold in both modes.
 The table gives both sets in ps.
 
@@ -418,21 +423,26 @@ run S7 and the engine of run E6, flat timing met every target, and every
 slice port group of the eight placements lay within the rebudgeted set
 (runs/E6/flat_timing.txt).
 
-On the release run (slice S9, engine E7) flat timing again meets every slack
-target: setup +4.6 ps at SS, hold +19.0 ps at SS and +1.7 ps at FF in
-``func``, and hold +22.0 ps at SS and +6.5 ps at FF in ``shift``
-(runs/R1/flat_summary.txt). One group leaves the rebudgeted set: ``res_bank[2]``
-reaches ``u_slice3`` and ``u_slice7``, the two eastern slices, 545.3 and
+On the release 1.0 run (run R1: slice S9, engine E7) flat timing met every
+slack target, but one group left the rebudgeted set: ``res_bank[2]``
+reached ``u_slice3`` and ``u_slice7``, the two eastern slices, 545.3 and
 543.4 ps after their registers' mean clock, against the 500 ps budget of
-``result_in`` (margin -45.3 and -43.4 ps). Flat setup still holds, because
-the slice's own paths from ``res_bank`` have that much room. The cause is
-in the engine flow: at the engine level the path ends at the slice's
-Liberty setup arc, 44 ps after the slice's ``clk`` pin, which leaves it
-223.6 ps of slack, so repair leaves it as placed, an INVx4 driving 27.6 fF
-with a 136 ps slew on the way east from the repeater register. A flow
-constraint that holds the paths into the slice pins to the slice budgets is
-needed, and an engine rebuild; neither is done. Every other group keeps at
-least 3.1 ps of margin.
+``result_in`` (margin -45.3 and -43.4 ps; runs/R1/flat_summary.txt). At the
+engine level that path ended at the slice's Liberty setup arc, 44 ps after
+the slice's ``clk`` pin, so repair left it as placed. The engine flow now
+times the slices against views held to the slice budgets on input and
+output groups (Ashwell-PCT Engine Specification, section 11.2).
+
+On the release 1.1 run (run R2: slice S10, engine E12) flat timing meets
+every slack target: setup +4.0 ps at SS, hold +19.0 ps at SS and +3.9 ps at
+FF in ``func``, and hold +26.4 ps at SS and +6.5 ps at FF in ``shift``
+(runs/R2/flat_summary.txt). Every slice port group lies within the
+rebudgeted set in all eight placements. The closest sides are ``control_in``
+min (+9.3 ps, ``u_slice1``), ``result_in`` min (+10.1 ps, ``u_slice5``) and
+``row_in`` min (+10.3 ps, ``u_slice1``), all in ``shift`` at FF, and
+``result_out`` max (+46.0 ps, ``u_slice0``) and ``row_out`` max (+47.5 ps,
+``u_slice1``) in ``func`` at SS; ``result_in`` max keeps 165.7 ps at
+``u_slice3``.
 
 The margins against the s5 budgets show where that set promised less than
 the assembled engine needs. The table gives the worst margin of each group

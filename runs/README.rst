@@ -37,6 +37,8 @@ E9     pct_engine  sign-off   8.2       0.0        3.0        0          0      
 E10    pct_engine  global rt  4.0       0.0        0.5        0          n/a    5,524
 E11e   pct_engine  sign-off   4.0       0.0        5.4        0          0      5,559
 E11    pct_engine  sign-off   4.0       0.0        6.1        0          0      5,560
+S10    pct_slice   sign-off   11.7      0.0        4.6        0          0      4,449
+E12    pct_engine  sign-off   4.0       0.0        6.1        0          0      5,560
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
@@ -102,3 +104,9 @@ checks and the clock report.
   (the routes before the repair: sign-off OPEN on the command's IR model,
   one boundary group side outside) and run E11; summaries and picture in
   E11/.
+* R2.rst: the release run of release 1.1, one ``make signoff`` on a clean
+  checkout of commit 35bca16: slice run S10 (SIGNOFF PASS, byte for byte
+  run S9) and engine run E12 (SIGNOFF OPEN on the command's IR model, byte
+  for byte run E11), hand-off views, the engine's own IR analysis, flat
+  timing (every slice port group within the rebudgeted set) and own checks
+  (summaries and picture in R2/).

@@ -2,50 +2,51 @@
 
 Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) of a data-warehouse accelerator, in ASAP7 at 1.0 GHz. Rows arrive on a 256-bit valid/ready stream, four per beat, each with a 32-bit order-normalized key and a 7-bit group index. A batch is one CRC-checked configuration packet and the same rows four times. The engine finds each group's key by radix selection on 8-bit digits, one digit a pass, and returns one 64-bit record per group. The top level `pct_engine` holds the packet decoder, the distributor, the pass sequencer and the collector, and eight placed copies `u_slice0` to `u_slice7` of one hardened slice `pct_slice`. Each slice owns seven groups (`BANKS` = 7), one `fakeregfile_128x64` histogram bank per group, so a batch holds 56 groups. The specification is doc/spec.rst, the ports and collision rules are in doc/interface.rst, and the design review table is doc/design_review.rst.
 
-![Engine final layout with its top units by colour, release run R1 (engine run E7)](runs/R1/pct_engine_units.png)
+![Engine final layout with its top units by colour, release run R2 (engine run E12)](runs/R2/pct_engine_units.png)
 
-**Release 1.0, commit 7f927cc.** One `make signoff` was run on a clean checkout of commit 7f927cc with an empty build/ (run R1, runs/R1.rst), and built both levels from the sources, the hand-off views of both levels, both sign-off runs and the project's own checks. runs/signoff.csv holds the slice's figures from that run and, since run E11 was recorded, the engine's figures of run E11 (runs/E11.rst). What it signs off and what it does not:
+**Release 1.1, commit 35bca16.** One `make signoff` was run on a clean checkout of commit 35bca16 with an empty build/ (run R2, runs/R2.rst, 2026-12-25, 3 h 57 min, exit status 0). It built both levels from the sources (slice run S10, engine run E12), the hand-off views of both levels, both sign-off runs with `--record`, the engine's own IR analysis and the project's own checks. Its slice is byte for byte run S9's (release 1.0) and its engine byte for byte run E11's, so runs/signoff.csv, which holds the figures of both recorded runs, was left unchanged. What it signs off and what it does not:
 
-- **`pct_slice` is signed off: SIGNOFF PASS** (slice run S9), its outline goal included.
-- **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E7). Every check passes, the outline goal and `levels` included, except `ir`: the command reads 3.88% (VDD) against the 1.0% limit because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which spreads that power along the pins, reads 0.66% (`make ir-engine` on the final databases of run R1).
-- Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes. Its boundary table shows one slice port group outside the rebudgeted slice set: `res_bank[2]` reaches the two eastern slices 45.3 ps later than the 500 ps `result_in` budget allows (Known weaknesses).
+- **`pct_slice` is signed off: SIGNOFF PASS** (slice run S10), its outline goal included.
+- **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E12). Every check passes, the outline goals and `levels` included, except `ir`: the command reads 3.88% (VDD) against the 1.0% limit because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which spreads that power along the pins, reads 0.66% (`make ir-engine`, part of the same `make signoff`).
+- Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes, and its boundary table puts every slice port group within the rebudgeted slice set in all eight placements. The scan shift, reset, layout and clock scripts pass on the final databases of the same run.
+- The clone lay outside the folder that holds the locked limits, so both sign-off runs read `lock` as not applicable; `signoff run ... --only lock` passed at both levels at the same commit in the working tree (runs/R2.rst, section 1).
 
-**After the release (HEAD, engine run E11, runs/E11.rst).** The engine flow times the slices against views held to the slice port budgets on both input and output groups, keeps 15 ps more on the port paths up to routing, repeats the slice clock trunk every 48 um at most, and ends its route stage with a hold repair on the extracted routes. Run E11, built with this flow on the slice of run S9 and run E9's placement, is where the release's engine stood in sign-off (SIGNOFF OPEN on `ir` only; setup +4.0 ps at SS, hold +6.1 ps at FF), and its flat timing meets every target: setup at SS and hold at SS and FF in both modes, with every slice port group within the rebudgeted set in all eight placements. In run E9 the trunk's long segments had come out about 47 ps slower on the western branch after detailed routing, and flat timing had missed hold at the western slices (runs/E9.rst); trial E10's wire rule for the trunk had not routed (runs/E10.rst). The figures below are the release's unless a row names run E11. The engine is not signed off until the sign-off command's `ir` row is closed.
+Release 1.0 (commit 7f927cc, run R1, runs/R1.rst) had the same slice and engine run E7, whose flat boundary table left `res_bank[2]` 45.3 ps outside the slice's `result_in` budget. Since then the engine flow times the slices against views held to the slice port budgets on both input and output groups, keeps 15 ps more on the port paths up to routing, repeats the slice clock trunk every 48 um at most, and ends its route stage with a hold repair on the extracted routes (runs E8 to E11). The engine is not signed off until the sign-off command's `ir` row is closed.
 
 The RTL is frozen (doc/spec.rst section 13.1). Every open item of the sign-off command is listed in signoff/pending.
 
 ## Targets and results
 
-The table gives each target against the measured figure, with the run that made it. S9 and E7 are the slice and engine of the release run R1, both recorded; older runs are in runs/.
+The table gives each target against the measured figure, with the run that made it. S10 and E12 are the slice and engine of the release run R2, both recorded; older runs are in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice setup at SS, 1.0 GHz | 0 ps | +11.7 ps | S9, sign-off, extracted |
-| Slice hold at FF and SS | 0 ps | +4.6 ps at FF, +19.0 ps at SS | S9, sign-off, extracted |
-| Engine setup at SS | 0 ps | +4.6 ps; run E11: +4.0 ps | E7 and E11, sign-off, extracted |
-| Engine hold at FF and SS | 0 ps | +1.7 ps at FF, +22.0 ps at SS; run E11: +6.1 ps at FF, +23.2 ps at SS | E7 and E11, sign-off, extracted |
-| Flat timing, both levels | 0 ps | func setup +4.6 ps at SS, hold +19.0 ps at SS and +1.7 ps at FF; shift hold +22.0 ps at SS and +6.5 ps at FF; run E11: func setup +4.0 ps, hold +19.0 ps at SS and +3.9 ps at FF; shift hold +26.4 ps at SS and +6.5 ps at FF | R1 and E11, `make flat-timing` |
-| Slice budgets in all eight placements | within the rebudgeted set | all groups within it but `result_in` max: -45.3 ps at `u_slice3`, -43.4 ps at `u_slice7` (`res_bank[2]`); run E11: every group within it in all eight placements, the closest `control_in` min +9.3 ps (`u_slice1`, shift at FF) and `result_in` min +10.1 ps (`u_slice5`, shift at FF) on the hold side, `result_out` +46.0 ps and `row_out` +47.5 ps on the setup side | R1 and E11, rebudget table |
-| Engine routing | no overflow, no violation | overflow 0, sign-off routing check passes | E7 |
-| Clocks | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes at both levels: slice 22.7 ps, engine 32.2 ps at SS; engine registers 588.6 to 641.7 ps at SS; run E11: engine 28.6 ps, engine registers 686.8 to 738.9 ps (mean 709.1 ps), slice clock pins 456.7 to 485.4 ps and port registers within 29.4 ps of the mean at SS | S9, E7, E11, sign-off and `make clock-report` |
-| Slew, both levels | Liberty's 0.320 ns, aim 0.29 ns | slice worst 0.274 ns at SS and 0.226 ns at FF; engine worst 0.256 ns at SS and 0.221 ns at FF | S9, E7, sign-off `electrical` |
-| Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S9 |
-| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E7 |
-| Slice utilization | 54% (53% to 58% allowed) | 55.0% routed | S9 and `check_layout.tcl` on the same database |
-| Outline | slice at most 12,300 um2, engine at most 128,000 um2 | slice 12,266.0 um2, engine 126,975.5 um2 | S9, E7, sign-off `goals` |
-| Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them | `check_layout.tcl` on the E7 final database |
-| SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the S9 and E7 final databases |
-| Static IR drop | 2.0% slice, 1.0% engine | slice 1.16%; engine 0.66% (VDD) by `make ir-engine`, 3.88% by the sign-off command (its model, see signoff/pending); the same on runs E9 and E11 | S9, E7, E9, E11 |
-| Power, workload | none | slice 64.8 mW; engine 532.9 mW with its slices | S9, E7 |
-| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S9 and E7 bench |
-| Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S9 |
-| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 36,718 after routing with buffers (run E11: 37,884) | E7 and E11 |
-| Engine hold buffers | none | 1,723 after the tree and global route (1,560 in E6, 6,532 in E4; 2,462 in E9, with the port margins); run E11: 2,545 cells named `hold*` in the final database (run E9's by the same count: 2,505), 22 of them from the hold repair on the routes | E7, E9 and E11 |
-| Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S9, E7 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S9 and E7, survivors in section Mutant survivors |
-| DRC, LVS, routing | no class of error beyond a stock block's | pass at both levels | S9, E7 |
-| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops); the same on run E11 | R1 and E11, `make scan-sim` on the final databases |
-| Reset from an all-X state | no unknown control output after release | passes | R1 and E11, `make reset-sim` |
+| Slice setup at SS, 1.0 GHz | 0 ps | +11.7 ps | S10, sign-off, extracted |
+| Slice hold at FF and SS | 0 ps | +4.6 ps at FF, +19.0 ps at SS | S10, sign-off, extracted |
+| Engine setup at SS | 0 ps | +4.0 ps | E12, sign-off, extracted |
+| Engine hold at FF and SS | 0 ps | +6.1 ps at FF, +23.2 ps at SS | E12, sign-off, extracted |
+| Flat timing, both levels | 0 ps | func setup +4.0 ps at SS, hold +19.0 ps at SS and +3.9 ps at FF; shift hold +26.4 ps at SS and +6.5 ps at FF | R2, `make flat-timing` |
+| Slice budgets in all eight placements | within the rebudgeted set | every group within it in all eight placements; the closest `control_in` min +9.3 ps (`u_slice1`, shift at FF) and `result_in` min +10.1 ps (`u_slice5`, shift at FF) on the hold side, `result_out` +46.0 ps and `row_out` +47.5 ps on the setup side | R2, rebudget table |
+| Engine routing | no overflow, no violation | overflow 0, sign-off routing check passes | E12 |
+| Clocks | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes at both levels: slice 22.7 ps, engine 28.6 ps at SS; engine registers 686.8 to 738.9 ps (mean 709.1 ps), slice clock pins 456.7 to 485.4 ps and port registers within 29.4 ps of the mean at SS (`make clock-report`) | S10, E12, R2 |
+| Slew, both levels | Liberty's 0.320 ns, aim 0.29 ns | slice worst 0.274 ns at SS and 0.226 ns at FF; engine worst 0.2895 ns at SS (`input87/A`, the input buffer of one port) and 0.253 ns at FF | S10, E12, sign-off `electrical` |
+| Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S10 |
+| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E12 |
+| Slice utilization | 54% (53% to 58% allowed) | 55.0% routed | S10 and `check_layout.tcl` on the same database |
+| Outline | slice at most 12,300 um2, engine at most 128,000 um2 | slice 12,266.0 um2, engine 126,975.5 um2 | S10, E12, sign-off `goals` |
+| Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them | `check_layout.tcl` on the E12 final database |
+| SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the S10 and E12 final databases |
+| Static IR drop | 2.0% slice, 1.0% engine | slice 1.16%; engine 0.66% (VDD) by `make ir-engine`, 3.88% by the sign-off command (its model, see signoff/pending) | S10, E12, R2 |
+| Power, workload | none | slice 64.8 mW; engine 533.3 mW with its slices | S10, E12 |
+| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S10 and E12 bench |
+| Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S9 (the same netlist as S10) |
+| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 37,884 after routing with buffers | E12 |
+| Engine hold buffers | none | 2,545 cells named `hold*` in the final database, 22 of them from the hold repair on the routes (run E7: 1,723 after the tree and global route; E6: 1,560; E4: 6,532) | E11, whose final DEF E12 repeats |
+| Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S10, E12 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S10 and E12, survivors in section Mutant survivors |
+| DRC, LVS, routing | no class of error beyond a stock block's | pass at both levels | S10, E12 |
+| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops) | R2, `make scan-sim` on the final databases |
+| Reset from an all-X state | no unknown control output after release | passes | R2, `make reset-sim` |
 
 ## Building and testing
 
@@ -90,9 +91,9 @@ The slice has one tree for its registers and its register files. The tree is bui
 
 ## Own checks
 
-scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the final databases of the release run R1 every check passes: the slice at 55.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6; the engine at 0.0% SLVT, six channels of 5.388 to 5.436 um with no cells in them, 400 pins on the west edge, the slices R0 above and MX below the band, signals at or below M7 and supplies at or below M9.
+scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the final databases of the release run R2 every check passes: the slice at 55.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6; the engine at 0.0% SLVT, six channels of 5.388 to 5.436 um with no cells in them, 400 pins on the west edge, the slices R0 above and MX below the band, signals at or below M7 and supplies at or below M9.
 
-scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S9) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E7) registers at 588.6 to 641.7 ps, the slice clock pins at 331.9 to 360.9 ps and port registers within 33.7 ps of the mean (run R1). scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/R1/flat_summary.txt). The comparison is a table, and a group outside the budgets in any placement fails the target once the table is written; `make flat-rebudget-fail` shows that on made-up delays.
+scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S10) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E12) registers at 686.8 to 738.9 ps, the slice clock pins at 456.7 to 485.4 ps and port registers within 29.4 ps of the mean (run R2). scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/R2/flat_summary.txt). The comparison is a table, and a group outside the budgets in any placement fails the target once the table is written; `make flat-rebudget-fail` shows that on made-up delays.
 
 ## Mutant survivors
 
@@ -112,9 +113,9 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 
 ## Known weaknesses
 
-- The engine is not signed off: the sign-off command's IR figure for the engine (3.88%, run E7, tried again with version 1.6d) comes from drawing each slice's power at one node. The project's own check (`make ir-engine`, scripts/ir_engine.tcl) spreads it along the slice's M6 pins and stands in for it. It has been seen to fail only on a slice cut off from the grid, not on a drop over the limit.
+- The engine is not signed off: the sign-off command's IR figure for the engine (3.88% in runs E7 to E12, version 1.6d) comes from drawing each slice's power at one node. The project's own check (`make ir-engine`, scripts/ir_engine.tcl) spreads it along the slice's M6 pins and stands in for it. It has been seen to fail only on a slice cut off from the grid, not on a drop over the limit.
 - The band's chains are stitched again in tree order after the tree, which doubled their wire length (runs/E5.rst). About 230 SI pins still need hold buffers where a chain crosses from one leaf to the next.
-- The engine's band tree is long (608.0 ps mean at SS in run E7), because its registers must wait for the slices' internal latency. On-chip variation then costs every path whose clock paths part early.
+- The engine's band tree is long (709.1 ps mean at SS in run E12), because its registers must wait for the slices' internal latency. On-chip variation then costs every path whose clock paths part early.
 - The top units are not held in place: the placer rejects regions beside the fixed slices (GPL-0302, then GPL-0304), so the flow places them without regions (runs/P2.rst).
 - The top level is 88% over its cell estimate of 17,000, within the ceiling of 34,000.
 - The register file has a typical view only, so paths through it and its power are estimates, as the sign-off notes say.
@@ -124,14 +125,14 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - Nine mutants of the sign-off draws survive (section Mutant survivors). Seven change no output of the engine, and two need more rows than the sign-off runs can send in their 40 s, one of which the `large` run catches outside the sign-off command.
 - Two branches of the top level are never taken: the last `else` of `STATE_DRAIN` (rtl/pct_sequencer.sv), which the present latencies make unreachable, and the saturation of the dropped-row count (rtl/pct_distributor.sv), which needs 2^32 out-of-range rows.
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
-- The slice routed at 55.0% on its fixed outline (run S9), not at the 54% aimed at, because the cells grew by more than in run S5 (runs/S6.rst).
-- The flat boundary table of run R1 puts `res_bank[2]` 45.3 ps (`u_slice3`) and 43.4 ps (`u_slice7`) beyond the slice's 500 ps `result_in` budget: the engine flow timed that path only against the slice view's setup arc. The flow now reads views whose input constraints and output delays are held to the budgets, with 60 ps of extra setup margin at the eastern slices' clock pins from the tree's repair to routing (doc/spec.rst section 11.2); run E11 gives `result_in` +165.7 ps and `result_out` +46.0 ps (run E8, with the inputs alone held: `result_out` -32.3 ps).
-- The slice clock trunk is repeated every 48 um (21 BUFx12, flow/pct_engine/clock.tcl) because run E9's trunk, with segments of 71 to 143 um, came out about 47 ps later on its western branch after detailed routing than on its global routes, and flat timing missed hold at the western slices (runs/E9.rst, section 3.3). The repeated trunk still comes out a few picoseconds per stage slower than its global routes (`u_slice0/clk` 298.4 ps at FF on trial E11e's routes against 264.2 ps at `u_slice4/clk` on the global routes), and the slice clock pins spread over 28.7 ps at SS in run E11 (E9: 51.3 ps), the western columns latest. What remains is left to the route stage's hold repair (runs/E11.rst).
-- The repeated trunk is slower, so the band's root takes six delay buffers to follow it and the engine's registers are clocked at 686.8 to 738.9 ps at SS in run E11 (run E9: 581.5 to 629.7 ps). On-chip variation costs every path between the band and a slice, whose clock paths part at the clock port, about 5% of that latency on each side. The band lead of 13 ps, taken from runs R1 and E8, ended 18.6 ps in the tree step's estimate (the nearest delay master, outside its 4 ps tolerance).
+- The slice routed at 55.0% on its fixed outline (runs S9 and S10), not at the 54% aimed at, because the cells grew by more than in run S5 (runs/S6.rst).
+- In release 1.0 the flat boundary table (run R1) put `res_bank[2]` 45.3 ps (`u_slice3`) and 43.4 ps (`u_slice7`) beyond the slice's 500 ps `result_in` budget: the engine flow had timed that path only against the slice view's setup arc. The flow now reads views whose input constraints and output delays are held to the budgets, with 60 ps of extra setup margin at the eastern slices' clock pins from the tree's repair to routing (doc/spec.rst section 11.2); runs E11 and E12 give `result_in` +165.7 ps and `result_out` +46.0 ps (run E8, with the inputs alone held: `result_out` -32.3 ps).
+- The slice clock trunk is repeated every 48 um (21 BUFx12, flow/pct_engine/clock.tcl) because run E9's trunk, with segments of 71 to 143 um, came out about 47 ps later on its western branch after detailed routing than on its global routes, and flat timing missed hold at the western slices (runs/E9.rst, section 3.3). The repeated trunk still comes out a few picoseconds per stage slower than its global routes (`u_slice0/clk` 298.4 ps at FF on trial E11e's routes against 264.2 ps at `u_slice4/clk` on the global routes), and the slice clock pins spread over 28.7 ps at SS in runs E11 and E12 (E9: 51.3 ps), the western columns latest. What remains is left to the route stage's hold repair (runs/E11.rst).
+- The repeated trunk is slower, so the band's root takes six delay buffers to follow it and the engine's registers are clocked at 686.8 to 738.9 ps at SS in runs E11 and E12 (run E9: 581.5 to 629.7 ps). On-chip variation costs every path between the band and a slice, whose clock paths part at the clock port, about 5% of that latency on each side. The band lead of 13 ps, taken from runs R1 and E8, ended 18.6 ps in the tree step's estimate (the nearest delay master, outside its 4 ps tolerance).
 - One Liberty table serves both checks of a corner, so the flow's SS slice view, whose clock-to-output delays are raised to the `-max` budgets, makes the flow's hold at SS optimistic on paths out of a slice (hold binds at FF, whose view holds them early).
 - On run E9's global routes the port hold stage read every output port at or over its 8 ps margin, while the stage report, which routes the design afresh, read -6.3 ps from `u_slice1`'s scan-out to `dft_so[11]` against the budget-held view. The difference was not found. Flat timing gives that group (`scan_out` min) +109.1 ps.
-- The slice's ECO (flow/common/eco_swap.tcl) and both levels' stage reports (flow/common/report_stage.tcl) read the SDC before their parasitics, so their port paths count from a reference register picked on bare cells; only the engine's sessions read it late (flow/pct_engine/late_sdc.tcl). The slice was signed off (S9) with the ECO as it is, and changing the common scripts would change the slice's build.
-- Run E11 was built in flow variant `f` from the tree and global route of variant `d` (the same flow), and both start from run E9's placement, copied from its variant `c`; the flow at HEAD builds placement afresh. The hold repair at the end of the route stage writes the routes out and extracts them in a session of its own (flow/pct_engine/extract.tcl): extracted in the router's session (variant `d`), the router's patch wires were dropped and the sign-off routing check failed (runs/E11.rst, section 3.2). The repair's incremental detailed route took 34.6 minutes on 22 added buffers. Run E8's trial of a hold ECO with buffers in a session of its own routed every net afresh and was stopped (runs/E8.rst).
-- The FF clock figures are not part of `make signoff`; they were run after it on the same databases (runs/R1/checks.txt). `make ir-engine` is part of `make signoff` from commit 69e6465 on.
+- The slice's ECO (flow/common/eco_swap.tcl) and both levels' stage reports (flow/common/report_stage.tcl) read the SDC before their parasitics, so their port paths count from a reference register picked on bare cells; only the engine's sessions read it late (flow/pct_engine/late_sdc.tcl). The slice was signed off (S9, S10) with the ECO as it is, and changing the common scripts would change the slice's build.
+- The hold repair at the end of the route stage writes the routes out and extracts them in a session of its own (flow/pct_engine/extract.tcl): extracted in the router's session (variant `d`), the router's patch wires were dropped and the sign-off routing check failed (runs/E11.rst, section 3.2). The repair's incremental detailed route took 34.6 minutes on 22 added buffers. Run E8's trial of a hold ECO with buffers in a session of its own routed every net afresh and was stopped (runs/E8.rst).
+- The FF clock figures are not part of `make signoff`; they were run after it on the same databases with a copy of the script outside the project (runs/R2/checks.txt). `make ir-engine` is part of `make signoff` from commit 69e6465 on.
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1, for which the specification gives no value in shift.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
