@@ -134,5 +134,6 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - The slice's ECO (flow/common/eco_swap.tcl) and both levels' stage reports (flow/common/report_stage.tcl) read the SDC before their parasitics, so their port paths count from a reference register picked on bare cells; only the engine's sessions read it late (flow/pct_engine/late_sdc.tcl). The slice was signed off (S9, S10) with the ECO as it is, and changing the common scripts would change the slice's build.
 - The hold repair at the end of the route stage writes the routes out and extracts them in a session of its own (flow/pct_engine/extract.tcl): extracted in the router's session (variant `d`), the router's patch wires were dropped and the sign-off routing check failed (runs/E11.rst, section 3.2). The repair's incremental detailed route took 34.6 minutes on 22 added buffers. Run E8's trial of a hold ECO with buffers in a session of its own routed every net afresh and was stopped (runs/E8.rst).
 - The FF clock figures are not part of `make signoff`; they were run after it on the same databases with a copy of the script outside the project (runs/R2/checks.txt). `make ir-engine` is part of `make signoff` from commit 69e6465 on.
+- The engine's worst slew, 0.2895 ns at SS (runs E11 and E12, E7: 0.256 ns), is at the input buffer of `dft_si[26]` (`input87/A`), which the placer put near its load at x = 144.8 um, about 170 um from its pin on the west edge, so the port itself drives that wire. It is within Liberty's 0.320 ns and just inside the 0.29 ns aim; the flow does not hold input buffers near their pins.
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1, for which the specification gives no value in shift.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
