@@ -104,20 +104,20 @@ chip's tree the engine is one sink, whose insertion delay is the arrival at
 its registers. The table gives that arrival, the skew and the slices' own
 latency, in ps, for the rising edge.
 
-==========================================  ======================  ======================  ========
-Figure                                      SS                      FF                      Run
-==========================================  ======================  ======================  ========
-engine registers, min to max (mean)         686.8 to 738.9 (709.1)  424.1 to 465.7 (440.6)  E12
-engine registers, spread                    52.2                    41.6                    E12
-port registers, farthest from the mean      29.4                    25.1                    E12
-slice ``clk`` pins in the engine            456.7 to 485.4          282.8 to 302.8          E12
-slice registers from the slice ``clk`` pin  235.4 to 301.4 (261.4)  134.0 to 188.5 (151.8)  S10
-slice port registers, farthest from mean    23.4                    21.0                    S10
-engine view, min and max clock tree path    421.1, 454.1            261.8, 284.4            E12 views
+===========================================  ======================  ======================  ========
+Figure                                       SS                      FF                      Run
+===========================================  ======================  ======================  ========
+engine registers, min to max (mean)          686.8 to 738.9 (709.1)  424.1 to 465.7 (440.6)  E12
+engine registers, spread                     52.2                    41.6                    E12
+port registers, farthest from the mean       29.4                    25.1                    E12
+slice ``clk`` pins in the engine             456.7 to 485.4          282.8 to 302.8          E12
+slice registers from the slice ``clk`` pin   235.4 to 301.4 (261.4)  134.0 to 188.5 (151.8)  S10
+slice port registers, farthest from mean     23.4                    21.0                    S10
+engine view, min and max clock tree path     421.1, 454.1            261.8, 284.4            E12 views
 engine view, mean clock latency (``.mean``)  657.72                  410.15                  E12 views
-slice view, min and max clock tree path     195.6, 299.3            114.6, 190.9            S10 views
+slice view, min and max clock tree path      195.6, 299.3            114.6, 190.9            S10 views
 slice view, mean clock latency (``.mean``)   226.65                  134.57                  S10 views
-==========================================  ======================  ======================  ========
+===========================================  ======================  ======================  ========
 
 The register figures are late arrivals with the SDC's 5% derate, from
 scripts/report_clock.tcl on each final database with its SPEF. The SS figures
@@ -156,15 +156,18 @@ section 6). It must be sampled low at four or more consecutive rising edges
 of ``clk``. Shorter pulses are not supported.
 
 The events below count edges from R, the first edge that samples ``rst_n``
-low, and from E, the first edge that samples it high again.
+low, and from E, the first edge that samples it high again. A port's value
+at an edge is the value that the edge samples.
 
 =========  =================================================================
 Edge       Engine
 =========  =================================================================
-R + 1      ``in_ready`` is 0, and a beat accepted at this edge is discarded
-R + 3      logic reset, ``res_valid`` 0, records not yet transferred are lost
+R + 1      last edge that can accept a beat, and that beat is discarded
+R + 2      ``in_ready`` 0 from this edge
+R + 3      logic reset, last edge that can transfer a record, records not
+           transferred by then are lost
 E + 3      logic runs and clears every bank once every slice is idle
-E + 142    ``in_ready`` first 1
+E + 142    first edge that can accept a beat
 =========  =================================================================
 
 Every beat of an interrupted batch is discarded. The group configuration does
@@ -406,7 +409,8 @@ Group           Slice ports                                  s5 max  s5 min  reb
 
 Flat timing times the assembled engine in one session, with both final
 netlists and each instance's SPEF (Ashwell-PCT Engine Flat Timing). On runs
-S5 and E4 it gives the worst slack below in ps.
+S5 and E4 the flat timing kept with run E4 (runs/E4/flat_timing.txt) gives
+the worst slack below in ps.
 
 =====  ======  =========  ========
 Mode   Corner  Setup      Hold
@@ -447,21 +451,25 @@ min (+9.3 ps, ``u_slice1``), ``result_in`` min (+10.1 ps, ``u_slice5``) and
 The margins against the s5 budgets show where that set promised less than
 the assembled engine needs. The table gives the worst margin of each group
 over the eight instances in ps, on the setup side in ``func`` at SS and on
-the hold side at FF, with the instance that sets it.
+the hold side at FF in either mode, with the instance that sets it. The
+figures are those from which the rebudgeted set was derived (Ashwell-PCT
+Engine Specification, section 11.2), from the flat timing of runs S5 and E4
+with the engine's budgets counted from the engine's own registers.
 
-==============  ===================================  ====================  ====================
-Group           Setup, func at SS                    Hold, func at FF      Hold, shift at FF
-==============  ===================================  ====================  ====================
-``row_in``      364.7 (``u_slice3``)                 8.1 (``u_slice6``)    -1.1 (``u_slice6``)
-``row_out``     150.8 (``u_slice4``)                 10.0 (``u_slice5``)   19.2 (``u_slice5``)
-``control_in``  -107.1 (``u_slice3``, ``u_slice7``)  16.6 (``u_slice4``)   7.5 (``u_slice4``)
-``result_in``   126.6 (``u_slice7``)                 6.0 (``u_slice6``)    -3.1 (``u_slice6``)
-``result_out``  -1.9 (``u_slice4``)                  -6.3 (``u_slice3``)   2.8 (``u_slice3``)
-``scan_in``     -125.2 (``u_slice7``)                -10.7 (``u_slice0``)  -11.1 (``u_slice0``)
-``scan_out``    -77.4 (``u_slice3``)                 81.2 (``u_slice4``)   99.4 (``u_slice4``)
-==============  ===================================  ====================  ====================
+==============  ===================================  ==============================
+Group           Setup, func at SS                    Hold at FF
+==============  ===================================  ==============================
+``row_in``      364.7 (``u_slice3``)                 -1.1 (``u_slice6``, shift)
+``row_out``     150.8 (``u_slice4``)                 10.0 (``u_slice5``, func)
+``control_in``  -107.1 (``u_slice3``)                7.5 (``u_slice4``, shift)
+``result_in``   126.6 (``u_slice7``)                 -3.1 (``u_slice6``, shift)
+``result_out``  -1.9 (``u_slice4``)                  -6.3 (``u_slice3``, func)
+``scan_in``     -126.3 (``u_slice7``)                -19.7 (``u_slice0``, shift)
+``scan_out``    -76.3 (``u_slice3``)                 85.1 (``u_slice4``, func)
+==============  ===================================  ==============================
 
 Every negative margin of the table lies within the rebudgeted set. The
 control and scan inputs are worst at the eastern slices, farthest from the
-west end of the band, where the sequencer and the scan ports sit. Setup in
-``shift`` keeps at least 3,026.7 ps against the s5 budgets in every group.
+west end of the band, where the sequencer and the scan ports sit. In the
+excerpt kept with run E4, setup in ``shift`` keeps at least 3,026.7 ps
+against the s5 budgets in every group.

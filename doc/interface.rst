@@ -46,7 +46,8 @@ obeys them on ``res_*``.
 =====================================================  =======================
 Condition                                              ``in_ready`` is 0
 =====================================================  =======================
-reset                                                  from edge R + 1
+reset                                                  at every edge from
+                                                       R + 2
 phase CLEAR (clear sweep after reset or abort)         whole phase
 CFG_END accepted                                       from that edge until
                                                        batch start reaches
@@ -55,14 +56,17 @@ PASS_END accepted                                      from that edge until
                                                        10 cycles before the
                                                        scan ends, after pass
                                                        4 until RESULTS ends
+PASS_END discarded in IDLE                             the next cycle
 phases DRAIN, RESULTS                                  whole phase
 a slice queue without room for the beats in flight     while it lasts
 error beat accepted                                    a few cycles, and while
                                                        the ERROR record waits
-                                                       for the output buffer
+                                                       for room in the record
+                                                       queue
 =====================================================  =======================
 
-R is the first edge that samples ``rst_n`` low. The full reset sequence and
+R is the first edge that samples ``rst_n`` low. Edge R + 1 is the last that
+can accept a beat, and that beat is discarded. The full reset sequence and
 the beats it discards are given in the specification, section 6.
 
 2.2 Result valid
@@ -71,8 +75,8 @@ the beats it discards are given in the specification, section 6.
 ``res_valid`` is 1 while the output buffer holds a record. A record stays on
 ``res_data`` unchanged until it is transferred. A batch sends 56 group
 records in group order 0 to ``GROUPS`` - 1 (55), then BATCH_END. An ERROR
-record comes alone, after the beat that caused it. ``res_valid`` is 0 from
-edge R + 3 of a reset until a new record exists.
+record comes alone, after the beat that caused it. ``res_valid`` is 0 at every
+edge from R + 4 of a reset until a new record exists.
 
 2.3 Configuration state
 -----------------------
@@ -200,10 +204,11 @@ Configuration is accepted only in IDLE and CONFIG, and rows are counted only
 in ROWS, so the configuration bus never writes group state that a batch is
 using. A CFG_ENTRY or CFG_END in ROWS is a SEQUENCE error and aborts the
 batch. A ROWS or PASS_END beat in CONFIG is a SEQUENCE error. The next
-packet's entries can arrive only after BATCH_END has been loaded, when every
-result has been read from the slices. ``ctl_batch_start`` clears other fields
-than the configuration writes, so their order at the slice is free. The
-``errors`` and ``mapping`` runs cover these cases.
+packet's entries can arrive only after BATCH_END has been written into the
+record queue, when every result has been read from the slices.
+``ctl_batch_start`` clears other fields than the configuration writes, so
+their order at the slice is free. The ``errors`` and ``mapping`` runs cover
+these cases.
 
 4.4 Marker against rows in the band
 -----------------------------------
@@ -223,11 +228,14 @@ clear sweep of an aborted batch, which the ``errors`` run covers.
 4.5 Result back-pressure
 ------------------------
 
-``res_ready`` drives only the load enables of the two-entry output buffer. The
-collector requests a slice result only when an answer slot is free, so a slice
-answer never meets a full buffer. For any pattern of ``res_ready``, every
-record is delivered once and in order. The ``random`` run uses random
-patterns and the ``review`` run uses 0, 1, 0, 1, 1 and alternating patterns.
+``res_ready`` drives only the load enables of the two-entry output buffer,
+which is fed by the collector's eight-entry record queue. The collector
+keeps one credit for each free entry of the queue and requests a slice result
+only while it holds a credit, so a slice answer never meets a full queue. An
+ERROR record is written whenever the queue has a free entry. For any pattern
+of ``res_ready``, every record is delivered once and in order. The
+``random`` run uses random patterns and the ``review`` run uses 0, 1, 0, 1, 1
+and alternating patterns.
 
 4.6 Reset against traffic
 -------------------------
@@ -284,8 +292,10 @@ Resource                             Outcome
 ===================================  ==========================================
 rank multiplier, every bank          banks served in turn after
                                      ``ctl_rank_start``, order fixed
-output buffer, ERROR and results     never both, errors occur only while
-                                     ``in_ready`` can be 1
+record queue, ERROR and results      never interleaved, since records leave
+                                     in the order written and an error is
+                                     detected only after the batch's
+                                     BATCH_END has been written
 macro write port, sweep and rows     never both, ``in_ready`` is 0 in CLEAR
 configuration bus, four entries      one beat per transfer, each group once
                                      per packet

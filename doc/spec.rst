@@ -110,8 +110,10 @@ p      n    code (truncated)     r from truncated code  r from code + 1
 A beat is transferred at a rising edge of ``clk`` at which ``in_valid`` and
 ``in_ready`` are both 1. ``in_valid`` must not depend on ``in_ready``, and
 ``in_data`` must stay stable while ``in_valid`` is 1 and ``in_ready`` is 0.
-``in_ready`` is the AND of two registers loaded at the same edge, one with
-the decode of the accepted beat's type and one with the phase and queue room.
+``in_valid`` may fall before its beat is transferred, and that beat is then
+not taken. ``in_ready`` is the AND of two registers loaded at the same edge,
+one with the decode of the accepted beat's type and one with the phase and
+queue room.
 
 3.2 Beat types
 --------------
@@ -230,7 +232,8 @@ one beat, byte b equal to b                        ``32'h46DD794E``
 
 The result stream follows the handshake rules of section 3.1, with the engine
 as the source. ``res_valid`` and ``res_data`` come from a two-entry output
-buffer, and ``res_ready`` drives only that buffer's load enables.
+buffer, which is fed by an eight-entry record queue in the collector.
+``res_ready`` drives only the output buffer's load enables.
 
 Each record is 64 bits with its kind in ``res_data[63:60]``. The record kinds
 and their fields are listed below. All bits not listed are 0.
@@ -258,8 +261,9 @@ Error  Name       Phase  Name
 
 A good batch produces ``GROUPS`` records (56), one for each group in group
 order 0 to ``GROUPS`` - 1, followed by one BATCH_END. Records of a batch are
-never interleaved with an ERROR record, because errors are only detected while
-``in_ready`` can be 1 and results are only sent while it is 0.
+never interleaved with an ERROR record, because records leave in the order in
+which they were written into the record queue and an error is detected only
+after the batch's BATCH_END has been written.
 
 
 5. Batch Operation
@@ -268,9 +272,9 @@ never interleaved with an ERROR record, because errors are only detected while
 5.1 Pass sequence
 -----------------
 
-A batch is one configuration packet, then the same N rows four times, each
-pass closed by a PASS_END beat. The engine then sends the ``GROUPS`` group
-records and BATCH_END.
+A batch is one configuration packet, then the same N rows four times, in any
+order and packing into beats, each pass closed by a PASS_END beat. The engine
+then sends the ``GROUPS`` group records and BATCH_END.
 
 In pass k a row counts for its group only if the upper 8(k - 1) bits of its
 key equal the group's prefix. It then increments the count of bucket digit k
@@ -305,8 +309,8 @@ ROWS(k)    1           batch start (k = 1), end    PASS_END accepted, to
 DRAIN(k)   0           PASS_END accepted           drain done, to SCAN(k)
 SCAN(k)    0, then 1   ``ctl_scan_start``          fixed length, to ROWS(k + 1)
                                                    or, after pass 4, to RESULTS
-RESULTS    0           end of SCAN(4)              BATCH_END loaded into the
-                                                   output buffer, to IDLE
+RESULTS    0           end of SCAN(4)              BATCH_END written into the
+                                                   record queue, to IDLE
 =========  ==========  ==========================  =============================
 
 ``in_ready`` falls at the edge that accepts CFG_END or PASS_END. Its next state
@@ -314,8 +318,17 @@ is decoded from the pin register for this purpose, because the next beat
 belongs to a phase that has not started. After a good CFG_END it rises again
 once ``ctl_batch_start`` has reached the slices. In ROWS it is 1 only while
 every slice queue has room for the rows of every beat that can still arrive
-before the queue's level is seen. With groups spread evenly a slice receives
-half a row per cycle on average and ``in_ready`` stays 1.
+before the queue's level is seen. While no slice receives more than one row a
+cycle, ``in_ready`` stays 1 in ROWS, apart from a few cycles at the start of
+passes 2 to 4 while the queues still hold the beats accepted in the 10 cycles
+before the scan ended. With groups drawn at random it can fall for a few
+cycles while a queue fills. A batch of 2,048 rows with uniformly drawn groups
+holds it at 0 for a few to about 30 cycles.
+
+RESULTS ends when BATCH_END is written into the record queue, not when it is
+transferred, so ``in_ready`` can rise while up to ten records of the batch
+(nine group records and BATCH_END) still wait in the record queue and the
+output buffer.
 
 In SCAN(1) to SCAN(3) ``in_ready`` rises 10 cycles before the scan ends, and
 the beats accepted then belong to the next pass. Their rows wait in the slice
@@ -379,7 +392,7 @@ CRC, LENGTH is reported.
 
 ``in_ready`` may stay 0 for a few cycles after an error beat, and the
 testbench must not rely on their number. It stays 0 while an ERROR record
-waits for room in the output buffer, so that no record is lost while the
+waits for room in the record queue, so that no record is lost while the
 result stream is stalled.
 
 A packet with more than E entries gives a LENGTH error at entry E + 1. The
@@ -412,17 +425,22 @@ logic is reset from a stage-3 copy as well, so both levels enter and leave
 reset on the same edge.
 
 The sequence below counts edges from R, the first rising edge that samples
-``rst_n`` low, and from E, the first that samples it high again.
+``rst_n`` low, and from E, the first that samples it high again. A port's
+value at an edge is the value that the edge samples.
 
 =======  ===================================================================
 Edge     Event
 =======  ===================================================================
 R        stage 1 samples ``rst_n`` low
-R + 1    ``in_ready`` register cleared from stage 1, stage 2 low
-R + 2    stage 3 low at every slice pin and in the top copies
-R + 3    top and slice logic reset, ``res_valid`` 0 from this edge
+R + 1    ``in_ready`` register cleared from stage 1, stage 2 low, last edge
+         that can accept a beat
+R + 2    stage 3 low at every slice pin and in the top copies, ``in_ready``
+         0 from this edge
+R + 3    top and slice logic reset, ``res_valid`` cleared, last edge that
+         can transfer a record
 E        stage 1 samples ``rst_n`` high
 E + 3    first edge at which the logic runs, the sequencer is in CLEAR
+E + 142  first edge that can accept a beat
 =======  ===================================================================
 
 A beat can still be accepted at edge R + 1, since ``in_ready`` may be 1 in the
@@ -441,9 +459,9 @@ Shorter pulses are not supported.
 
 After reset the sequencer waits in CLEAR until every slice reports
 ``sta_idle``, sends ``ctl_clear_start`` and waits for the clear sweep's fixed
-length. It then enters IDLE with ``in_ready`` at 1. ``res_valid`` stays 0 from
-R + 3 until a new record exists. No port accepts a transfer during reset or
-the clear sweep.
+length. It then enters IDLE with ``in_ready`` at 1. ``res_valid`` is 0 at
+every edge from R + 4 until a new record exists. No port accepts a transfer
+during reset or the clear sweep.
 
 
 7. Latency and Throughput
@@ -477,42 +495,49 @@ Edge  Level  Register reached
 The slice samples ``res_req`` and ``res_bank`` in its pin register at edge e
 and loads ``res_valid`` and ``res_data`` into its output flops at edge e + 1.
 The request and the answer cross the band stations in equal numbers of
-registers for every slice, so the collector sees one round trip T\ :sub:`res`
-for all of them. The collector keeps a credit for every free answer slot and
-sends a request only when an answer slot is free. Its answer buffer holds at
-least T\ :sub:`res` entries, so records leave at one per cycle when
-``res_ready`` stays 1.
+registers for every slice, so the collector sees one round trip for all of
+them, seven edges from a request to its record. The collector writes every
+record into its record queue of eight entries (``RECORD_DEPTH``). It keeps
+one credit for each free entry, spends one for every request, for BATCH_END
+and for every ERROR record, and sends a request only while it holds a credit,
+so every answer finds room. The eight entries cover the round trip, so
+records leave at one per cycle while ``res_ready`` stays 1.
 
 7.3 Fixed counts
 ----------------
 
 The fixed counts and sizes below are set in the RTL. The planned values are
-the ones used in section 7.4. The RTL column is filled in from the RTL, and
-those values are binding for the testbench.
+the ones used in section 7.4. The RTL column is filled in from the RTL, with
+the parameter that sets a value where there is one, and those values are
+binding for the testbench. The scan and clear lengths count from the edge at
+which the slice pin register captures the pulse. The values marked as
+measured were taken at the ports at ``BANKS`` = 7.
 
-=====================================================  =======  ===============
+=====================================================  =======  =======================================
 Item                                                   Planned  RTL
-=====================================================  =======  ===============
-T\ :sub:`start`, CFG_END accepted to first row beat    5        to be measured
-L\ :sub:`f`, flag lag before the marker release        3        to be measured
-Release to first scan read                             4        to be measured
-T\ :sub:`rank`, rank computation in pass 1             12       ``BANKS`` + 5
-Scan length, 128 reads and tail                        131      to be measured
-Clear sweep length                                     131      to be measured
-T\ :sub:`res`, end of SCAN(4) to first record          12       to be measured
-Answer buffer depth (entries)                          12       to be measured
-Slice queue depth (rows)                               16       to be measured
-Reset stages, engine pin to logic                      3        to be measured
-``rst_n`` release (E) to ``in_ready`` = 1              140      to be measured
-=====================================================  =======  ===============
+=====================================================  =======  =======================================
+T\ :sub:`start`, CFG_END accepted to first row beat    5        5, measured
+L\ :sub:`f`, flag lag before the marker release        3        2 (``EMPTY_LAG``)
+Release to first scan read                             4        4 (``CTL_EDGES`` + ``SLICE_SCAN_READ``)
+T\ :sub:`rank`, rank computation in pass 1             12       ``BANKS`` + 5 (``SLICE_RANK_DONE``)
+Scan length, 128 reads and tail                        131      133 (``SLICE_SCAN_DONE``)
+Clear sweep length                                     131      131 (``SLICE_CLEAR_DONE``)
+T\ :sub:`res`, end of SCAN(4) to first record          12       10
+Record queue depth (entries)                           12       8 (``RECORD_DEPTH``)
+Slice queue depth (rows)                               16       16 (``SLOT_W`` = 4), and a head register
+Reset stages, engine pin to logic                      3        3
+``rst_n`` release (E) to ``in_ready`` = 1              140      142, measured
+PASS_END accepted to ``in_ready`` = 1, pass 1          -        136, measured
+PASS_END accepted to ``in_ready`` = 1, passes 2 and 3  -        pass 1 less ``RANK_CYCLES`` (124)
+=====================================================  =======  =======================================
 
 7.4 Throughput
 --------------
 
 The figure ``batch_cycles`` counts the cycles from the edge that accepts the
 first CFG_ENTRY beat to the edge that accepts BATCH_END. It is measured by the
-testbench with N >= 2048 rows per pass, groups drawn uniformly and no idle
-cycles on either stream.
+testbench with N >= 2048 rows per pass, groups drawn uniformly from 0 to
+``GROUPS`` - 1 and no idle cycles on either stream.
 
 Each pass costs N/4 row beats plus P cycles from the marker's acceptance to
 the next pass's first beat. The budget of P is derived below for q rows left
@@ -556,6 +581,11 @@ At N = 2048 this is 2709 cycles, and the ratio to N + 560 = 2608 is 1.039. The
 specification's limit of 1.05 allows 2738 cycles, which leaves 29 cycles for
 the RTL's fixed counts to exceed the planned values. The ratio falls as N grows.
 
+The limit of 1.05 holds for ``BANKS`` = 7. At another allowed ``BANKS`` a
+batch must take at most N + 560 + K + 29 cycles, because K grows by 11 cycles
+a bank. At ``BANKS`` = 12 (K = 156) the budget alone is 2,764 cycles at
+N = 2048, which is above 1.05 x 2608.
+
 The ``workload`` run on commit 682ad52 measured 2,673 cycles at N = 2048
 (ratio 1.025) with ``signoff run signoff/pct_engine.toml -j 4 --only
 lock,design,bench``, which reported ``bench_batch_cycles=2673``.
@@ -577,8 +607,8 @@ Unit                 Function
                      out-of-range drop and count
 ``pct_sequencer``    phases after the decoder, ``ctl_*`` pulses, fixed counts,
                      marker release, clear sweep
-``pct_collector``    result requests, chained result bus, records, output
-                     buffer
+``pct_collector``    result requests, chained result bus, records, record
+                     queue, output buffer
 ===================  ===========================================================
 
 The decoder registers ``in_valid`` and ``in_data`` at the pins and forwards
@@ -597,7 +627,8 @@ the pin decode of CFG_END and PASS_END and by reset stage 1.
 The sequencer starts the clear sweep only when every slice reports
 ``sta_idle``, so a slice cannot miss it. The collector requests results in
 group order (g = 8 x bank + slice), builds the records with the function bits
-kept from the configuration bus and loads them into the output buffer.
+kept from the configuration bus and writes them into the record queue,
+which feeds the output buffer.
 
 
 9. Slice Units
@@ -958,6 +989,10 @@ and give the paths from ``dft_se``, ``dft_tm`` and ``dft_si`` the ten cycles
 of a shift period for setup. The testbench stops on a change of ``dft_se``
 or ``dft_tm`` sooner than ten cycles after the last one.
 
+``rst_n`` is free in ``shift``. After the return to ``func`` a reset of the
+minimum length (section 6) must follow before any transfer, because shifting
+leaves chain data in every register.
+
 11.2 Port budgets
 -----------------
 
@@ -992,9 +1027,13 @@ modes, setup at SS and hold at SS and FF, with a margin. The ``-max`` budget
 is the largest equivalent slice input or output delay plus 25 ps, and the
 ``-min`` budget is the smallest minus 10 ps, each rounded outward to 5 ps.
 The flat figures are those of the rebudget table (Ashwell-PCT Engine Flat
-Timing, section 4.3) on runs S5 and E4, with the engine's budgets counted
-from the engine's own registers. The setup margin allows for the engine's
-placement moving when it is rebuilt on the new slice. The hold margin allows for hold inside a slice
+Timing, section 4.3) of the flat timing run on the final netlists and SPEF of
+runs S5 and E4 with the engine's budgets counted from the engine's own
+registers (that document, section 3.1). The excerpt kept with run E4
+(runs/E4/flat_timing.txt) counts the engine's budgets from the mean of all
+registers, slices included, so its scan figures differ and are not used
+here. The setup margin allows for the engine's placement moving when it is
+rebuilt on the new slice. The hold margin allows for hold inside a slice
 timing 4 to 6 ps worse in the flat design than alone. The table below gives
 the budgets in ps and the flat figure that set each.
 
