@@ -1,18 +1,19 @@
 # ============================================================================
-# ir.mk : engine static IR drop with the slices' power spread
+# ir.mk : engine static IR drop with the slices' own currents
 # ============================================================================
 
-IR_ROOT             := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-IR_ENGINE_ODB       ?= $(IR_ROOT)/build/pct_engine/results/asap7/pct_engine/base/6_final.odb
-IR_SLICE_POWER_FILE ?= $(IR_ROOT)/build/signoff/pct_slice/report.json
-IR_BAND_POWER_FILE  ?= $(IR_ROOT)/build/signoff/pct_engine/power/instances.tsv
-IR_DIR              ?= $(IR_ROOT)/build/ir
-IR_BROKEN_SLICE     ?= u_slice3
+IR_ROOT              := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+IR_ENGINE_ODB        ?= $(IR_ROOT)/build/pct_engine/results/asap7/pct_engine/base/6_final.odb
+IR_SLICE_POWER_FILE  ?= $(IR_ROOT)/build/signoff/pct_slice/report.json
+IR_SLICE_CURRENT_DIR ?= $(IR_ROOT)/build/signoff/pct_slice/ir
+IR_BAND_POWER_FILE   ?= $(IR_ROOT)/build/signoff/pct_engine/power/instances.tsv
+IR_DIR               ?= $(IR_ROOT)/build/ir
+IR_BROKEN_SLICE      ?= u_slice3
 
 .PHONY: ir-engine ir-engine-broken
 
 # $(1) database, $(2) output folder
-ir_engine = IR_ENGINE_ODB=$(1) IR_SLICE_POWER_FILE=$(IR_SLICE_POWER_FILE) \
+ir_engine = IR_ENGINE_ODB=$(1) IR_SLICE_POWER_FILE=$(IR_SLICE_POWER_FILE) IR_SLICE_CURRENT_DIR=$(IR_SLICE_CURRENT_DIR) \
     IR_BAND_POWER_FILE=$(IR_BAND_POWER_FILE) IR_OUT=$(2) \
     openroad -exit -no_init -threads 4 $(IR_ROOT)/scripts/ir_engine.tcl > $(2)/ir_engine.log 2>&1
 
@@ -21,7 +22,7 @@ ir-engine:
 	@mkdir -p $(IR_DIR)/engine
 	@status=0; \
 	$(call ir_engine,$(IR_ENGINE_ODB),$(IR_DIR)/engine) || status=1; \
-	grep -E '^(slices|band|drop|pass|FAIL) ' $(IR_DIR)/engine/ir_engine.log || true; \
+	grep -E '^(current|slices|band|drop|pass|FAIL) ' $(IR_DIR)/engine/ir_engine.log || true; \
 	grep -q '^ir_engine: ' $(IR_DIR)/engine/ir_engine.log || { tail -20 $(IR_DIR)/engine/ir_engine.log; status=1; }; \
 	exit $$status
 

@@ -3,6 +3,7 @@
 # ============================================================================
 #
 # Usage: IR_ENGINE_ODB=<.odb> IR_SLICE_POWER_FILE=<report.json> \
+#        IR_SLICE_CURRENT_DIR=<slice ir folder> \
 #        IR_BAND_POWER_FILE=<instances.tsv> IR_OUT=<dir> \
 #        openroad -exit -no_init -threads 4 scripts/ir_engine.tcl
 
@@ -32,19 +33,18 @@ proc stop {name text} {
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-# The slice's power leaves its M6 pins at its M5 straps, which lie 5.4 um
-# apart, so a load point is placed every 5.4 um along each pin shape.
-set supply_volts 0.7
-set limit_pct    1.0
-set load_pitch   5.4
-set slice_master pct_slice
-set pin_layer    M6
-set source_layer M9
+set supply_volts  0.7
+set limit_pct     1.0
+set slice_master  pct_slice
+set pin_layer     M6
+set via_layer     M5
+set source_layer  M9
+set current_match 0.02
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-foreach name {IR_ENGINE_ODB IR_SLICE_POWER_FILE IR_BAND_POWER_FILE IR_OUT} {
+foreach name {IR_ENGINE_ODB IR_SLICE_POWER_FILE IR_SLICE_CURRENT_DIR IR_BAND_POWER_FILE IR_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop input "$name is not set"
     }
@@ -87,6 +87,69 @@ if {![dict exists $report figures power_mw]} {
 set slice_mw [dict get $report figures power_mw]
 if {![string is double -strict $slice_mw] || $slice_mw <= 0} {
     stop slice_power "power_mw is $slice_mw"
+}
+
+# ----------------------------------------------------------------------------
+# Slice current
+# ----------------------------------------------------------------------------
+# The slice's own sign-off IR run feeds each rail at its M6 pins and writes
+# the current of every segment of its grid. The vias from M6 down to M5 are
+# where the slice draws its current from its pins, register files and all,
+# so each of them becomes a load point with its share of the slice's power.
+# Both files must come from the run whose power is read above.
+proc read_slice_vias {path} {
+    set file [open $path]
+    set header [gets $file]
+    set expected "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"
+    if {$header ne $expected} {
+        close $file
+        stop slice_current "$path does not start with the segment header"
+    }
+    set vias {}
+    set line_number 1
+    while {[gets $file line] >= 0} {
+        incr line_number
+        set fields [split $line ,]
+        lassign $fields layer0 x0 y0 layer1 x1 y1 amperes
+        if {[llength $fields] != 7 || ![string is double -strict $amperes]
+            || ![string is double -strict $x0] || ![string is double -strict $y0]
+            || ![string is double -strict $x1] || ![string is double -strict $y1]} {
+            close $file
+            stop slice_current "line $line_number of $path does not parse"
+        }
+        # the via is placed at its node on the pin layer
+        if {$layer0 eq $::via_layer && $layer1 eq $::pin_layer} {
+            lappend vias [list $x1 $y1 [expr {abs($amperes)}]]
+        } elseif {$layer0 eq $::pin_layer && $layer1 eq $::via_layer} {
+            lappend vias [list $x0 $y0 [expr {abs($amperes)}]]
+        }
+    }
+    close $file
+    return $vias
+}
+
+set slice_vias [dict create]
+foreach net_name {VDD VSS} {
+    set path [file join $::env(IR_SLICE_CURRENT_DIR) $net_name.current.csv]
+    if {![file readable $path]} {
+        stop slice_current "$path is missing"
+    }
+    set vias [read_slice_vias $path]
+    if {[llength $vias] == 0} {
+        stop slice_current "$path has no $via_layer to $pin_layer via"
+    }
+    set amperes 0.0
+    foreach via $vias {
+        set amperes [expr {$amperes + [lindex $via 2]}]
+    }
+    set slice_amperes [expr {$slice_mw * 1e-3 / $supply_volts}]
+    if {abs($amperes - $slice_amperes) > $current_match * $slice_amperes} {
+        stop slice_current [format "%s: %.2f mA through %d vias, but %.2f mW at %.2f V draws %.2f mA" \
+            $path [expr {$amperes * 1e3}] [llength $vias] $slice_mw $supply_volts [expr {$slice_amperes * 1e3}]]
+    }
+    dict set slice_vias $net_name [list $amperes $vias]
+    puts [format "current  %-4s %d vias from %s to %s, %.2f mA, from %s" \
+        $net_name [llength $vias] $pin_layer $via_layer [expr {$amperes * 1e3}] $path]
 }
 
 # ----------------------------------------------------------------------------
@@ -151,8 +214,8 @@ foreach net $supplies {
 # PSM draws an instance's current at the centre of each of its pin shapes,
 # all tied together, so a slice would load its M6 straps at one column.
 # Each slice's pin shapes are turned into plain wires of the net, the slice
-# leaves the net, and load cells with one small M6 pin each stand along the
-# straps and share the slice's power evenly.
+# leaves the net, and a load cell with one small M6 pin stands at each of
+# the slice's M6 to M5 vias and draws that via's share of the slice's power.
 proc transform_box {inst box} {
     set origin [$inst getOrigin]
     set x0 [lindex $origin 0]
@@ -171,6 +234,17 @@ proc transform_box {inst box} {
     }
     return [list [expr {$x0 + [lindex $xs 0]}] [expr {$y0 + [lindex $ys 0]}] \
                  [expr {$x0 + [lindex $xs 1]}] [expr {$y0 + [lindex $ys 1]}]]
+}
+
+proc transform_point {inst x y} {
+    lassign [$inst getOrigin] x0 y0
+    switch [$inst getOrient] {
+        R0      { return [list [expr {$x0 + $x}] [expr {$y0 + $y}]] }
+        MX      { return [list [expr {$x0 + $x}] [expr {$y0 - $y}]] }
+        MY      { return [list [expr {$x0 - $x}] [expr {$y0 + $y}]] }
+        R180    { return [list [expr {$x0 - $x}] [expr {$y0 - $y}]] }
+        default { error "orientation [$inst getOrient] of [$inst getName]" }
+    }
 }
 
 # The load cells enter through a LEF written here, so that the timer knows
@@ -207,37 +281,55 @@ foreach inst [$block getInsts] {
             continue
         }
         set net_name [$net getName]
-        set points {}
+        set pin_name [[$iterm getMTerm] getName]
+        if {![dict exists $slice_vias $pin_name]} {
+            stop loads "$slice pin $pin_name has no current file"
+        }
+        set pin_boxes {}
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[[$box getTechLayer] getName] ne $pin_layer} {
                     continue
                 }
+                lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 lassign [transform_box $inst $box] x1 y1 x2 y2
                 odb::dbSBox_create [dict get $straps $net_name] $layer $x1 $y1 $x2 $y2 STRIPE
-                set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
-                set length [expr {$horizontal ? $x2 - $x1 : $y2 - $y1}]
-                set count  [expr {max(1, round([um $length] / $load_pitch))}]
-                for {set index 0} {$index < $count} {incr index} {
-                    set along [expr {($index + 0.5) * $length / $count}]
-                    if {$horizontal} {
-                        lappend points [list [expr {round($x1 + $along)}] [expr {($y1 + $y2) / 2}]]
-                    } else {
-                        lappend points [list [expr {($x1 + $x2) / 2}] [expr {round($y1 + $along)}]]
-                    }
-                }
             }
         }
-        if {[llength $points] == 0} {
+        if {[llength $pin_boxes] == 0} {
             stop loads "$slice has no $pin_layer shapes on $net_name"
         }
+
+        # every via must stand on one of the pin shapes it is drawn from
+        lassign [dict get $slice_vias $pin_name] amperes vias
+        set points {}
+        foreach via $vias {
+            lassign $via x y via_amperes
+            set x [expr {round($x * $dbu)}]
+            set y [expr {round($y * $dbu)}]
+            set inside 0
+            foreach box $pin_boxes {
+                lassign $box x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                stop loads [format "the %s via at (%.3f, %.3f) of the slice lies on no %s pin shape of %s" \
+                    $pin_name [um $x] [um $y] $pin_layer $pin_name]
+            }
+            lassign [transform_point $inst $x $y] px py
+            lappend points [list $px $py [expr {$slice_mw * 1e-3 * $via_amperes / $amperes}]]
+        }
         $iterm disconnect
-        set watts [expr {$slice_mw * 1e-3 / [llength $points]}]
+
         set index 0
         foreach point $points {
+            lassign $point px py watts
             set load [odb::dbInst_create $block [dict get $load_masters $net_name] \
                           ir_load_${slice}_${net_name}_$index]
-            $load setOrigin [expr {[lindex $point 0] - $side / 2}] [expr {[lindex $point 1] - $side / 2}]
+            $load setOrigin [expr {$px - $side / 2}] [expr {$py - $side / 2}]
             $load setPlacementStatus PLACED
             [$load findITerm $net_name] connect $net
             dict set loads [$load getName] [list $slice $watts]
