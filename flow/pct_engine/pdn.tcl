@@ -16,13 +16,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # M1 to M6 serve the band's own cells and stop at the slices. M7, M8 and M9
 # run over the whole die, and the engine's supply pins are the M9 straps.
+# A slice draws most of its current at the register files' supply taps, in
+# clusters a few um wide under its north macro row, and its thin M6 pins
+# carry that current sideways to the nearest M7 strap. M7 therefore repeats
+# every 2.7 um for each net, which keeps every cluster within about 1.3 um
+# of a strap. Signal routing uses almost none of M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 2.7  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 
