@@ -120,8 +120,8 @@ Group           Slice ports                                 rebudget max  rebudg
 ``control_in``  ``rst_n``, ``cfg_*``, ``ctl_*``             735           -5            600     0
 ``result_in``   ``res_req``, ``res_bank``                   500           -15           600     0
 ``result_out``  ``res_valid``, ``res_data``, ``sta_idle``   630           -20           600     0
-``scan_in``     ``dft_se``, ``dft_tm``, ``dft_si``          755           -25           600     0
-``scan_out``    ``dft_so``                                  705           70            600     0
+``scan_in``     ``dft_se``, ``dft_tm``, ``dft_si``          755           -30           600     0
+``scan_out``    ``dft_so``                                  705           75            600     0
 ==============  ==========================================  ============  ============  ======  ======
 
 Set s5 holds the budgets that runs S5 and E4 were built with, and rebudget is
@@ -265,6 +265,8 @@ engine SDC without ``flat_engine_reference``   check after ``read_sdc``
 no register of a level on ``clk``              mean clock arrival
 port group without pins on an instance         boundary figures
 no clock uncertainty on the worst path         boundary figures
+setup WNS below zero (SS session)              slack after every report is written
+hold WNS below zero (SS or FF session)         slack after every report is written
 Tcl error or crash                             exit code of ``sta``
 =============================================  =================================
 
@@ -276,11 +278,20 @@ The tree builder's dummy loads (``clkload*``) drive no net and have nothing
 to annotate, so an unannotated driver without a net is counted apart and
 does not fail the session.
 
+A session with negative slack writes its reports and ``slack_miss.txt``
+before it stops, so that ``make flat-timing`` still writes the summary, lists
+the sessions with negative slack at its end, and then fails. The target
+therefore fails on negative slack in any session, in either mode, as well as
+on the rebudget table of section 4.3.
+
 ``make flat-timing-fail`` breaks one input at a time and expects each session
 to stop with its own message: the engine SPEF missing, the slice netlist
-empty (every ``u_sliceN`` unlinked), the slice SPEF cut after 2,000 nets,
-and an unknown budget set. It passes only if all four stop for the expected
-reason. It writes to ``FLAT_FAIL`` (build/flat/fail).
+empty (every ``u_sliceN`` unlinked), the slice SPEF cut after 2,000 nets, an
+unknown budget set, and the engine SDC with a setup uncertainty of 1,000 ps
+(func at SS) or a hold uncertainty of 300 ps (func at FF). The last two run on
+the placed inputs with an ideal clock and must stop on negative setup and
+hold slack. The target passes only if all six stop for the expected reason.
+It writes to ``FLAT_FAIL`` (build/flat/fail).
 
 
 6. Placed Inputs

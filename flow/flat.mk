@@ -33,6 +33,7 @@ flat-inputs:
 	    cp $(FLAT_INPUTS)/$(level)/parasitics/SS.spef $(FLAT_INPUTS)/$(level)/parasitics/FF.spef && ) true
 FLAT_OUT            ?= $(FLAT_WORK)/timing
 FLAT_IDEAL_CLOCK    ?= 0
+FLAT_ENGINE_SDC     ?= $(FLAT_ROOT)/constraints/pct_engine.sdc
 
 # Slice budgets, shared with the slice SDC, and the set to time against
 FLAT_SLICE_BUDGETS  := $(FLAT_ROOT)/constraints/pct_slice_budgets.tcl
@@ -47,7 +48,7 @@ FLAT_LIBERTY_ff = $(shell $(SLICE_ORFS) -s CORNER=BC print-LIB_FILES | sed -n 's
 flat_session = ENGINE_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_LIBS="$(FLAT_LIBERTY_$(strip $(2)))" \
     FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
     FLAT_SLICE_SPEF=$(strip $(3)) FLAT_ENGINE_SPEF=$(strip $(4)) FLAT_REPORTS=$(strip $(5)) \
-    FLAT_ENGINE_SDC=$(FLAT_ROOT)/constraints/pct_engine.sdc FLAT_IDEAL_CLOCK=$(FLAT_IDEAL_CLOCK) \
+    FLAT_ENGINE_SDC=$(FLAT_ENGINE_SDC) FLAT_IDEAL_CLOCK=$(FLAT_IDEAL_CLOCK) \
     FLAT_SLICE_BUDGETS=$(FLAT_SLICE_BUDGETS) SLICE_BUDGET_SET=$(SLICE_BUDGET_SET) \
     sta -no_init -no_splash -threads $(CORES) -exit $(FLAT_SCRIPT)
 
@@ -62,6 +63,8 @@ flat_corner    = $(word 2,$(subst _, ,$*))
 .PHONY: flat-force
 flat-force:
 
+# A session that ends on negative slack has written every report, so the
+# summary is still made, and flat-timing fails after it.
 $(FLAT_OUT)/%/slack.txt: flat-force
 	rm -rf $(FLAT_OUT)/$*
 	mkdir -p $(FLAT_OUT)/$*
@@ -69,7 +72,8 @@ $(FLAT_OUT)/%/slack.txt: flat-force
 	    $(FLAT_SLICE_RUN)/parasitics/$(FLAT_SPEF_$(flat_corner)).spef, \
 	    $(FLAT_ENGINE_RUN)/parasitics/$(FLAT_SPEF_$(flat_corner)).spef, \
 	    $(FLAT_OUT)/$*) > $(FLAT_OUT)/$*.log 2>&1 \
-	    || { grep -h -E "^(FLAT FAIL|Error)" $(FLAT_OUT)/$*.log || tail -5 $(FLAT_OUT)/$*.log; exit 1; }
+	    || { grep -h -E "^(FLAT FAIL|Error)" $(FLAT_OUT)/$*.log || tail -5 $(FLAT_OUT)/$*.log; \
+	         test -s $(FLAT_OUT)/$*/slack_miss.txt -a -s $@ || exit 1; }
 	grep -h "^flat timing:" $(FLAT_OUT)/$*.log
 
 # ============================================================================
@@ -92,6 +96,13 @@ endef
 define flat_rebudget_verdict
 	@test ! -e $(FLAT_REBUDGET).failed || { echo "flat timing: the slice boundary table fails ($(FLAT_REBUDGET))" >&2; exit 1; }
 endef
+flat_slack_misses = for session in $(FLAT_SESSIONS); do \
+    test ! -e $(FLAT_OUT)/$$session/slack_miss.txt || cat $(FLAT_OUT)/$$session/slack_miss.txt; done
+define flat_slack_verdict
+	@misses=$$($(flat_slack_misses)); \
+	test -z "$$misses" || { echo "$$misses" | sed 's/^/FLAT FAIL: /' >&2; \
+	    echo "flat timing: negative slack in $$(echo "$$misses" | wc -l) sessions" >&2; exit 1; }
+endef
 
 .PHONY: flat-timing flat-rebudget
 flat-timing: $(addprefix $(FLAT_OUT)/,$(addsuffix /slack.txt,$(FLAT_SESSIONS)))
@@ -113,8 +124,12 @@ flat-timing: $(addprefix $(FLAT_OUT)/,$(addsuffix /slack.txt,$(FLAT_SESSIONS)))
 	  $(call flat_table,Hold-side margin against the slice budgets$(comma) shift at FF,shift_ff/margin_min.txt); \
 	  echo; \
 	  cat $(FLAT_REBUDGET); \
+	  echo; \
+	  echo "Sessions with negative slack"; \
+	  misses=$$($(flat_slack_misses)); echo "$${misses:-none}"; \
 	} > $(FLAT_OUT)/summary.txt
 	cat $(FLAT_OUT)/summary.txt
+	$(flat_slack_verdict)
 	$(flat_rebudget_verdict)
 
 flat-rebudget:
@@ -194,7 +209,8 @@ flat-placed: $(FLAT_PLACED_INPUTS)
 # ============================================================================
 # Each case breaks one input of the placed set and must stop the session
 # with its own message: a missing SPEF, a slice left unlinked, a slice SPEF
-# cut after 2,000 nets and an unknown slice budget set.
+# cut after 2,000 nets, an unknown slice budget set, and an engine SDC whose
+# clock uncertainty leaves negative setup slack at SS or hold slack at FF.
 FLAT_FAIL ?= $(FLAT_WORK)/fail
 FLAT_GOOD_SLICE_SPEF  := $(FLAT_PLACED)/pct_slice/parasitics/FF.spef
 FLAT_GOOD_ENGINE_SPEF := $(FLAT_PLACED)/pct_engine/parasitics/FF.spef
@@ -211,10 +227,11 @@ endef
 
 FLAT_FAIL_SLICE_SPEF  ?= $(FLAT_GOOD_SLICE_SPEF)
 FLAT_FAIL_ENGINE_SPEF ?= $(FLAT_GOOD_ENGINE_SPEF)
+FLAT_FAIL_CORNER      ?= ff
 
 .PHONY: flat-fail-session flat-timing-fail
 flat-fail-session:
-	$(call flat_session,func,ff,$(FLAT_FAIL_SLICE_SPEF),$(FLAT_FAIL_ENGINE_SPEF),$(FLAT_FAIL)/$(FLAT_FAIL_CASE))
+	$(call flat_session,func,$(FLAT_FAIL_CORNER),$(FLAT_FAIL_SLICE_SPEF),$(FLAT_FAIL_ENGINE_SPEF),$(FLAT_FAIL)/$(FLAT_FAIL_CASE))
 
 flat-timing-fail: $(FLAT_PLACED_INPUTS)
 	rm -rf $(FLAT_FAIL)
@@ -236,4 +253,18 @@ flat-timing-fail: $(FLAT_PLACED_INPUTS)
 	    FLAT_SLICE_NETLIST=$(FLAT_PLACED)/pct_slice/layout/final.v \
 	    FLAT_ENGINE_NETLIST=$(FLAT_PLACED)/pct_engine/layout/final.v \
 	    SLICE_BUDGET_SET=none)
+	{ cat $(FLAT_ROOT)/constraints/pct_engine.sdc; echo "set_clock_uncertainty -setup 1000 [get_clocks clk]"; } \
+	    > $(FLAT_FAIL)/setup_miss.sdc
+	{ cat $(FLAT_ROOT)/constraints/pct_engine.sdc; echo "set_clock_uncertainty -hold 300 [get_clocks clk]"; } \
+	    > $(FLAT_FAIL)/hold_miss.sdc
+	$(call flat_expect_failure,setup_miss,func ss: setup WNS -[0-9.]* ps, \
+	    FLAT_SLICE_NETLIST=$(FLAT_PLACED)/pct_slice/layout/final.v \
+	    FLAT_ENGINE_NETLIST=$(FLAT_PLACED)/pct_engine/layout/final.v \
+	    FLAT_FAIL_SLICE_SPEF=$(FLAT_PLACED)/pct_slice/parasitics/SS.spef \
+	    FLAT_FAIL_ENGINE_SPEF=$(FLAT_PLACED)/pct_engine/parasitics/SS.spef \
+	    FLAT_FAIL_CORNER=ss FLAT_IDEAL_CLOCK=1 FLAT_ENGINE_SDC=$(FLAT_FAIL)/setup_miss.sdc)
+	$(call flat_expect_failure,hold_miss,func ff: hold WNS -[0-9.]* ps, \
+	    FLAT_SLICE_NETLIST=$(FLAT_PLACED)/pct_slice/layout/final.v \
+	    FLAT_ENGINE_NETLIST=$(FLAT_PLACED)/pct_engine/layout/final.v \
+	    FLAT_IDEAL_CLOCK=1 FLAT_ENGINE_SDC=$(FLAT_FAIL)/hold_miss.sdc)
 	@echo "flat-timing-fail: every broken input stopped the session"

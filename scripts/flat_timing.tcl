@@ -237,19 +237,28 @@ check_setup -verbose > $reports/check_setup.rpt
 # ============================================================================
 set setup_wns -
 set setup_tns -
+set misses {}
 if {$corner eq "ss"} {
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew cap input_pin} -digits 1 > $reports/setup.rpt
     report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
         -format end -digits 1 > $reports/setup_endpoints.rpt
-    set setup_wns [format %.1f [sta::worst_slack -max]]
+    set setup_slack [sta::worst_slack -max]
+    set setup_wns [format %.1f $setup_slack]
     set setup_tns [format %.1f [sta::total_negative_slack -max]]
+    if {$setup_slack < 0} {
+        lappend misses "setup WNS $setup_wns ps (setup.rpt)"
+    }
 }
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap input_pin} -digits 1 > $reports/hold.rpt
 report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -format end -digits 1 > $reports/hold_endpoints.rpt
-set hold_wns [format %.1f [sta::worst_slack -min]]
+set hold_slack [sta::worst_slack -min]
+set hold_wns [format %.1f $hold_slack]
+if {$hold_slack < 0} {
+    lappend misses "hold WNS $hold_wns ps (hold.rpt)"
+}
 
 # ============================================================================
 # Mean clock arrival
@@ -479,3 +488,16 @@ foreach side $sides {
 }
 
 puts "flat timing: $mode $corner $clocking, setup WNS $setup_wns TNS $setup_tns, hold WNS $hold_wns"
+
+# ============================================================================
+# Verdict
+# ============================================================================
+# A negative slack fails the session once every report is written, and the
+# miss is kept beside them so that make can still write the summary.
+if {[llength $misses]} {
+    set text "$mode $corner: [join $misses {, }] below zero"
+    set file [open $reports/slack_miss.txt w]
+    puts $file $text
+    close $file
+    fail $text
+}
