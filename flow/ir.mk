@@ -26,16 +26,24 @@ ir-engine:
 	grep -q '^ir_engine: ' $(IR_DIR)/engine/ir_engine.log || { tail -20 $(IR_DIR)/engine/ir_engine.log; status=1; }; \
 	exit $$status
 
-# A copy without the engine's M7 straps over one slice must fail on that
-# slice, on both rails.
-ir-engine-broken:
-	@mkdir -p $(IR_DIR)/broken
+# Two spoiled copies must fail on the slice they spoil, on both rails: one
+# without the engine's M7 straps over that slice, which cuts it off, and one
+# with one M7 strap in four of each net left over it, whose drop must exceed
+# the limit there.
+# $(1) mode, $(2) pattern of the expected FAIL lines
+define ir_engine_spoiled
+	@mkdir -p $(IR_DIR)/broken_$(1)
 	openroad -python -exit $(IR_ROOT)/scripts/ir_engine_spoil.py \
-	    $(IR_ENGINE_ODB) $(IR_BROKEN_SLICE) $(IR_DIR)/broken/6_final.odb
-	@if $(call ir_engine,$(IR_DIR)/broken/6_final.odb,$(IR_DIR)/broken); then \
-	  echo "ir-engine-broken: missing M7 straps over $(IR_BROKEN_SLICE) not detected"; exit 1; \
+	    $(IR_ENGINE_ODB) $(IR_BROKEN_SLICE) $(IR_DIR)/broken_$(1)/6_final.odb $(1)
+	@if $(call ir_engine,$(IR_DIR)/broken_$(1)/6_final.odb,$(IR_DIR)/broken_$(1)); then \
+	  echo "ir-engine-broken: $(1) M7 straps over $(IR_BROKEN_SLICE) not detected"; exit 1; \
 	fi
-	@grep -E '^(pass|FAIL) ' $(IR_DIR)/broken/ir_engine.log || tail -20 $(IR_DIR)/broken/ir_engine.log
-	@test "$$(grep -cE '^FAIL .*\b$(IR_BROKEN_SLICE)\b' $(IR_DIR)/broken/ir_engine.log)" -ge 2 \
-	    || { echo "ir-engine-broken: the check failed, but not on $(IR_BROKEN_SLICE) for both rails"; exit 1; }
-	@echo "ir-engine-broken: missing M7 straps over $(IR_BROKEN_SLICE) detected as expected"
+	@grep -E '^(pass|FAIL) ' $(IR_DIR)/broken_$(1)/ir_engine.log || tail -20 $(IR_DIR)/broken_$(1)/ir_engine.log
+	@test "$$(grep -cE '^FAIL V(DD|SS) $(2)' $(IR_DIR)/broken_$(1)/ir_engine.log)" -ge 2 \
+	    || { echo "ir-engine-broken: the $(1) case failed, but not as expected on $(IR_BROKEN_SLICE) for both rails"; exit 1; }
+	@echo "ir-engine-broken: $(1) M7 straps over $(IR_BROKEN_SLICE) detected as expected"
+endef
+
+ir-engine-broken:
+	$(call ir_engine_spoiled,cut,cut off from the M9 pins: $(IR_BROKEN_SLICE) )
+	$(call ir_engine_spoiled,thin,[0-9.]+ % .* at $(IR_BROKEN_SLICE) )
