@@ -211,7 +211,8 @@ scan-sim`` shifted every chain by exactly its length in the same netlists
 
 The supply pins are the M9 straps below, which run north-south over the core
 (E12). The engine grid runs M7, M8 and M9 over the whole die and lands
-via stacks through M7 on the slices' M6 supply straps.
+via stacks through M7 on the slices' M6 supply straps. The M7 straps repeat
+every 2.7 um for each net and the M8 and M9 straps every 10.8 um.
 
 ====  =====  ======  ==========  ==========  ===============  ================
 Net   Layer  Straps  Width (um)  Pitch (um)  First at x (um)  y (um)

@@ -944,7 +944,11 @@ The die is 126,975 um2, within the outline goal of 128,000 um2.
 Slice signals use M1 to M6 and engine signals use up to M7. M8 and M9 carry
 only power. The slice grid ends at M6 and its supply pins are M6 straps. The
 engine adds M8 and M9 over the whole die, with via stacks through M7 onto the
-slices' M6 pins, and its own supply pins are on M9.
+slices' M6 pins, and its own supply pins are on M9. A slice draws most of its
+current at the register files' supply taps, in clusters a few um wide under
+its macro row, and its M6 pins (0.288 um wide) carry that current sideways to
+the nearest M7 strap. The engine's M7 straps therefore repeat every 2.7 um
+for each net, which keeps every cluster within about 1.3 um of a strap.
 
 The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add. The slice is allowed 2.0% and the engine 1.0%. The 3 mW of
@@ -954,7 +958,9 @@ macro_mw`` of the slice's limits), and the slice's power figure is the sum of
 its logic and these register files (64.78 mW in run S5, 59.57 mW of it in the
 register files). The engine counts each slice with its own run's figure. The
 engine's IR-drop run must draw each slice's full power at the slice's M6
-supply pins, not only the top logic's.
+supply pins, not only the top logic's, and where the slice draws it: at each
+of the slice's vias from M6 down to M5, in proportion to that via's current
+in the slice's own IR-drop run.
 
 
 11. Clocking and Constraints

@@ -71,8 +71,8 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | `make clock-report` | clock insertion delay and skew of both levels at SS |
 | `make scan-sim`, `make scan-sim-broken` | scan shift simulation of the slice and engine netlists, and of two broken slice copies, which must fail |
 | `make reset-sim`, `make reset-sim-broken` | four-state reset simulation of the engine RTL, and of a copy without the `in_ready` reset, which must fail |
-| `make flat-inputs flat-timing`, `make flat-timing-fail`, `make flat-rebudget-fail` | flat timing of the engine with its eight slices (doc/flat_timing.rst), which fails on a slice group outside its budget; the same with one broken input at a time, which must stop; and the boundary table on made-up delays, which must pass at the budgets and fail 1 ps outside |
-| `make ir-engine`, `make ir-engine-broken` | the engine's own static IR analysis with each slice's power spread along its M6 pins, and the same on a copy without the M7 straps over one slice, which must fail |
+| `make flat-inputs flat-timing`, `make flat-timing-fail`, `make flat-rebudget-fail` | flat timing of the engine with its eight slices (doc/flat_timing.rst), which fails on negative slack in any session and on a slice group outside its budget; the same with one broken input at a time, which must stop; and the boundary table on made-up delays, which must pass at the budgets and fail 1 ps outside |
+| `make ir-engine`, `make ir-engine-broken` | the engine's own static IR analysis, with each slice's power drawn at its M6-to-M5 vias in proportion to their currents in the slice's sign-off IR run, and the same on two spoiled copies, one without the M7 straps over one slice and one with a quarter of them, each of which must fail on that slice |
 
 The final database of each level, with its DEF, is built by make and is not committed:
 
