@@ -151,13 +151,16 @@ the first engine runs to GDS.
        current, which flows through the M7 stacks to their M6 pins.
      - The engine's run counts each slice with its own run's power, which
        adds 3 mW to each register file's Liberty power (specification,
-       section 10.5). The sign-off command draws that power at one node tied
-       to the centres of the slice's M6 pins, which put 19.1 of 27.2 mV into
-       one M6 pin stub in run E4 (3.89%). The project's own IR check spreads
-       the power along the M6 pins and reads 0.70% (VDD) and 0.80% (VSS) on
-       run E4. The command's figure stays open as a fault of its model.
+       section 10.5). The project's own IR check draws it at the slice's
+       M6-to-M5 vias with the currents of the slice's own IR run, which put
+       92% of it under the macro row. On the grid of release 1.1 (M7 every
+       10.8 um) that reads 2.89% (VDD) and 3.08% (VSS); with M7 every
+       2.7 um, 0.48% and 0.50% (run E13). The sign-off command draws the
+       power at one node tied to the centres of the slice's M6 pins and
+       reads 1.63% and 1.69% on run E13; that figure stays open as a fault
+       of its model.
      - ``make ir-engine`` and ``make ir-engine-broken`` (M7 straps over one
-       slice removed), runs E4 and E5
+       slice removed, or cut to one in four), runs E12 and E13
    * - A1
      - medium
      - With ``BANKS`` = 7 the slice floorplan script stops, because it

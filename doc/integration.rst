@@ -9,7 +9,7 @@ Ashwell-PCT Engine Integration Notes
 ``pct_engine`` is the grouped exact-percentile engine of the data-warehouse
 accelerator, a hard block in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 100 C). The chip places four engines beside its scan and decompression units.
-Each engine is 565.92 x 224.37 um (E12). It takes rows and configuration on a
+Each engine is 565.92 x 224.37 um (E13). It takes rows and configuration on a
 256-bit valid/ready stream and returns one 64-bit record per group on a
 second stream. All 400 signal pins are on the west edge, and the supply pins
 are M9 straps. Inside, eight placed copies of the hardened slice
@@ -17,17 +17,19 @@ are M9 straps. Inside, eight placed copies of the hardened slice
 horizontal distributor band. The function is given in the Ashwell-PCT Engine
 Specification and the port protocols in Ashwell-PCT Engine Interfaces.
 
-Every figure names the run that made it. Runs S10 (slice) and E12 (engine)
-were built, signed off and handed off by one ``make signoff`` on a clean
-checkout of the release commit (run R2, runs/R2.rst, release 1.1). The
-slice of run S10 is byte for byte that of run S9 (release 1.0, run R1), and
-the engine of run E12 byte for byte that of run E11, so figures that name
-S9 hold for S10. Figures marked as views come from the hand-off set that the same run wrote from the final
-databases (section 8). The slice is signed off (SIGNOFF PASS). The engine
-passes every check of the sign-off command but ``ir``, which stays open
-because the command's model draws each slice's power at one node; the
-project's own IR check reads 0.66% against the engine's 1.0% share (section
-6.3). Older figures name runs S5 and E4.
+Every figure names the run that made it. Run S10 (slice) was built, signed
+off and handed off by one ``make signoff`` on a clean checkout of release
+1.1 (run R2, runs/R2.rst), and its slice is byte for byte that of run S9
+(release 1.0, run R1), so figures that name S9 hold for S10. Run E13
+(engine, runs/E13.rst) is the release 1.1 engine flow with M7 supply straps
+every 2.7 um, built on run S10 and signed off and handed off at the head of
+main. Its outline, pins, slice placement and scan chains are those of run
+E12, the release 1.1 engine. Figures marked as views come from the hand-off
+set written from the final databases (section 8). The slice is signed off
+(SIGNOFF PASS). The engine passes every check of the sign-off command but
+``ir``, which stays open because the command's model draws each slice's
+power at one node; the project's own IR check reads 0.50% against the
+engine's 1.0% share (section 6.3). Older figures name runs S5 and E4.
 
 
 2. Ports and Budgets
@@ -61,7 +63,7 @@ record kind uses them (Ashwell-PCT Engine Specification, section 4).
 A budget is the part of the cycle spent outside the engine, counted from the
 mean clock arrival at the engine registers (Ashwell-PCT Engine Specification,
 section 11.2). The budgets below, in ps, are those of
-constraints/pct_engine.sdc, with which run E12 was built and signed off. They
+constraints/pct_engine.sdc, with which run E13 was built and signed off. They
 scale with the period, which is 1,000 ps in ``func`` and 10,000 ps in
 ``shift``.
 
@@ -107,24 +109,25 @@ latency, in ps, for the rising edge.
 ===========================================  ======================  ======================  ========
 Figure                                       SS                      FF                      Run
 ===========================================  ======================  ======================  ========
-engine registers, min to max (mean)          686.8 to 738.9 (709.1)  424.1 to 465.7 (440.6)  E12
-engine registers, spread                     52.2                    41.6                    E12
-port registers, farthest from the mean       29.4                    25.1                    E12
-slice ``clk`` pins in the engine             456.7 to 485.4          282.8 to 302.8          E12
+engine registers, min to max (mean)          668.1 to 715.2 (688.3)  405.7 to 445.4 (422.4)  E13
+engine registers, spread                     47.0                    39.7                    E13
+port registers, farthest from the mean       26.8                    23.0                    E13
+slice ``clk`` pins in the engine             466.1 to 475.3          293.3 to 300.2          E13
 slice registers from the slice ``clk`` pin   235.4 to 301.4 (261.4)  134.0 to 188.5 (151.8)  S10
 slice port registers, farthest from mean     23.4                    21.0                    S10
 engine view, min and max clock tree path     421.1, 454.1            261.8, 284.4            E12 views
-engine view, mean clock latency (``.mean``)  657.72                  410.15                  E12 views
+engine view, mean clock latency (``.mean``)  638.76                  393.35                  E13 views
 slice view, min and max clock tree path      195.6, 299.3            114.6, 190.9            S10 views
 slice view, mean clock latency (``.mean``)   226.65                  134.57                  S10 views
 ===========================================  ======================  ======================  ========
 
 The register figures are late arrivals with the SDC's 5% derate, from
 scripts/report_clock.tcl on each final database with its SPEF. The SS figures
-are those of ``make clock-report`` in run R2. The FF figures come from a
-copy of the same script, made outside the project, with the FF libraries in
-place of the SS ones, run on the same databases after ``make signoff``
-(runs/R2/checks.txt). The clock tree paths are the rising-edge values of the
+are those of ``make clock-report`` on runs S10 and E13. The FF figures come
+from a copy of the same script, made outside the project, with the FF
+libraries in place of the SS ones, run on the same databases after the
+sign-off run (runs/E13/checks.txt, and runs/R2/checks.txt for S10). The
+clock tree paths of the E13 view were not read for this table. The clock tree paths are the rising-edge values of the
 views. The views hold no derate,
 because ``write_timing_model`` sets the SDC's derates aside while it builds
 a model.
@@ -135,7 +138,7 @@ clock pins only. It leaves out the slices' own latency, up to 299.3 ps at SS,
 although every setup, hold and clock-to-output arc of the view includes it.
 A chip tree balanced on these attributes would clock the engine's registers
 that much too late, so the insertion delay must be taken from the register
-figures, 709.1 ps at SS and 440.6 ps at FF (run E12).
+figures, 688.3 ps at SS and 422.4 ps at FF (run E13).
 
 From commit 09c0a41 on, each slice view comes with a file
 pct_slice_CORNER.mean beside it: the mean clock arrival at the slice's
@@ -187,7 +190,7 @@ bit order of ``dft_si`` and ``dft_so``. The register files are not on the
 chains. In ``shift``, ``dft_se`` and ``dft_tm`` are held at 1, which also
 opens every clock gate, and ``clk`` runs at 100 MHz.
 
-The chain lengths below were traced in the final netlists of runs S10 and E12
+The chain lengths below were traced in the final netlists of runs S10 and E13
 by the chain tracer of scripts/scan_sim.py.
 
 ================  ==================  ==========================  ======
@@ -200,7 +203,7 @@ all 36            engine                                          41,140
 
 The longest chain loads in 1,643 cycles, 16.43 us at 100 MHz. ``make
 scan-sim`` shifted every chain by exactly its length in the same netlists
-(run R2), with ``rst_n`` held at 1. Capture has not been simulated.
+(runs S10 and E13), with ``rst_n`` held at 1. Capture has not been simulated.
 
 
 6. Power
@@ -210,7 +213,7 @@ scan-sim`` shifted every chain by exactly its length in the same netlists
 ---------------
 
 The supply pins are the M9 straps below, which run north-south over the core
-(E12). The engine grid runs M7, M8 and M9 over the whole die and lands
+(E13). The engine grid runs M7, M8 and M9 over the whole die and lands
 via stacks through M7 on the slices' M6 supply straps. The M7 straps repeat
 every 2.7 um for each net and the M8 and M9 straps every 10.8 um.
 
@@ -225,7 +228,7 @@ VSS   M9     53      1.6         10.8        2.28             1.071 to 223.299
 ------------------
 
 On the testbench's ``workload`` run (2,048 rows a pass, no idle cycles) the
-engine draws 533.3 mW with its slices (E12). The sign-off power check counts
+engine draws 533.3 mW with its slices (E13). The sign-off power check counts
 each slice with the 64.8 mW of its own run (S10), which leaves about 15 mW to
 the top level's own cells. The activity comes from a simulation without cell
 delays, so glitch power is left out.
@@ -247,37 +250,44 @@ The shares and the measured drops are listed below.
 Level           Share  Measured                                  Run
 ==============  =====  ========================================  ========
 ``pct_slice``   2.0%   1.16% (8.15 mV), sign-off command         S10
-``pct_engine``  1.0%   VDD 0.66% (4.61 mV at ``u_slice6``),      E12, own
-                       VSS 0.64% (4.51 mV at ``u_slice5``),      check
+``pct_engine``  1.0%   VDD 0.48% (3.35 mV at ``u_slice7``),      E13, own
+                       VSS 0.50% (3.47 mV at ``u_slice5``),      check
                        ``make ir-engine``
-``pct_engine``  1.0%   VDD 3.88% (27.2 mV at ``u_slice7``),      E12, open
-                       VSS 3.79% (26.5 mV at ``u_slice2``),
+``pct_engine``  1.0%   VDD 1.63% (11.4 mV at ``u_slice7``),      E13, open
+                       VSS 1.69% (11.8 mV at ``u_slice3``),
                        sign-off command
 ==============  =====  ========================================  ========
 
+A slice draws most of its current at the register files' supply taps, in
+clusters under its macro row, and the slice's own sign-off IR run gives the
+current of each of its vias from M6 down to M5. The project's own check
+places a load at each of those vias in every slice copy, with the slice's
+power shared in proportion to the via currents, and solves the engine grid
+with the band's own cells at their sign-off power. The engine's M7 straps
+repeat every 2.7 um for each net, so that no cluster is more than about
+1.3 um of M6 from a strap. On the 10.8 um grid of release 1.1 the same
+check reads 2.89% (VDD) and 3.08% (VSS) (runs/E13.rst, section 2). The
+band's own cells drop at most 2.59 mV (VDD) and 2.65 mV (VSS) in run E13.
+
 The sign-off command draws each slice copy's power at one node tied to the
-centres of its 17 M6 supply pins, so that most of its figure lies in the M6
-pin between that node and the nearest M7 strap (run record E4). Its engine
-figure therefore stays open as a fault of its model, listed in
-signoff/pending. The project's own check spreads each slice's power along
-its M6 pins and solves the engine grid with the same power and limit; it was
-run by ``make signoff`` on the final databases of run R2. The band's own
-cells drop at most 3.36 mV (VDD) and 3.33 mV (VSS) there.
+centres of its 17 M6 supply pins, where the slice's own run shows almost no
+current, and its worst nodes are those pin centres. Its engine figure
+therefore stays open as a fault of its model, listed in signoff/pending.
 
 
 7. Outline and Layers
 =====================
 
 The outline is 565.92 x 224.37 um (126,975.5 um2), and the core lies 1.08 um
-inside it on every side (E12). The 400 signal pins are on the west edge at
+inside it on every side (E13). The 400 signal pins are on the west edge at
 x = 0, between y = 101.264 and 123.152 um, 228 of them on M4 and 172 on M6
-(E12).
+(E13).
 
 In the kit M4 and M6 run east-west and M9 north-south. The engine can
 therefore be placed R0, MX, MY or R180, but not rotated by 90 degrees. R0 and
 MX keep the pins on the west edge, and MY and R180 put them on the east edge.
 
-The views set no halo. The LEF obstructs M1 to M9 over x = 0 to 565.48 um and y = 1.071 to 223.299 um (E12 views), so the chip can route over the engine on Pad
+The views set no halo. The LEF obstructs M1 to M9 over x = 0 to 565.48 um and y = 1.071 to 223.299 um (E13 views), so the chip can route over the engine on Pad
 only. The obstruction also covers the pin shapes, as ``write_abstract_lef
 -bloat_occupied_layers`` writes it. A router that takes covered pins as
 blocked needs the obstruction cut back around them.
@@ -360,7 +370,7 @@ estimates.
 
 The slice is 136.836 x 89.64 um (S10). Its 142 signal pins are on its south edge on
 M5, and its supply pins are M6 straps. The eight copies stand in two rows
-around the band as listed below (E12). Each origin is the lower left corner of
+around the band as listed below (E13). Each origin is the lower left corner of
 the placed outline.
 
 ============  ==================  ===========  =========
@@ -377,7 +387,7 @@ Instance      Origin (um)         Orientation  Pins face
 ============  ==================  ===========  =========
 
 The channels between neighbouring slices are 5.388 to 5.436 um wide and hold
-no cells, and the band between the rows is 42.93 um high (E12). Each slice
+no cells, and the band between the rows is 42.93 um high (E13). Each slice
 carries a placement keep-out of 2.7 um at its sides, which fills the
 channels, and of 1.08 um above and below.
 
@@ -438,16 +448,14 @@ the slice's ``clk`` pin, so repair left it as placed. The engine flow now
 times the slices against views held to the slice budgets on input and
 output groups (Ashwell-PCT Engine Specification, section 11.2).
 
-On the release 1.1 run (run R2: slice S10, engine E12) flat timing meets
-every slack target: setup +4.0 ps at SS, hold +19.0 ps at SS and +3.9 ps at
-FF in ``func``, and hold +26.4 ps at SS and +6.5 ps at FF in ``shift``
-(runs/R2/flat_summary.txt). Every slice port group lies within the
-rebudgeted set in all eight placements. The closest sides are ``control_in``
-min (+9.3 ps, ``u_slice1``), ``result_in`` min (+10.1 ps, ``u_slice5``) and
-``row_in`` min (+10.3 ps, ``u_slice1``), all in ``shift`` at FF, and
-``result_out`` max (+46.0 ps, ``u_slice0``) and ``row_out`` max (+47.5 ps,
-``u_slice1``) in ``func`` at SS; ``result_in`` max keeps 165.7 ps at
-``u_slice3``.
+On runs S10 and E13 flat timing meets every slack target: setup +2.9 ps at
+SS, hold +19.0 ps at SS and +3.7 ps at FF in ``func``, and hold +25.4 ps at
+SS and +5.7 ps at FF in ``shift`` (runs/E13/flat_summary.txt). Every slice
+port group lies within the rebudgeted set in all eight placements. The
+closest sides are ``result_in`` min (+4.2 ps, ``u_slice5``), ``row_in`` min
+(+4.2 ps, ``u_slice2``) and ``control_in`` min (+5.7 ps, ``u_slice0``), all
+in ``shift`` at FF, and ``row_out`` max (+48.7 ps, ``u_slice0``) and
+``result_out`` max (+49.2 ps, ``u_slice4``) in ``func`` at SS.
 
 The margins against the s5 budgets show where that set promised less than
 the assembled engine needs. The table gives the worst margin of each group

@@ -39,6 +39,7 @@ E11e   pct_engine  sign-off   4.0       0.0        5.4        0          0      
 E11    pct_engine  sign-off   4.0       0.0        6.1        0          0      5,560
 S10    pct_slice   sign-off   11.7      0.0        4.6        0          0      4,449
 E12    pct_engine  sign-off   4.0       0.0        6.1        0          0      5,560
+E13    pct_engine  sign-off   2.9       0.0        5.4        0          0      5,545
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
@@ -110,3 +111,8 @@ checks and the clock report.
   for byte run E11), hand-off views, the engine's own IR analysis, flat
   timing (every slice port group within the rebudgeted set) and own checks
   (summaries and picture in R2/).
+* E13.rst: the engine's own IR check with each slice's current at its
+  M6-to-M5 vias, which reads 2.89% and 3.08% on the release 1.1 databases,
+  and engine run E13 with M7 every 2.7 um (SIGNOFF OPEN on the command's IR
+  model at 1.63%, own check 0.48% and 0.50%, flat timing and own checks
+  pass); summaries, checks and picture in E13/.

@@ -2,51 +2,50 @@
 
 Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) of a data-warehouse accelerator, in ASAP7 at 1.0 GHz. Rows arrive on a 256-bit valid/ready stream, four per beat, each with a 32-bit order-normalized key and a 7-bit group index. A batch is one CRC-checked configuration packet and the same rows four times. The engine finds each group's key by radix selection on 8-bit digits, one digit a pass, and returns one 64-bit record per group. The top level `pct_engine` holds the packet decoder, the distributor, the pass sequencer and the collector, and eight placed copies `u_slice0` to `u_slice7` of one hardened slice `pct_slice`. Each slice owns seven groups (`BANKS` = 7), one `fakeregfile_128x64` histogram bank per group, so a batch holds 56 groups. The specification is doc/spec.rst, the ports and collision rules are in doc/interface.rst, and the design review table is doc/design_review.rst.
 
-![Engine final layout with its top units by colour, release run R2 (engine run E12)](runs/R2/pct_engine_units.png)
+![Engine final layout with its top units by colour, engine run E13](runs/E13/pct_engine_units.png)
 
-**Release 1.1, commit 35bca16.** One `make signoff` was run on a clean checkout of commit 35bca16 with an empty build/ (run R2, runs/R2.rst, 2026-12-25, 3 h 57 min, exit status 0). It built both levels from the sources (slice run S10, engine run E12), the hand-off views of both levels, both sign-off runs with `--record`, the engine's own IR analysis and the project's own checks. Its slice is byte for byte run S9's (release 1.0) and its engine byte for byte run E11's, so runs/signoff.csv, which holds the figures of both recorded runs, was left unchanged. What it signs off and what it does not:
+**State at the head of main.** The slice is run S10 of release 1.1, rebuilt from the sources on 2026-12-26 with the same sign-off figures. The engine is run E13 (runs/E13.rst): the release 1.1 flow with the engine's M7 supply straps every 2.7 um for each net in place of 10.8 um. Every step of `make signoff` after the layout was run on run E13, in three parallel groups rather than as one `make signoff` (runs/E13.rst, section 4). No clean-checkout release run has been made at this commit.
 
 - **`pct_slice` is signed off: SIGNOFF PASS** (slice run S10), its outline goal included.
-- **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E12). Every check passes, the outline goals and `levels` included, except `ir`: the command reads 3.88% (VDD) against the 1.0% limit because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which spreads that power along the pins, reads 0.66% (`make ir-engine`, part of the same `make signoff`).
-- Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes, and its boundary table puts every slice port group within the rebudgeted slice set in all eight placements. The scan shift, reset, layout and clock scripts pass on the final databases of the same run.
-- The clone lay outside the folder that holds the locked limits, so both sign-off runs read `lock` as not applicable; `signoff run ... --only lock` passed at both levels at the same commit in the working tree (runs/R2.rst, section 1).
+- **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E13). Every check passes, the outline goals, `levels` and `lock` included, except `ir`: the command reads 1.63% (VDD) and 1.69% (VSS) against the 1.0% limit, because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which draws each slice's current at its M6-to-M5 vias as the slice's own sign-off IR run gives it, reads 0.48% (VDD) and 0.50% (VSS) (`make ir-engine`).
+- Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes, and its boundary table puts every slice port group within the rebudgeted slice set in all eight placements. The scan shift, reset, layout and clock scripts pass on the final databases of the same runs.
 
-Release 1.0 (commit 7f927cc, run R1, runs/R1.rst) had the same slice and engine run E7, whose flat boundary table left `res_bank[2]` 45.3 ps outside the slice's `result_in` budget. Since then the engine flow times the slices against views held to the slice port budgets on both input and output groups, keeps 15 ps more on the port paths up to routing, repeats the slice clock trunk every 48 um at most, and ends its route stage with a hold repair on the extracted routes (runs E8 to E11). The engine is not signed off until the sign-off command's `ir` row is closed.
+Release 1.1 (commit 35bca16, run R2, runs/R2.rst) misses the engine's IR share. Its engine grid crossed the slices' M6 pins with M7 only every 10.8 um, and with the slices' own current the engine's check reads 2.89% (VDD) and 3.08% (VSS) on its databases (runs/E13.rst, section 2). The check it was released with spread each slice's power evenly along its pins and read 0.66%. Release 1.0 (commit 7f927cc, run R1, runs/R1.rst) had the same grid.
 
 The RTL is frozen (doc/spec.rst section 13.1). Every open item of the sign-off command is listed in signoff/pending.
 
 ## Targets and results
 
-The table gives each target against the measured figure, with the run that made it. S10 and E12 are the slice and engine of the release run R2, both recorded; older runs are in runs/.
+The table gives each target against the measured figure, with the run that made it. S10 is the slice of release 1.1 and E13 the engine at the head of main, both recorded in runs/signoff.csv; older runs are in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice setup at SS, 1.0 GHz | 0 ps | +11.7 ps | S10, sign-off, extracted |
 | Slice hold at FF and SS | 0 ps | +4.6 ps at FF, +19.0 ps at SS | S10, sign-off, extracted |
-| Engine setup at SS | 0 ps | +4.0 ps | E12, sign-off, extracted |
-| Engine hold at FF and SS | 0 ps | +6.1 ps at FF, +23.2 ps at SS | E12, sign-off, extracted |
-| Flat timing, both levels | 0 ps | func setup +4.0 ps at SS, hold +19.0 ps at SS and +3.9 ps at FF; shift hold +26.4 ps at SS and +6.5 ps at FF | R2, `make flat-timing` |
-| Slice budgets in all eight placements | within the rebudgeted set | every group within it in all eight placements; the closest `control_in` min +9.3 ps (`u_slice1`, shift at FF) and `result_in` min +10.1 ps (`u_slice5`, shift at FF) on the hold side, `result_out` +46.0 ps and `row_out` +47.5 ps on the setup side | R2, rebudget table |
-| Engine routing | no overflow, no violation | overflow 0, sign-off routing check passes | E12 |
-| Clocks | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes at both levels: slice 22.7 ps, engine 28.6 ps at SS; engine registers 686.8 to 738.9 ps (mean 709.1 ps), slice clock pins 456.7 to 485.4 ps and port registers within 29.4 ps of the mean at SS (`make clock-report`) | S10, E12, R2 |
-| Slew, both levels | Liberty's 0.320 ns, aim 0.29 ns | slice worst 0.274 ns at SS and 0.226 ns at FF; engine worst 0.2895 ns at SS (`input87/A`, the input buffer of one port) and 0.253 ns at FF | S10, E12, sign-off `electrical` |
+| Engine setup at SS | 0 ps | +2.9 ps | E13, sign-off, extracted |
+| Engine hold at FF and SS | 0 ps | +5.4 ps at FF, +19.9 ps at SS | E13, sign-off, extracted |
+| Flat timing, both levels | 0 ps | func setup +2.9 ps at SS, hold +19.0 ps at SS and +3.7 ps at FF; shift hold +25.4 ps at SS and +5.7 ps at FF | S10 with E13, `make flat-timing` |
+| Slice budgets in all eight placements | within the rebudgeted set | every group within it in all eight placements; the closest `result_in` min +4.2 ps (`u_slice5`), `row_in` min +4.2 ps (`u_slice2`) and `control_in` min +5.7 ps (`u_slice0`), all shift at FF, on the hold side, `row_out` +48.7 ps and `result_out` +49.2 ps on the setup side | S10 with E13, rebudget table |
+| Engine routing | no overflow, no violation | overflow 0, sign-off routing check passes | E13 |
+| Clocks | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes at both levels: slice 22.7 ps, engine 26.1 ps at SS; engine registers 668.1 to 715.2 ps (mean 688.3 ps), slice clock pins 466.1 to 475.3 ps and port registers within 26.8 ps of the mean at SS (`make clock-report`) | S10, E13 |
+| Slew, both levels | Liberty's 0.320 ns, aim 0.29 ns | slice worst 0.274 ns at SS and 0.226 ns at FF; engine worst 0.2687 ns at SS and 0.2126 ns at FF (`place4632/A`) | S10, E13, sign-off `electrical` |
 | Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S10 |
-| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E12 |
+| Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E13 |
 | Slice utilization | 54% (53% to 58% allowed) | 55.0% routed | S10 and `check_layout.tcl` on the same database |
-| Outline | slice at most 12,300 um2, engine at most 128,000 um2 | slice 12,266.0 um2, engine 126,975.5 um2 | S10, E12, sign-off `goals` |
-| Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them | `check_layout.tcl` on the E12 final database |
-| SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the S10 and E12 final databases |
-| Static IR drop | 2.0% slice, 1.0% engine | slice 1.16%; engine 0.66% (VDD) by `make ir-engine`, 3.88% by the sign-off command (its model, see signoff/pending) | S10, E12, R2 |
-| Power, workload | none | slice 64.8 mW; engine 533.3 mW with its slices | S10, E12 |
-| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S10 and E12 bench |
+| Outline | slice at most 12,300 um2, engine at most 128,000 um2 | slice 12,266.0 um2, engine 126,975.5 um2 | S10, E13, sign-off `goals` |
+| Channels between slices | at most 10 um | 5.388 to 5.436 um, no cells in them | `check_layout.tcl` on the E13 final database |
+| SLVT share | at most 28% at each level | 0.0% at both levels | `check_layout.tcl` on the S10 and E13 final databases |
+| Static IR drop | 2.0% slice, 1.0% engine | slice 1.16%; engine 0.48% (VDD) and 0.50% (VSS) by `make ir-engine`, 1.63% and 1.69% by the sign-off command (its model, see signoff/pending); release 1.1's engine 2.89% and 3.08% by `make ir-engine` | S10, E13; E12 rebuilt |
+| Power, workload | none | slice 64.8 mW; engine 533.3 mW with its slices | S10, E13 |
+| Throughput, batch cycles / (N + 560) | at most 1.05 | 1.025 (2,673 cycles, N = 2,048) | S10 and E13 bench |
 | Slice cells | estimate 26,000, ceiling 52,000 | 25,924 at synthesis, 24,265 logic cells at sign-off | S9 (the same netlist as S10) |
-| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 37,884 after routing with buffers | E12 |
-| Engine hold buffers | none | 2,545 cells named `hold*` in the final database, 22 of them from the hold repair on the routes (run E7: 1,723 after the tree and global route; E6: 1,560; E4: 6,532) | E11, whose final DEF E12 repeats |
-| Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S10, E12 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S10 and E12, survivors in section Mutant survivors |
-| DRC, LVS, routing | no class of error beyond a stock block's | pass at both levels | S10, E12 |
-| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops) | R2, `make scan-sim` on the final databases |
-| Reset from an all-X state | no unknown control output after release | passes | R2, `make reset-sim` |
+| Engine top cells | estimate 17,000, ceiling 34,000 | 32,000 at synthesis, 37,633 after routing with buffers | E13 |
+| Engine hold buffers | none | 2,656 cells named `hold*` in the final database, 116 of them from the hold repair on the routes (run E11: 2,545 and 22; E7: 1,723 after the tree and global route; E4: 6,532) | E13 |
+| Line and branch coverage | 90% of each at each level | slice 100% and 100%, engine 100% and 99.3% | S10, E13 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 27 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 caught | S10 and E13, survivors in section Mutant survivors |
+| DRC, LVS, routing | no class of error beyond a stock block's | pass at both levels | S10, E13 |
+| Scan shift | every chain shifts exactly its length | slice 4 of 4 chains, engine 36 of 36 chains (41,140 flops) | S10, E13, `make scan-sim` on the final databases |
+| Reset from an all-X state | no unknown control output after release | passes (`in_ready` first 1 at E + 142) | `make reset-sim` at the head of main |
 
 ## Building and testing
 
@@ -91,9 +90,9 @@ The slice has one tree for its registers and its register files. The tree is bui
 
 ## Own checks
 
-scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the final databases of the release run R2 every check passes: the slice at 55.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6; the engine at 0.0% SLVT, six channels of 5.388 to 5.436 um with no cells in them, 400 pins on the west edge, the slices R0 above and MX below the band, signals at or below M7 and supplies at or below M9.
+scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the final databases of runs S10 and E13 every check passes: the slice at 55.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6; the engine at 0.0% SLVT, six channels of 5.388 to 5.436 um with no cells in them, 400 pins on the west edge, the slices R0 above and MX below the band, signals at or below M7 and supplies at or below M9.
 
-scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S10) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E12) registers at 686.8 to 738.9 ps, the slice clock pins at 456.7 to 485.4 ps and port registers within 29.4 ps of the mean (run R2). scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/R2/flat_summary.txt). The comparison is a table, and a group outside the budgets in any placement fails the target once the table is written; `make flat-rebudget-fail` shows that on made-up delays.
+scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S10) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E13) registers at 668.1 to 715.2 ps, the slice clock pins at 466.1 to 475.3 ps and port registers within 26.8 ps of the mean. scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/E13/flat_summary.txt). The comparison is a table, and a group outside the budgets in any placement fails the target once the table is written; `make flat-rebudget-fail` shows that on made-up delays. A session with negative setup slack at SS or hold slack at SS or FF fails the target too, after the summary is written; `make flat-timing-fail` shows that with an engine SDC whose uncertainty leaves negative slack.
 
 ## Mutant survivors
 
@@ -113,9 +112,9 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 
 ## Known weaknesses
 
-- The engine is not signed off: the sign-off command's IR figure for the engine (3.88% in runs E7 to E12, version 1.6d) comes from drawing each slice's power at one node. The project's own check (`make ir-engine`, scripts/ir_engine.tcl) spreads it along the slice's M6 pins and stands in for it. It has been seen to fail only on a slice cut off from the grid, not on a drop over the limit.
+- The engine is not signed off: the sign-off command's IR figure for the engine (1.63% VDD and 1.69% VSS in run E13, version 1.6d) comes from drawing each slice's power at one node tied to the centres of its M6 pins. The project's own check (`make ir-engine`, scripts/ir_engine.tcl) draws it at the slice's M6-to-M5 vias with the currents of the slice's own sign-off IR run and stands in for it. It fails on the 10.8 um grid of release 1.1 (2.89%), on a copy of run E13 with a quarter of the M7 straps over one slice (1.59%) and on one without them (`make ir-engine-broken`). It feeds every M9 strap at the ideal supply and leaves the chip's grid above the engine out.
 - The band's chains are stitched again in tree order after the tree, which doubled their wire length (runs/E5.rst). About 230 SI pins still need hold buffers where a chain crosses from one leaf to the next.
-- The engine's band tree is long (709.1 ps mean at SS in run E12), because its registers must wait for the slices' internal latency. On-chip variation then costs every path whose clock paths part early.
+- The engine's band tree is long (688.3 ps mean at SS in run E13), because its registers must wait for the slices' internal latency. On-chip variation then costs every path whose clock paths part early.
 - The top units are not held in place: the placer rejects regions beside the fixed slices (GPL-0302, then GPL-0304), so the flow places them without regions (runs/P2.rst).
 - The top level is 88% over its cell estimate of 17,000, within the ceiling of 34,000.
 - The register file has a typical view only, so paths through it and its power are estimates, as the sign-off notes say.
@@ -127,13 +126,16 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - The eight-cycle row bound and the rank-before-scan rule are held by RTL assertions, not by the testbench.
 - The slice routed at 55.0% on its fixed outline (runs S9 and S10), not at the 54% aimed at, because the cells grew by more than in run S5 (runs/S6.rst).
 - In release 1.0 the flat boundary table (run R1) put `res_bank[2]` 45.3 ps (`u_slice3`) and 43.4 ps (`u_slice7`) beyond the slice's 500 ps `result_in` budget: the engine flow had timed that path only against the slice view's setup arc. The flow now reads views whose input constraints and output delays are held to the budgets, with 60 ps of extra setup margin at the eastern slices' clock pins from the tree's repair to routing (doc/spec.rst section 11.2); runs E11 and E12 give `result_in` +165.7 ps and `result_out` +46.0 ps (run E8, with the inputs alone held: `result_out` -32.3 ps).
-- The slice clock trunk is repeated every 48 um (21 BUFx12, flow/pct_engine/clock.tcl) because run E9's trunk, with segments of 71 to 143 um, came out about 47 ps later on its western branch after detailed routing than on its global routes, and flat timing missed hold at the western slices (runs/E9.rst, section 3.3). The repeated trunk still comes out a few picoseconds per stage slower than its global routes (`u_slice0/clk` 298.4 ps at FF on trial E11e's routes against 264.2 ps at `u_slice4/clk` on the global routes), and the slice clock pins spread over 28.7 ps at SS in runs E11 and E12 (E9: 51.3 ps), the western columns latest. What remains is left to the route stage's hold repair (runs/E11.rst).
-- The repeated trunk is slower, so the band's root takes six delay buffers to follow it and the engine's registers are clocked at 686.8 to 738.9 ps at SS in runs E11 and E12 (run E9: 581.5 to 629.7 ps). On-chip variation costs every path between the band and a slice, whose clock paths part at the clock port, about 5% of that latency on each side. The band lead of 13 ps, taken from runs R1 and E8, ended 18.6 ps in the tree step's estimate (the nearest delay master, outside its 4 ps tolerance).
+- The slice clock trunk is repeated every 48 um (21 BUFx12, flow/pct_engine/clock.tcl) because run E9's trunk, with segments of 71 to 143 um, came out about 47 ps later on its western branch after detailed routing than on its global routes, and flat timing missed hold at the western slices (runs/E9.rst, section 3.3). The repeated trunk still comes out a few picoseconds per stage slower than its global routes (`u_slice0/clk` 298.4 ps at FF on trial E11e's routes against 264.2 ps at `u_slice4/clk` on the global routes), and the slice clock pins spread over 28.7 ps at SS in runs E11 and E12 and 9.2 ps in run E13 (E9: 51.3 ps). What remains is left to the route stage's hold repair (runs/E11.rst).
+- The repeated trunk is slower, so the band's root takes six delay buffers to follow it and the engine's registers are clocked at 686.8 to 738.9 ps at SS in runs E11 and E12 and 668.1 to 715.2 ps in run E13 (run E9: 581.5 to 629.7 ps). On-chip variation costs every path between the band and a slice, whose clock paths part at the clock port, about 5% of that latency on each side. The band lead of 13 ps, taken from runs R1 and E8, ended 18.6 ps in the tree step's estimate (the nearest delay master, outside its 4 ps tolerance).
 - One Liberty table serves both checks of a corner, so the flow's SS slice view, whose clock-to-output delays are raised to the `-max` budgets, makes the flow's hold at SS optimistic on paths out of a slice (hold binds at FF, whose view holds them early).
 - On run E9's global routes the port hold stage read every output port at or over its 8 ps margin, while the stage report, which routes the design afresh, read -6.3 ps from `u_slice1`'s scan-out to `dft_so[11]` against the budget-held view. The difference was not found. Flat timing gives that group (`scan_out` min) +109.1 ps.
 - The slice's ECO (flow/common/eco_swap.tcl) and both levels' stage reports (flow/common/report_stage.tcl) read the SDC before their parasitics, so their port paths count from a reference register picked on bare cells; only the engine's sessions read it late (flow/pct_engine/late_sdc.tcl). The slice was signed off (S9, S10) with the ECO as it is, and changing the common scripts would change the slice's build.
 - The hold repair at the end of the route stage writes the routes out and extracts them in a session of its own (flow/pct_engine/extract.tcl): extracted in the router's session (variant `d`), the router's patch wires were dropped and the sign-off routing check failed (runs/E11.rst, section 3.2). The repair's incremental detailed route took 34.6 minutes on 22 added buffers. Run E8's trial of a hold ECO with buffers in a session of its own routed every net afresh and was stopped (runs/E8.rst).
-- The FF clock figures are not part of `make signoff`; they were run after it on the same databases with a copy of the script outside the project (runs/R2/checks.txt). `make ir-engine` is part of `make signoff` from commit 69e6465 on.
-- The engine's worst slew, 0.2895 ns at SS (runs E11 and E12, E7: 0.256 ns), is at the input buffer of `dft_si[26]` (`input87/A`), which the placer put near its load at x = 144.8 um, about 170 um from its pin on the west edge, so the port itself drives that wire. It is within Liberty's 0.320 ns and just inside the 0.29 ns aim; the flow does not hold input buffers near their pins.
+- Run E13 was built in a second checkout of the same commits with the slice's build copied in, and the steps of `make signoff` after the layout ran there in three parallel groups. No single `make signoff` on a clean checkout has been run since the grid change.
+- Engine setup slack is +2.9 ps at SS (run E13, run E12: +4.0 ps), and flat hold at FF is +3.7 ps in `func`, inside the 4 to 6 ps by which flat hold inside a block can read worse than the block alone. Before the route stage's hold repair, run E13 read hold -34.0 ps at SS with 94 misses (run E11: -24.6 ps, 14 misses), so the denser M7 moved some routes; the repair added 116 buffers.
+- Specification section 5.3 says the sequencer trusts the empty flags only after the lag L_f from the marker's acceptance. The RTL has no such wait (`DRAIN_CYCLES` is 0, because `EMPTY_LAG` already lags the last row); the text has not been reconciled with it.
+- The FF clock figures are not part of `make signoff`; they were run after it on the same databases with a copy of the script outside the project (runs/E13/checks.txt).
+- The engine's worst slew was 0.2895 ns at SS in runs E11 and E12, at the input buffer of `dft_si[26]` (`input87/A`), which the placer put about 170 um from its pin on the west edge, so the port itself drives that wire; the flow does not hold input buffers near their pins. In run E13 the worst is 0.2687 ns at `place4632/A`, a buffer on the band net `cfg_data[132]`.
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1, for which the specification gives no value in shift.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
