@@ -528,7 +528,10 @@ Slice queue depth (rows)                               16       16 (``SLOT_W`` =
 Reset stages, engine pin to logic                      3        3
 ``rst_n`` release (E) to ``in_ready`` = 1              140      142, measured
 PASS_END accepted to ``in_ready`` = 1, pass 1          -        136, measured
-PASS_END accepted to ``in_ready`` = 1, passes 2 and 3  -        pass 1 less ``RANK_CYCLES`` (124)
+PASS_END accepted to ``in_ready`` = 1, passes 2 and 3  -        pass 1 less ``RANK_CYCLES`` (124);
+                                                                for a PASS_END accepted in the 10
+                                                                cycles before the scan ends, counted
+                                                                from the last of those 10 edges
 =====================================================  =======  =======================================
 
 7.4 Throughput

@@ -137,5 +137,5 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - Specification section 5.3 says the sequencer trusts the empty flags only after the lag L_f from the marker's acceptance. The RTL has no such wait (`DRAIN_CYCLES` is 0, because `EMPTY_LAG` already lags the last row); the text has not been reconciled with it.
 - The FF clock figures are not part of `make signoff`; they were run after it on the same databases with a copy of the script outside the project (runs/E13/checks.txt).
 - The engine's worst slew was 0.2895 ns at SS in runs E11 and E12, at the input buffer of `dft_si[26]` (`input87/A`), which the placer put about 170 um from its pin on the west edge, so the port itself drives that wire; the flow does not hold input buffers near their pins. In run E13 the worst is 0.2687 ns at `place4632/A`, a buffer on the band net `cfg_data[132]`.
-- The scan simulation checks shift only, not capture, and holds `rst_n` at 1, for which the specification gives no value in shift.
+- The scan simulation checks shift only, not capture, and holds `rst_n` at 1.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
