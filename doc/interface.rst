@@ -215,9 +215,10 @@ these cases.
 
 PASS_END can be accepted in the cycle after a beat whose rows are still in the
 pin stage or the repeater, in no queue yet. The marker is released only when
-the pin stage, the repeater and every queue are empty, on flags read after
-the lag L\ :sub:`f` (specification, sections 5.3 and 7.3). The scan then reads
-word 0 only after the last row's write.
+the pin stage, the repeater and every queue are empty, judged on each
+slice's count of rows sent towards it, which is raised when the rows leave the
+pin stage (specification, sections 5.3 and 7.3). The scan then reads word 0
+only after the last row's write.
 
 The deciding case is a pause, then one beat of four rows that all go to one
 slice (keys whose pass-2 digit is 0, in pass 2), then PASS_END in the next

@@ -344,12 +344,15 @@ packet writes every group, so partial contents are never used.
 ------------------------
 
 The PASS_END marker is released, and DRAIN ends, only when the decoder pin
-stage, the band repeater and every slice queue are empty. These flags are
-registered and the queue flags also cross the band, so the sequencer sees each
-queue as it was some cycles before. A row that is still in the pin stage or
-the repeater is in no queue yet. The sequencer therefore trusts the flags only
-after the lag L\ :sub:`f` (section 7.3) has passed since the marker was
-accepted, and releases the marker when the flags then show every stage empty.
+stage, the band repeater and every slice queue are empty. The distributor
+keeps for each slice a count of the rows sent towards it. A row is counted at
+the edge at which it leaves the pin stage, and uncounted one edge after it
+leaves its slice queue (the queue's pop comes back over the band). The count
+never falls below the rows really held by the repeater and the queue, so the
+sequencer needs no wait after the marker: it releases the marker at the first
+edge at which every count is zero and the pin stage holds no live row. That
+edge comes L\ :sub:`f` edges after the last row reaches its slice pin
+(section 7.3).
 
 After the release the scan may start only when the last row of the pass has
 been written. The first scan read of a bank must come at least six edges after
@@ -357,13 +360,14 @@ the edge that loads the last row into its queue head, because the slice pin,
 intake, read, read data and write stages follow it. In pass 1 the rank computation runs between the release and the
 scan (``ctl_rank_start``, fixed length T\ :sub:`rank`).
 
-The same empty condition, with the same lag, is required before the clear
-sweep after an aborted batch, because rows still in the band would otherwise
-be written into a bank after the sweep has cleared it.
+The same empty condition, followed by ``FLUSH_CYCLES`` (4) edges for the
+last row's write, is required before the clear sweep after an aborted batch,
+because rows still in the band would otherwise be written into a bank after
+the sweep has cleared it.
 
-The case that sets the lag is one beat with four rows for one slice followed
-by PASS_END in the next cycle. The four rows leave the queue on four
-consecutive cycles and all four must be counted in the pass.
+The case that tests the count is one beat with four rows for one slice
+followed by PASS_END in the next cycle. The four rows leave the queue on four
+consecutive cycles, and the count holds the marker until the fourth has left.
 
 5.4 Errors and out-of-order beats
 ---------------------------------
