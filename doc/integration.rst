@@ -115,7 +115,7 @@ port registers, farthest from the mean       26.8                    23.0       
 slice ``clk`` pins in the engine             466.1 to 475.3          293.3 to 300.2          E13
 slice registers from the slice ``clk`` pin   235.4 to 301.4 (261.4)  134.0 to 188.5 (151.8)  S10
 slice port registers, farthest from mean     23.4                    21.0                    S10
-engine view, min and max clock tree path     421.1, 454.1            261.8, 284.4            E12 views
+engine view, min and max clock tree path     610.4, 444.9            373.7, 282.1            E13 views
 engine view, mean clock latency (``.mean``)  638.76                  393.35                  E13 views
 slice view, min and max clock tree path      195.6, 299.3            114.6, 190.9            S10 views
 slice view, mean clock latency (``.mean``)   226.65                  134.57                  S10 views
@@ -127,8 +127,8 @@ are those of ``make clock-report`` on runs S10 and E13. The FF figures come
 from a copy of the same script, made outside the project, with the FF
 libraries in place of the SS ones, run on the same databases after the
 sign-off run (runs/E13/checks.txt, and runs/R2/checks.txt for S10). The
-clock tree paths of the E13 view were not read for this table. The clock tree paths are the rising-edge values of the
-views. The views hold no derate,
+clock tree paths are the rising-edge values of the views. The views hold no
+derate,
 because ``write_timing_model`` sets the SDC's derates aside while it builds
 a model.
 
@@ -136,9 +136,13 @@ The clock tree path of the engine view (``min_clock_tree_path`` and
 ``max_clock_tree_path`` at ``clk``) covers the tree from ``clk`` to the slice
 clock pins only. It leaves out the slices' own latency, up to 299.3 ps at SS,
 although every setup, hold and clock-to-output arc of the view includes it.
-A chip tree balanced on these attributes would clock the engine's registers
-that much too late, so the insertion delay must be taken from the register
-figures, 688.3 ps at SS and 422.4 ps at FF (run E13).
+In the E13 views the minimum (610.4 ps at SS) exceeds the maximum (444.9 ps,
+about the earliest slice ``clk`` pin), while the E12 views gave 421.1 and
+454.1 ps, both within the slice pins; the sinks from which
+``write_timing_model`` took the E13 minimum were not traced. A chip tree
+balanced on these attributes would clock the engine's registers too late or
+too early, so the insertion delay must be taken from the register figures,
+688.3 ps at SS and 422.4 ps at FF (run E13).
 
 From commit 09c0a41 on, each slice view comes with a file
 pct_slice_CORNER.mean beside it: the mean clock arrival at the slice's

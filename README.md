@@ -134,6 +134,7 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - The hold repair at the end of the route stage writes the routes out and extracts them in a session of its own (flow/pct_engine/extract.tcl): extracted in the router's session (variant `d`), the router's patch wires were dropped and the sign-off routing check failed (runs/E11.rst, section 3.2). The repair's incremental detailed route took 34.6 minutes on 22 added buffers. Run E8's trial of a hold ECO with buffers in a session of its own routed every net afresh and was stopped (runs/E8.rst).
 - Run E13 was built in a second checkout of the same commits with the slice's build copied in, and the steps of `make signoff` after the layout ran there in three parallel groups. No single `make signoff` on a clean checkout has been run since the grid change.
 - Engine setup slack is +2.9 ps at SS (run E13, run E12: +4.0 ps), and flat hold at FF is +3.7 ps in `func`, inside the 4 to 6 ps by which flat hold inside a block can read worse than the block alone. Before the route stage's hold repair, run E13 read hold -34.0 ps at SS with 94 misses (run E11: -24.6 ps, 14 misses), so the denser M7 moved some routes; the repair added 116 buffers.
+- In the E13 engine views, `min_clock_tree_path` at `clk` (610.4 ps at SS) exceeds `max_clock_tree_path` (444.9 ps); the sinks it was taken from were not traced, and doc/integration.rst section 3 tells a chip team to take the insertion delay from the register figures instead.
 - The FF clock figures are not part of `make signoff`; they were run after it on the same databases with a copy of the script outside the project (runs/E13/checks.txt).
 - The engine's worst slew was 0.2895 ns at SS in runs E11 and E12, at the input buffer of `dft_si[26]` (`input87/A`), which the placer put about 170 um from its pin on the west edge, so the port itself drives that wire; the flow does not hold input buffers near their pins. In run E13 the worst is 0.2687 ns at `place4632/A`, a buffer on the band net `cfg_data[132]`.
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1.
