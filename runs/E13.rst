@@ -165,5 +165,21 @@ rebudgeted set in all eight placements. The closest sides are
   slice and the engine's synthesis were copied from the working tree's
   build, and the post-layout steps ran in parallel groups.
 * Engine setup is +2.9 ps at SS and flat hold +3.7 ps at FF in ``func``.
-* Not run: ``make fanout-report``, ``make sim-large``, the mutant surveys,
-  and the clock tree paths of the E13 views.
+* Not run: ``make fanout-report``, ``make sim-large`` and the mutant surveys.
+  The clock tree paths of the E13 views were read later: the minimum
+  (610.4 ps at SS) exceeds the maximum (444.9 ps), and where the minimum
+  comes from was not traced (doc/integration.rst, section 3).
+
+7. IR Tried Again
+=================
+
+``signoff run signoff/pct_engine.toml --only power,ir`` on the same final
+database, with version 1.6d, read 1.6329% VDD and 1.6874% VSS again, at the
+same nodes (runs/E13/signoff_ir_retry.txt). The command's own current file
+for VDD shows where its model puts the current: at u_slice7's pin at
+y = 45.543, 3.07 mA run west through 0.77 um of the slice's 0.288 um M6 pin
+from its centre to the M7 strap at x = 495.472, and 2.01 mA run east through
+1.93 um to the strap at x = 498.172. The model injects each pin's share at
+its centre, so a few mV of the 11.4 mV lie in that short stretch of the
+slice's own pin, which the slice's own IR run shows carrying almost nothing
+at that point.

@@ -7,7 +7,7 @@ Ashwell-PCT is the grouped exact-percentile engine (PERCENTILE_DISC and MEDIAN) 
 **State at the head of main.** The slice is run S10 of release 1.1, rebuilt from the sources on 2026-12-26 with the same sign-off figures. The engine is run E13 (runs/E13.rst): the release 1.1 flow with the engine's M7 supply straps every 2.7 um for each net in place of 10.8 um. Every step of `make signoff` after the layout was run on run E13, in three parallel groups rather than as one `make signoff` (runs/E13.rst, section 4). No clean-checkout release run has been made at this commit.
 
 - **`pct_slice` is signed off: SIGNOFF PASS** (slice run S10), its outline goal included.
-- **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E13). Every check passes, the outline goals, `levels` and `lock` included, except `ir`: the command reads 1.63% (VDD) and 1.69% (VSS) against the 1.0% limit, because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row). The project's own check, which draws each slice's current at its M6-to-M5 vias as the slice's own sign-off IR run gives it, reads 0.48% (VDD) and 0.50% (VSS) (`make ir-engine`).
+- **`pct_engine` is not signed off: SIGNOFF OPEN** (engine run E13). Every check passes, the outline goals, `levels` and `lock` included, except `ir`: the command reads 1.63% (VDD) and 1.69% (VSS) against the 1.0% limit, because it draws each slice's 64.8 mW at one node tied to the centres of its M6 supply pins (signoff/pending, a `tool:` row; tried again on the E13 database with the same result, runs/E13.rst section 7). The project's own check, which draws each slice's current at its M6-to-M5 vias as the slice's own sign-off IR run gives it, reads 0.48% (VDD) and 0.50% (VSS) (`make ir-engine`).
 - Flat timing of the assembled design meets setup at SS and hold at SS and FF in both modes, and its boundary table puts every slice port group within the rebudgeted slice set in all eight placements. The scan shift, reset, layout and clock scripts pass on the final databases of the same runs.
 
 Release 1.1 (commit 35bca16, run R2, runs/R2.rst) misses the engine's IR share. Its engine grid crossed the slices' M6 pins with M7 only every 10.8 um, and with the slices' own current the engine's check reads 2.89% (VDD) and 3.08% (VSS) on its databases (runs/E13.rst, section 2). The check it was released with spread each slice's power evenly along its pins and read 0.66%. Release 1.0 (commit 7f927cc, run R1, runs/R1.rst) had the same grid.
