@@ -126,7 +126,7 @@ ENGINE_FINAL_DB   ?= $(ENGINE_RESULTS)/6_final.odb
 SLICE_CLOCK_DB    ?= $(SLICE_FINAL_DB)
 ENGINE_CLOCK_DB   ?= $(ENGINE_FINAL_DB)
 SLICE_CLOCK_LIBS  ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-ENGINE_CLOCK_LIBS ?= $(ENGINE_SLICE_VIEWS)/pct_slice_ss.lib
+ENGINE_CLOCK_LIBS ?= $(ENGINE_SLICE_VIEWS)/pct_slice_$(1).lib
 SLICE_CLOCK_SPEF  ?= $(SLICE_RESULTS)/6_final.spef
 ENGINE_CLOCK_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
 CHECK_DIR         := $(BUILD)/checks
@@ -149,9 +149,10 @@ check-layout:
 check-layout-selftest:
 	scripts/selftest_layout.sh $(SLICE_FINAL_DB) $(ENGINE_FINAL_DB) $(CHECK_DIR)/selftest
 
+# $(1) level and corner, $(2) database, $(3) SDC, $(4) macro views, $(5) SPEF, $(6) corner
 define clock_report
-	CLOCK_DB=$(2) CLOCK_SDC=$(3) CLOCK_LIBS="$(4)" CLOCK_SPEF=$(5) openroad -exit -no_init scripts/report_clock.tcl \
-	    > $(CHECK_DIR)/clock_$(1).log 2>&1 || status=1; \
+	CLOCK_DB=$(2) CLOCK_SDC=$(3) CLOCK_LIBS="$(4)" CLOCK_SPEF=$(5) CLOCK_CORNER=$(6) \
+	    openroad -exit -no_init scripts/report_clock.tcl > $(CHECK_DIR)/clock_$(1).log 2>&1 || status=1; \
 	sed -nE '/^Clock clk/,/^(report_clock|FAIL)/{/^FAIL/!p}' $(CHECK_DIR)/clock_$(1).log; \
 	grep -q '^report_clock: done' $(CHECK_DIR)/clock_$(1).log \
 	    || { grep '^FAIL' $(CHECK_DIR)/clock_$(1).log || tail -5 $(CHECK_DIR)/clock_$(1).log; status=1; };
@@ -160,8 +161,10 @@ endef
 clock-report:
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
-	$(call clock_report,slice,$(SLICE_CLOCK_DB),constraints/pct_slice.sdc,$(SLICE_CLOCK_LIBS),$(SLICE_CLOCK_SPEF)) \
-	$(call clock_report,engine,$(ENGINE_CLOCK_DB),constraints/pct_engine.sdc,$(ENGINE_CLOCK_LIBS),$(ENGINE_CLOCK_SPEF)) \
+	$(call clock_report,slice,$(SLICE_CLOCK_DB),constraints/pct_slice.sdc,$(SLICE_CLOCK_LIBS),$(SLICE_CLOCK_SPEF),SS) \
+	$(call clock_report,engine,$(ENGINE_CLOCK_DB),constraints/pct_engine.sdc,$(call ENGINE_CLOCK_LIBS,ss),$(ENGINE_CLOCK_SPEF),SS) \
+	$(call clock_report,slice_ff,$(SLICE_CLOCK_DB),constraints/pct_slice.sdc,$(SLICE_CLOCK_LIBS),$(SLICE_CLOCK_SPEF),FF) \
+	$(call clock_report,engine_ff,$(ENGINE_CLOCK_DB),constraints/pct_engine.sdc,$(call ENGINE_CLOCK_LIBS,ff),$(ENGINE_CLOCK_SPEF),FF) \
 	exit $$status
 
 # The ten largest-fanout nets of each level with their worst slew, at SS and FF

@@ -122,11 +122,10 @@ slice view, mean clock latency (``.mean``)   226.65                  134.57     
 ===========================================  ======================  ======================  ========
 
 The register figures are late arrivals with the SDC's 5% derate, from
-scripts/report_clock.tcl on each final database with its SPEF. The SS figures
-are those of ``make clock-report`` on runs S10 and E13. The FF figures come
-from a copy of the same script, made outside the project, with the FF
-libraries in place of the SS ones, run on the same databases after the
-sign-off run (runs/E13/checks.txt, and runs/R2/checks.txt for S10). The
+scripts/report_clock.tcl on each final database with its SPEF, which
+``make clock-report`` runs at SS and at FF. The figures are those of that
+target on runs S10 and E13 (runs/E13/clock_report.txt); at both corners the
+script reads the one SPEF that the flow extracts. The
 clock tree paths are the rising-edge values of the views. The views hold no
 derate,
 because ``write_timing_model`` sets the SDC's derates aside while it builds

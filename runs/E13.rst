@@ -90,7 +90,9 @@ final databases; ``make reset-sim``, ``make check-layout``, ``make
 clock-report``, ``make flat-inputs flat-timing`` and ``make
 engine-handoff``. The slice's sign-off run of the same day stood in for the
 slice step. The FF clock report ran afterwards from a copy of
-scripts/report_clock.tcl outside the project.
+scripts/report_clock.tcl outside the project; ``make clock-report`` later
+gained the FF corner and gives the same figures on these databases
+(runs/E13/clock_report.txt).
 
 Global route read setup -5.0 ps at SS (run E12: -0.7 ps) with no overflow.
 The route stage logged::

@@ -1,9 +1,13 @@
 # ============================================================================
-# report_clock.tcl : clock insertion delay and skew at SS
+# report_clock.tcl : clock insertion delay and skew at SS or FF
 # ============================================================================
 #
 # Usage: CLOCK_DB=<.odb> CLOCK_SDC=<.sdc> CLOCK_LIBS="<extra .lib> ..." \
-#        [CLOCK_SPEF=<.spef>] openroad -exit -no_init scripts/report_clock.tcl
+#        [CLOCK_SPEF=<.spef>] [CLOCK_CORNER=SS|FF] \
+#        openroad -exit -no_init scripts/report_clock.tcl
+#
+# The corner names the kit's Liberty files (SS when unset); CLOCK_LIBS must
+# hold the same corner's views of the macros.
 
 proc stop {text} {
     puts "FAIL clock_report $text"
@@ -19,14 +23,21 @@ foreach name {CLOCK_DB CLOCK_SDC CLOCK_LIBS} {
         stop "$name is not set"
     }
 }
+set corner SS
+if {[info exists ::env(CLOCK_CORNER)]} {
+    set corner $::env(CLOCK_CORNER)
+}
+if {$corner ni {SS FF}} {
+    stop "corner $corner is neither SS nor FF"
+}
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libs {}
 foreach vt {LVT RVT SLVT} {
     foreach group {AO OA SIMPLE} {
-        lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+        lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
     }
-    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 lappend libs {*}$::env(CLOCK_LIBS)
 foreach lib $libs {
@@ -158,7 +169,7 @@ proc arrivals {pins} {
 }
 
 puts ""
-puts "Clock clk of [$block getName], SS, propagated, $parasitics"
+puts "Clock clk of [$block getName], $corner, propagated, $parasitics"
 puts ""
 puts [format "%-26s %7s %9s %9s %9s %9s" Sinks Pins "Min ps" "Mean ps" "Max ps" "Skew ps"]
 puts [string repeat - 74]

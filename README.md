@@ -27,7 +27,7 @@ The table gives each target against the measured figure, with the run that made 
 | Flat timing, both levels | 0 ps | func setup +2.9 ps at SS, hold +19.0 ps at SS and +3.7 ps at FF; shift hold +25.4 ps at SS and +5.7 ps at FF | S10 with E13, `make flat-timing` |
 | Slice budgets in all eight placements | within the rebudgeted set | every group within it in all eight placements; the closest `result_in` min +4.2 ps (`u_slice5`), `row_in` min +4.2 ps (`u_slice2`) and `control_in` min +5.7 ps (`u_slice0`), all shift at FF, on the hold side, `row_out` +48.7 ps and `result_out` +49.2 ps on the setup side | S10 with E13, rebudget table |
 | Engine routing | no overflow, no violation | overflow 0, sign-off routing check passes | E13 |
-| Clocks | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes at both levels: slice 22.7 ps, engine 26.1 ps at SS; engine registers 668.1 to 715.2 ps (mean 688.3 ps), slice clock pins 466.1 to 475.3 ps and port registers within 26.8 ps of the mean at SS (`make clock-report`) | S10, E13 |
+| Clocks | port registers within 50 ps of the mean at every corner | sign-off `clocks` passes at both levels: slice 22.7 ps, engine 26.1 ps at SS; engine registers 668.1 to 715.2 ps (mean 688.3 ps), slice clock pins 466.1 to 475.3 ps and port registers within 26.8 ps of the mean at SS and 23.0 ps at FF (`make clock-report`) | S10, E13 |
 | Slew, both levels | Liberty's 0.320 ns, aim 0.29 ns | slice worst 0.274 ns at SS and 0.226 ns at FF; engine worst 0.2687 ns at SS and 0.2126 ns at FF (`place4632/A`) | S10, E13, sign-off `electrical` |
 | Slice row port budgets | 650 ps in, 650 ps out | in the slice SDC, judged by the sign-off `sdc` and `slack` checks | S10 |
 | Engine stream budgets | 450 ps row stream, 500 ps result stream | in the engine SDC, judged by the sign-off `sdc` and `slack` checks | E13 |
@@ -67,7 +67,7 @@ It runs the reference model's own test, the sign-off command's `lock`, `design` 
 | `make handoff` | the hand-off sets of both levels from their final databases, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode, under build/pct_slice/handoff and build/pct_engine/handoff (doc/integration.rst, section 8), and with `slice-handoff` or `engine-handoff` one level alone |
 | `make engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-final` | the engine flow on the slice's routed views |
 | `make check-layout`, `make check-layout-selftest` | layout checks of both levels on their final databases, and the same checks on spoiled copies, each of which must fail |
-| `make clock-report` | clock insertion delay and skew of both levels at SS |
+| `make clock-report` | clock insertion delay and skew of both levels at SS and at FF |
 | `make scan-sim`, `make scan-sim-broken` | scan shift simulation of the slice and engine netlists, and of two broken slice copies, which must fail |
 | `make reset-sim`, `make reset-sim-broken` | four-state reset simulation of the engine RTL, and of a copy without the `in_ready` reset, which must fail |
 | `make flat-inputs flat-timing`, `make flat-timing-fail`, `make flat-rebudget-fail` | flat timing of the engine with its eight slices (doc/flat_timing.rst), which fails on negative slack in any session and on a slice group outside its budget; the same with one broken input at a time, which must stop; and the boundary table on made-up delays, which must pass at the budgets and fail 1 ps outside |
@@ -92,7 +92,7 @@ The slice has one tree for its registers and its register files. The tree is bui
 
 scripts/check_layout.tcl prints one `pass` or `FAIL` line for each of `slvt_share`, `slice_utilization`, `channel_widths`, `pin_sides`, `macro_orientation`, `signal_layers` and `supply_layers`, and exits non-zero on any failure or on a check that cannot run. Taps, fill and decap cells are not counted in the SLVT share or in utilization, because they carry no logic and their number follows the free area. The utilization tolerance of 53% to 58% is the range that doc/spec.rst section 10.1 gives for 8% to 24% cell growth. On the final databases of runs S10 and E13 every check passes: the slice at 55.0% utilization, 0.0% SLVT, 142 pins on the south edge, three mirrored pairs and one single bank, signals and supplies at or below M6; the engine at 0.0% SLVT, six channels of 5.388 to 5.436 um with no cells in them, 400 pins on the west edge, the slices R0 above and MX below the band, signals at or below M7 and supplies at or below M9.
 
-scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S10) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E13) registers at 668.1 to 715.2 ps, the slice clock pins at 466.1 to 475.3 ps and port registers within 26.8 ps of the mean. scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/E13/flat_summary.txt). The comparison is a table, and a group outside the budgets in any placement fails the target once the table is written; `make flat-rebudget-fail` shows that on made-up delays. A session with negative setup slack at SS or hold slack at SS or FF fails the target too, after the summary is written; `make flat-timing-fail` shows that with an engine SDC whose uncertainty leaves negative slack.
+scripts/scan_sim.py traces every chain from `dft_so` back to `dft_si` in the gate netlist and shifts a pseudo-random sequence through it in Icarus at 100 MHz with `dft_se` and `dft_tm` at 1. scripts/report_clock.tcl gives the clock arrival at registers, macro pins and port registers, and the port registers' largest distance from the registers' mean. On the final databases it reads each level's extracted SPEF. At SS it reports for the slice (run S10) registers at 235.4 to 301.4 ps, the register-file clock pins at 309.3 to 333.5 ps and port registers within 23.4 ps of the mean, and for the engine (run E13) registers at 668.1 to 715.2 ps, the slice clock pins at 466.1 to 475.3 ps and port registers within 26.8 ps of the mean. At FF it reports the slice's registers at 134.0 to 188.5 ps with port registers within 21.0 ps of the mean, and the engine's registers at 405.7 to 445.4 ps, the slice clock pins at 293.3 to 300.2 ps and port registers within 23.0 ps of the mean (runs/E13/clock_report.txt). scripts/flat_timing.tcl times the assembled engine in sta with both final netlists and each instance's SPEF read with `-path`, and compares each slice's boundary paths with the slice budgets (runs/E13/flat_summary.txt). The comparison is a table, and a group outside the budgets in any placement fails the target once the table is written; `make flat-rebudget-fail` shows that on made-up delays. A session with negative setup slack at SS or hold slack at SS or FF fails the target too, after the summary is written; `make flat-timing-fail` shows that with an engine SDC whose uncertainty leaves negative slack.
 
 ## Mutant survivors
 
@@ -135,7 +135,6 @@ The mutant check draws its slice mutants with the slice ports as free inputs, bu
 - Run E13 was built in a second checkout of the same commits with the slice's build copied in, and the steps of `make signoff` after the layout ran there in three parallel groups. No single `make signoff` on a clean checkout has been run since the grid change.
 - Engine setup slack is +2.9 ps at SS (run E13, run E12: +4.0 ps), and flat hold at FF is +3.7 ps in `func`, inside the 4 to 6 ps by which flat hold inside a block can read worse than the block alone. Before the route stage's hold repair, run E13 read hold -34.0 ps at SS with 94 misses (run E11: -24.6 ps, 14 misses), so the denser M7 moved some routes; the repair added 116 buffers.
 - In the E13 engine views, `min_clock_tree_path` at `clk` (610.4 ps at SS) exceeds `max_clock_tree_path` (444.9 ps); the sinks it was taken from were not traced, and doc/integration.rst section 3 tells a chip team to take the insertion delay from the register figures instead.
-- The FF clock figures are not part of `make signoff`; they were run after it on the same databases with a copy of the script outside the project (runs/E13/checks.txt).
 - The engine's worst slew was 0.2895 ns at SS in runs E11 and E12, at the input buffer of `dft_si[26]` (`input87/A`), which the placer put about 170 um from its pin on the west edge, so the port itself drives that wire; the flow does not hold input buffers near their pins. In run E13 the worst is 0.2687 ns at `place4632/A`, a buffer on the band net `cfg_data[132]`.
 - The scan simulation checks shift only, not capture, and holds `rst_n` at 1.
 - Icarus widens the sensitivity of some `always_comb` blocks with constant part selects (pct_collector.sv, pct_intake.sv, pct_rank_mul.sv, pct_station.sv). The reset script accepts this note and stops on any other unsupported construct.
