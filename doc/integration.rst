@@ -216,15 +216,17 @@ scan-sim`` shifted every chain by exactly its length in the same netlists
 ---------------
 
 The supply pins are the M9 straps below, which run north-south over the core
-(E13). The engine grid runs M7, M8 and M9 over the whole die and lands
-via stacks through M7 on the slices' M6 supply straps. The M7 straps repeat
-every 2.7 um for each net and the M8 and M9 straps every 10.8 um.
+(E14). The engine grid runs M7, M8 and M9 over the whole die and lands
+via stacks through M7 on the slices' M6 supply straps. For each net the M7
+straps repeat every 2.684 um, the M8 straps every 4.0 um and the M9 straps
+every 5.47 um; the M7 and M9 straps of the two nets come in pairs whose
+middles lie on the slices' centre columns.
 
 ====  =====  ======  ==========  ==========  ===============  ================
 Net   Layer  Straps  Width (um)  Pitch (um)  First at x (um)  y (um)
 ====  =====  ======  ==========  ==========  ===============  ================
-VDD   M9     52      1.6         10.8        5.48             1.071 to 223.299
-VSS   M9     53      1.6         10.8        2.28             1.071 to 223.299
+VDD   M9     103     1.6         5.47        4.382            1.071 to 223.299
+VSS   M9     103     1.6         5.47        1.782            1.071 to 223.299
 ====  =====  ======  ==========  ==========  ===============  ================
 
 6.2 Workload power

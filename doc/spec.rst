@@ -954,8 +954,16 @@ engine adds M8 and M9 over the whole die, with via stacks through M7 onto the
 slices' M6 pins, and its own supply pins are on M9. A slice draws most of its
 current at the register files' supply taps, in clusters a few um wide under
 its macro row, and its M6 pins (0.288 um wide) carry that current sideways to
-the nearest M7 strap. The engine's M7 straps therefore repeat every 2.7 um
-for each net, which keeps every cluster within about 1.3 um of a strap.
+the nearest M7 strap. The engine's M7 straps therefore repeat about every
+2.7 um for each net (2.684 um), which keeps every cluster within about
+1.3 um of a strap.
+
+The sign-off IR analysis draws each slice's current at the centres of its M6
+pins, which all lie on the slice's centre column. The engine's M7 and M9
+straps come in VSS-VDD pairs whose middles lie on every slice's centre
+column: M7 every 2.684 um (a 53rd of the slices' 142.224 um pitch) and M9
+every 5.47 um (a 26th). M8 repeats every 4.0 um, and the vias from M6 to M7
+stand 0.078 um apart in both directions.
 
 The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add. The slice is allowed 2.0% and the engine 1.0%. The 3 mW of
