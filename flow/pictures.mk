@@ -4,7 +4,7 @@
 
 PICTURES_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
-.PHONY: engine-units-picture slice-picture
+.PHONY: engine-units-picture engine-grid-picture slice-picture
 
 # ============================================================================
 # Engine top units
@@ -21,6 +21,21 @@ engine-units-picture:
 	QT_QPA_PLATFORM=offscreen UNITS_ODB=$(UNITS_ODB) UNITS_PNG=$(UNITS_PNG) \
 	    openroad -python -exit $(PICTURES_ROOT)/scripts/unit_picture.py
 	@test -s $(UNITS_PNG) || { echo "engine-units-picture: $(UNITS_PNG) was not written"; exit 1; }
+
+# ============================================================================
+# Engine grid over u_slice7's centre column (x = 496.242 um)
+# ============================================================================
+GRID_PICTURE_ODB  ?= $(UNITS_ODB)
+GRID_PICTURE_PNG  ?= $(PICTURES_ROOT)/build/pct_engine/pct_engine_grid.png
+GRID_PICTURE_AREA ?= 490.0 40.0 502.5 52.0
+
+engine-grid-picture:
+	@test -s $(GRID_PICTURE_ODB) || { echo "engine-grid-picture: $(GRID_PICTURE_ODB) is missing"; exit 1; }
+	mkdir -p $(dir $(GRID_PICTURE_PNG))
+	rm -f $(GRID_PICTURE_PNG)
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(GRID_PICTURE_ODB) PICTURE_PNG=$(GRID_PICTURE_PNG) \
+	    PICTURE_AREA="$(GRID_PICTURE_AREA)" openroad -exit -no_init $(PICTURES_ROOT)/flow/pct_engine/grid_picture.tcl
+	@test -s $(GRID_PICTURE_PNG) || { echo "engine-grid-picture: $(GRID_PICTURE_PNG) was not written"; exit 1; }
 
 # ============================================================================
 # Final slice
