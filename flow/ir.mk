@@ -28,7 +28,7 @@ ir-engine:
 
 # Two spoiled copies must fail on the slice they spoil, on both rails: one
 # without the engine's M7 straps over that slice, which cuts it off, and one
-# with one M7 strap in four of each net left over it, whose drop must exceed
+# with one M7 strap in eight of each net left over it, whose drop must exceed
 # the limit there.
 # $(1) mode, $(2) pattern of the expected FAIL lines
 define ir_engine_spoiled

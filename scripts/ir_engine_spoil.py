@@ -4,8 +4,8 @@
 #
 # Usage: openroad -python -exit scripts/ir_engine_spoil.py ENGINE_ODB SLICE OUT_ODB [cut|thin]
 #
-# cut removes every M7 strap over the slice, thin all but one in four of
-# each net, which leaves the slice connected at a quarter of the grid.
+# cut removes every M7 strap over the slice, thin all but one in eight of
+# each net, which leaves the slice connected at an eighth of the grid.
 
 import sys
 
@@ -40,6 +40,8 @@ def via_layers(box):
 # ----------------------------------------------------------------------------
 # Each M7 strap over the slice keeps its ends beyond the slice outline, and
 # every via that lands on a removed strap inside the outline goes with it.
+# An end of less than 1 um carries no via and would be left floating, so it
+# goes too.
 straps = 0
 vias = 0
 for net in block.getNets():
@@ -53,7 +55,7 @@ for net in block.getNets():
     boxes.sort(key=lambda box: (box.xMin(), box.yMin()))
     columns = sorted({(box.xMin(), box.xMax()) for box in boxes})
     if mode == "thin":
-        columns = [column for index, column in enumerate(columns) if index % 4]
+        columns = [column for index, column in enumerate(columns) if index % 8]
     removed = set(columns)
 
     def on_removed(box):
@@ -73,9 +75,10 @@ for net in block.getNets():
             if (box.xMin(), box.xMax()) not in removed:
                 continue
             kind = box.getWireShapeType()
-            if box.yMin() < bottom:
+            shortest = block.getDbUnitsPerMicron()
+            if bottom - box.yMin() >= shortest:
                 odb.dbSBox.create(wire, layer, box.xMin(), box.yMin(), box.xMax(), bottom, kind)
-            if box.yMax() > top:
+            if box.yMax() - top >= shortest:
                 odb.dbSBox.create(wire, layer, box.xMin(), top, box.xMax(), box.yMax(), kind)
             odb.dbSBox.destroy(box)
             straps += 1
