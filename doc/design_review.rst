@@ -156,11 +156,13 @@ the first engine runs to GDS.
        92% of it under the macro row. On the grid of release 1.1 (M7 every
        10.8 um) that reads 2.89% (VDD) and 3.08% (VSS); with M7 every
        2.7 um, 0.48% and 0.50% (run E13). The sign-off command draws the
-       power at one node tied to the centres of the slice's M6 pins and
-       reads 1.63% and 1.69% on run E13; that figure stays open as a fault
-       of its model.
+       power at the centres of the slice's M6 pins, on the slice's centre
+       column, and read 1.63% and 1.69% on run E13. The grid of run E14
+       pairs its M7 and M9 straps on those columns: the command reads 0.81%
+       and 0.77%, the own check 0.36% and 0.34%.
      - ``make ir-engine`` and ``make ir-engine-broken`` (M7 straps over one
-       slice removed, or cut to one in four), runs E12 and E13
+       slice removed, or cut to one in eight), runs E12, E13 and E14;
+       sign-off ``ir``, run E14
    * - A1
      - medium
      - With ``BANKS`` = 7 the slice floorplan script stops, because it

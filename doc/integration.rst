@@ -9,7 +9,7 @@ Ashwell-PCT Engine Integration Notes
 ``pct_engine`` is the grouped exact-percentile engine of the data-warehouse
 accelerator, a hard block in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 100 C). The chip places four engines beside its scan and decompression units.
-Each engine is 565.92 x 224.37 um (E13). It takes rows and configuration on a
+Each engine is 565.92 x 224.37 um (E14). It takes rows and configuration on a
 256-bit valid/ready stream and returns one 64-bit record per group on a
 second stream. All 400 signal pins are on the west edge, and the supply pins
 are M9 straps. Inside, eight placed copies of the hardened slice
@@ -20,16 +20,16 @@ Specification and the port protocols in Ashwell-PCT Engine Interfaces.
 Every figure names the run that made it. Run S10 (slice) was built, signed
 off and handed off by one ``make signoff`` on a clean checkout of release
 1.1 (run R2, runs/R2.rst), and its slice is byte for byte that of run S9
-(release 1.0, run R1), so figures that name S9 hold for S10. Run E13
-(engine, runs/E13.rst) is the release 1.1 engine flow with M7 supply straps
-every 2.7 um, built on run S10 and signed off and handed off at the head of
-main. Its outline, pins, slice placement and scan chains are those of run
-E12, the release 1.1 engine. Figures marked as views come from the hand-off
-set written from the final databases (section 8). The slice is signed off
-(SIGNOFF PASS). The engine passes every check of the sign-off command but
-``ir``, which stays open because the command's model draws each slice's
-power at one node; the project's own IR check reads 0.50% against the
-engine's 1.0% share (section 6.3). Older figures name runs S5 and E4.
+(release 1.0, run R1), so figures that name S9 hold for S10; the same
+``make signoff`` on a clean checkout at commit 2476b8b built it again with
+the same final DEF and views. Run E14 (engine, runs/E14.rst) was built,
+signed off and handed off by that ``make signoff``: the release 1.1 engine
+flow with a grid whose M7 and M9 supply straps stand in pairs on the slices'
+centre columns. Its outline, pins, slice placement and scan chains are those
+of run E12, the release 1.1 engine. Figures marked as views come from the hand-off
+set written from the final databases (section 8). Both levels are signed
+off (SIGNOFF PASS), the engine's IR drop included (section 6.3). Older
+figures name runs S5 and E4.
 
 
 2. Ports and Budgets
@@ -63,7 +63,7 @@ record kind uses them (Ashwell-PCT Engine Specification, section 4).
 A budget is the part of the cycle spent outside the engine, counted from the
 mean clock arrival at the engine registers (Ashwell-PCT Engine Specification,
 section 11.2). The budgets below, in ps, are those of
-constraints/pct_engine.sdc, with which run E13 was built and signed off. They
+constraints/pct_engine.sdc, with which run E14 was built and signed off. They
 scale with the period, which is 1,000 ps in ``func`` and 10,000 ps in
 ``shift``.
 
@@ -109,14 +109,14 @@ latency, in ps, for the rising edge.
 ===========================================  ======================  ======================  ========
 Figure                                       SS                      FF                      Run
 ===========================================  ======================  ======================  ========
-engine registers, min to max (mean)          668.1 to 715.2 (688.3)  405.7 to 445.4 (422.4)  E13
-engine registers, spread                     47.0                    39.7                    E13
-port registers, farthest from the mean       26.8                    23.0                    E13
-slice ``clk`` pins in the engine             466.1 to 475.3          293.3 to 300.2          E13
+engine registers, min to max (mean)          675.3 to 727.5 (697.1)  415.5 to 456.4 (431.2)  E14
+engine registers, spread                     52.2                    40.9                    E14
+port registers, farthest from the mean       30.4                    25.2                    E14
+slice ``clk`` pins in the engine             466.6 to 480.2          293.7 to 304.2          E14
 slice registers from the slice ``clk`` pin   235.4 to 301.4 (261.4)  134.0 to 188.5 (151.8)  S10
 slice port registers, farthest from mean     23.4                    21.0                    S10
-engine view, min and max clock tree path     610.4, 444.9            373.7, 282.1            E13 views
-engine view, mean clock latency (``.mean``)  638.76                  393.35                  E13 views
+engine view, min and max clock tree path     615.8, 449.5            382.3, 285.9            E14 views
+engine view, mean clock latency (``.mean``)  646.78                  401.45                  E14 views
 slice view, min and max clock tree path      195.6, 299.3            114.6, 190.9            S10 views
 slice view, mean clock latency (``.mean``)   226.65                  134.57                  S10 views
 ===========================================  ======================  ======================  ========
@@ -124,7 +124,7 @@ slice view, mean clock latency (``.mean``)   226.65                  134.57     
 The register figures are late arrivals with the SDC's 5% derate, from
 scripts/report_clock.tcl on each final database with its SPEF, which
 ``make clock-report`` runs at SS and at FF. The figures are those of that
-target on runs S10 and E13 (runs/E13/clock_report.txt); at both corners the
+target on runs S10 and E14 (runs/E14/checks.txt); at both corners the
 script reads the one SPEF that the flow extracts. The
 clock tree paths are the rising-edge values of the views. The views hold no
 derate,
@@ -135,13 +135,13 @@ The clock tree path of the engine view (``min_clock_tree_path`` and
 ``max_clock_tree_path`` at ``clk``) covers the tree from ``clk`` to the slice
 clock pins only. It leaves out the slices' own latency, up to 299.3 ps at SS,
 although every setup, hold and clock-to-output arc of the view includes it.
-In the E13 views the minimum (610.4 ps at SS) exceeds the maximum (444.9 ps,
-about the earliest slice ``clk`` pin), while the E12 views gave 421.1 and
-454.1 ps, both within the slice pins; the sinks from which
-``write_timing_model`` took the E13 minimum were not traced. A chip tree
+In the E13 and E14 views the minimum (615.8 ps at SS in E14) exceeds the
+maximum (449.5 ps, about the earliest slice ``clk`` pin), while the E12 views
+gave 421.1 and 454.1 ps, both within the slice pins; the sinks from which
+``write_timing_model`` took the minimum were not traced. A chip tree
 balanced on these attributes would clock the engine's registers too late or
 too early, so the insertion delay must be taken from the register figures,
-688.3 ps at SS and 422.4 ps at FF (run E13).
+697.1 ps at SS and 431.2 ps at FF (run E14).
 
 From commit 09c0a41 on, each slice view comes with a file
 pct_slice_CORNER.mean beside it: the mean clock arrival at the slice's
@@ -193,7 +193,7 @@ bit order of ``dft_si`` and ``dft_so``. The register files are not on the
 chains. In ``shift``, ``dft_se`` and ``dft_tm`` are held at 1, which also
 opens every clock gate, and ``clk`` runs at 100 MHz.
 
-The chain lengths below were traced in the final netlists of runs S10 and E13
+The chain lengths below were traced in the final netlists of runs S10 and E14
 by the chain tracer of scripts/scan_sim.py.
 
 ================  ==================  ==========================  ======
@@ -206,7 +206,7 @@ all 36            engine                                          41,140
 
 The longest chain loads in 1,643 cycles, 16.43 us at 100 MHz. ``make
 scan-sim`` shifted every chain by exactly its length in the same netlists
-(runs S10 and E13), with ``rst_n`` held at 1. Capture has not been simulated.
+(runs S10 and E14), with ``rst_n`` held at 1. Capture has not been simulated.
 
 
 6. Power
@@ -233,7 +233,7 @@ VSS   M9     103     1.6         5.47        1.782            1.071 to 223.299
 ------------------
 
 On the testbench's ``workload`` run (2,048 rows a pass, no idle cycles) the
-engine draws 533.3 mW with its slices (E13). The sign-off power check counts
+engine draws 533.3 mW with its slices (E14). The sign-off power check counts
 each slice with the 64.8 mW of its own run (S10), which leaves about 15 mW to
 the top level's own cells. The activity comes from a simulation without cell
 delays, so glitch power is left out.
@@ -245,9 +245,9 @@ The static IR-drop limit is 3% of the supply on each rail. The drops of the
 two levels add, so the limit is divided into 2.0% for the slice and 1.0% for
 the engine (Ashwell-PCT Engine Specification, section 10.5). Both are
 measured from the engine's M9 pins, which the check holds at the ideal supply
-over all 52 straps of each net, not at bump positions. The drop of the chip's
-grid down to those pins is not part of either figure, and the engine figure
-assumes that every strap is connected.
+over all 103 straps of each net, not at bump positions. The drop of the
+chip's grid down to those pins is not part of either figure, and the engine
+figure assumes that every strap is connected.
 
 The shares and the measured drops are listed below.
 
@@ -255,44 +255,44 @@ The shares and the measured drops are listed below.
 Level           Share  Measured                                  Run
 ==============  =====  ========================================  ========
 ``pct_slice``   2.0%   1.16% (8.15 mV), sign-off command         S10
-``pct_engine``  1.0%   VDD 0.48% (3.35 mV at ``u_slice7``),      E13, own
-                       VSS 0.50% (3.47 mV at ``u_slice5``),      check
-                       ``make ir-engine``
-``pct_engine``  1.0%   VDD 1.63% (11.4 mV at ``u_slice7``),      E13, open
-                       VSS 1.69% (11.8 mV at ``u_slice3``),
+``pct_engine``  1.0%   VDD 0.81% (5.64 mV at ``u_slice6``),      E14
+                       VSS 0.77% (5.41 mV at ``u_slice4``),
                        sign-off command
+``pct_engine``  1.0%   VDD 0.36% (2.55 mV in the band),          E14, own
+                       VSS 0.34% (2.38 mV in the band),          check
+                       ``make ir-engine``
 ==============  =====  ========================================  ========
 
-A slice draws most of its current at the register files' supply taps, in
-clusters under its macro row, and the slice's own sign-off IR run gives the
-current of each of its vias from M6 down to M5. The project's own check
-places a load at each of those vias in every slice copy, with the slice's
-power shared in proportion to the via currents, and solves the engine grid
-with the band's own cells at their sign-off power. The engine's M7 straps
-repeat every 2.7 um for each net, so that no cluster is more than about
-1.3 um of M6 from a strap. On the 10.8 um grid of release 1.1 the same
-check reads 2.89% (VDD) and 3.08% (VSS) (runs/E13.rst, section 2). The
-band's own cells drop at most 2.59 mV (VDD) and 2.65 mV (VSS) in run E13.
-
-The sign-off command draws each slice copy's power at one node tied to the
-centres of its 17 M6 supply pins, where the slice's own run shows almost no
-current, and its worst nodes are those pin centres. Its engine figure
-therefore stays open as a fault of its model, listed in signoff/pending.
+The two engine figures load the slices differently. The sign-off command
+draws each slice copy's power at the centres of its 17 M6 supply pins of
+each net, which all lie on the slice's centre column, and its worst nodes
+are those centres. The grid puts a strap of each net 0.5 um from every
+column on M7, and an M9 pair on it (section 6.1). A slice draws most of its
+current at the register files' supply taps, in clusters under its macro row,
+and the slice's own sign-off IR run gives the current of each of its vias
+from M6 down to M5. The project's own check places a load at each of those
+vias in every slice copy, with the slice's power shared in proportion to the
+via currents, and solves the engine grid with the band's own cells at their
+sign-off power. By that check no slice drops more than 1.83 mV, and the
+band's own cells, fed through M1 to M6, drop the most. On the 10.8 um grid of
+release 1.1 the same check reads 2.89% (VDD) and 3.08% (VSS) (runs/E13.rst,
+section 2), and the sign-off command read 1.63% and 1.69% on the 2.7 um grid
+of run E13.
 
 
 7. Outline and Layers
 =====================
 
 The outline is 565.92 x 224.37 um (126,975.5 um2), and the core lies 1.08 um
-inside it on every side (E13). The 400 signal pins are on the west edge at
+inside it on every side (E14). The 400 signal pins are on the west edge at
 x = 0, between y = 101.264 and 123.152 um, 228 of them on M4 and 172 on M6
-(E13).
+(E14).
 
 In the kit M4 and M6 run east-west and M9 north-south. The engine can
 therefore be placed R0, MX, MY or R180, but not rotated by 90 degrees. R0 and
 MX keep the pins on the west edge, and MY and R180 put them on the east edge.
 
-The views set no halo. The LEF obstructs M1 to M9 over x = 0 to 565.48 um and y = 1.071 to 223.299 um (E13 views), so the chip can route over the engine on Pad
+The views set no halo. The LEF obstructs M1 to M9 over x = 0 to 564.84 um and y = 1.071 to 223.58 um (E14 views), so the chip can route over the engine on Pad
 only. The obstruction also covers the pin shapes, as ``write_abstract_lef
 -bloat_occupied_layers`` writes it. A router that takes covered pins as
 blocked needs the obstruction cut back around them.
@@ -375,7 +375,7 @@ estimates.
 
 The slice is 136.836 x 89.64 um (S10). Its 142 signal pins are on its south edge on
 M5, and its supply pins are M6 straps. The eight copies stand in two rows
-around the band as listed below (E13). Each origin is the lower left corner of
+around the band as listed below (E14). Each origin is the lower left corner of
 the placed outline.
 
 ============  ==================  ===========  =========
@@ -392,7 +392,7 @@ Instance      Origin (um)         Orientation  Pins face
 ============  ==================  ===========  =========
 
 The channels between neighbouring slices are 5.388 to 5.436 um wide and hold
-no cells, and the band between the rows is 42.93 um high (E13). Each slice
+no cells, and the band between the rows is 42.93 um high (E14). Each slice
 carries a placement keep-out of 2.7 um at its sides, which fills the
 channels, and of 1.08 um above and below.
 
@@ -453,14 +453,14 @@ the slice's ``clk`` pin, so repair left it as placed. The engine flow now
 times the slices against views held to the slice budgets on input and
 output groups (Ashwell-PCT Engine Specification, section 11.2).
 
-On runs S10 and E13 flat timing meets every slack target: setup +2.9 ps at
-SS, hold +19.0 ps at SS and +3.7 ps at FF in ``func``, and hold +25.4 ps at
-SS and +5.7 ps at FF in ``shift`` (runs/E13/flat_summary.txt). Every slice
+On runs S10 and E14 flat timing meets every slack target: setup +2.8 ps at
+SS, hold +19.0 ps at SS and +3.7 ps at FF in ``func``, and hold +27.4 ps at
+SS and +6.5 ps at FF in ``shift`` (runs/E14/flat_summary.txt). Every slice
 port group lies within the rebudgeted set in all eight placements. The
-closest sides are ``result_in`` min (+4.2 ps, ``u_slice5``), ``row_in`` min
-(+4.2 ps, ``u_slice2``) and ``control_in`` min (+5.7 ps, ``u_slice0``), all
-in ``shift`` at FF, and ``row_out`` max (+48.7 ps, ``u_slice0``) and
-``result_out`` max (+49.2 ps, ``u_slice4``) in ``func`` at SS.
+closest sides are ``row_in`` min (+4.9 ps, ``u_slice2``), ``result_in`` min
+(+5.3 ps, ``u_slice5``) and ``control_in`` min (+6.6 ps, ``u_slice4``), all
+in ``shift`` at FF, and ``row_out`` max (+45.8 ps, ``u_slice4``) and
+``result_out`` max (+49.7 ps, ``u_slice4``) in ``func`` at SS.
 
 The margins against the s5 budgets show where that set promised less than
 the assembled engine needs. The table gives the worst margin of each group

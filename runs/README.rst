@@ -40,6 +40,7 @@ E11    pct_engine  sign-off   4.0       0.0        6.1        0          0      
 S10    pct_slice   sign-off   11.7      0.0        4.6        0          0      4,449
 E12    pct_engine  sign-off   4.0       0.0        6.1        0          0      5,560
 E13    pct_engine  sign-off   2.9       0.0        5.4        0          0      5,545
+E14    pct_engine  sign-off   2.8       0.0        6.5        0          0      5,546
 =====  ==========  =========  ========  =========  =========  =========  =====  ==========
 
 From P4 on, slack and hold are the sign-off command's (setup at SS, hold at
@@ -116,3 +117,8 @@ checks and the clock report.
   and engine run E13 with M7 every 2.7 um (SIGNOFF OPEN on the command's IR
   model at 1.63%, own check 0.48% and 0.50%, flat timing and own checks
   pass); summaries, checks and picture in E13/.
+* E14.rst: the engine grid with its M7 and M9 strap pairs on the slices'
+  centre columns, built with slice run S10 by ``make signoff`` on a clean
+  clone of commit 2476b8b: both levels SIGNOFF PASS (engine IR 0.81% and
+  0.77% by the command), own IR check, flat timing and own checks pass;
+  summaries, checks and pictures in E14/.
